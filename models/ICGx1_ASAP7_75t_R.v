@@ -1,0 +1,25 @@
+// Behavioural model of the integrated clock gate cell
+module ICGx1_ASAP7_75t_R (
+  GCLK,
+  ENA,
+  SE,
+  CLK
+);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latched;
+
+  // enable latch, transparent while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
