@@ -1,0 +1,86 @@
+{
+  "top": "rxe",
+  "files": [
+    "rtl/rxe_pkg.sv",
+    "rtl/rxe.sv",
+    "rtl/rxe_aes_engine.sv",
+    "rtl/rxe_aes_inverse_first.sv",
+    "rtl/rxe_aes_inverse_second.sv",
+    "rtl/rxe_ahb.sv",
+    "rtl/rxe_clock_gate.sv",
+    "rtl/rxe_regs.sv",
+    "rtl/rxe_reset_sync.sv",
+    "rtl/rxe_sram_256x128.sv",
+    "rtl/rxe_sram_256x256.sv",
+    "rtl/rxe_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.74,
+      "target_ns": 0.74
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxe_tb",
+    "files": [
+      "models/fakeram_256x128.v",
+      "models/fakeram7_256x256.v",
+      "models/ICGx1_ASAP7_75t_R.v",
+      "tb/rxe_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rxe_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rxe_func.sdc",
+      "constraints/rxe_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_payload_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "FIPS 197, Advanced Encryption Standard",
+      "IEEE Std 1619-2018, Cryptographic Protection of Data on Block-Oriented Storage Devices",
+      "Ahn and Shin, An Efficient Hardware Implementation of AES Rijndael Block Cipher Algorithm, 2002",
+      "Okada, Torii and Hasebe, AES hardware implementation for smart cards"
+    ]
+  }
+}

@@ -1,0 +1,341 @@
+Wivenhoe-RXE design plan
+========================
+
+Wivenhoe-RXE is the receive crypto engine of one 64GFC port of a
+self-encrypting host bus adapter. It takes the port's frames from the link
+layer on a 128-bit stream, merges each frame with the ciphertext that its
+exchange's previous frame left unfinished, cuts the payload into 16-byte
+blocks around the 8-byte protection information (PI) field of every 520-byte
+sector, decrypts the blocks with XTS-AES-128 or XTS-AES-256, checks the T10
+guard CRC and tags on the plaintext, and writes the plaintext into host memory
+through a 128-bit write stream. The chip holds two copies, one per port, so
+the block is hardened once as the flat level ``rxe`` and placed twice.
+
+The block runs at 1.35 GHz (740 ps) at the slow corner (SS, 0.63 V, 100 C)
+on ASAP7, with 14 SRAM macros and about 80,000 cells. The ports, registers
+and their behaviour are specified in the interface specification
+(``doc/interface.rst``). This plan explains how the engine meets it.
+
+Data flow
+---------
+
+A frame passes these units in order:
+
+=============================  ======================  ==============================================================
+Unit                           Module                  Job
+=============================  ======================  ==============================================================
+Intake and context pipeline    ``rxe_intake``          link registers, frame parse, context controller of the 12 context SRAMs, forwarding
+Realigner with tweak update    ``rxe_realign``         residual merge, 16-byte blocks, PI fields, tweak times alpha, tweak requests
+Engine array                   ``rxe_engine_array``    dispatch, key SRAMs, key and block distribution, in-order retire
+AES round engines              ``rxe_aes_engine`` x N  two-stage iterative round, two blocks in flight, key schedule on the fly
+PI checker                     ``rxe_pi_check``        CRC-16 T10-DIF over 16 bytes a cycle, tag checks, status
+Placement writer               ``rxe_place``           16-byte aligned beats with byte strobes, status after data
+Register port                  ``rxe_ahb``, ``rxe_regs``  AHB-Lite slave, command crossing, key and context writes, counters
+=============================  ======================  ==============================================================
+
+The intake holds a frame's first word while it reads the exchange's three
+context words (tweak, residual and context record) from bank ``xid[1:0]`` at
+word ``xid[9:2]``. The realigner then merges the residual bytes with each
+input word in one cycle. One word can complete a sector's last block and carry
+the sector's whole PI field, so the realigner has a block lane and a PI lane
+and emits up to one 16-byte block and one 8-byte PI field a cycle. A frame
+that starts on a sector boundary needs this every 65 words, since two sectors
+bring 66 items in 65 words.
+
+Every block carries its tweak, and the realigner multiplies the tweak by alpha
+for the next block. Blocks go to the engine array, and every item (frame
+header, block, PI field, frame end) goes into an in-order descriptor queue.
+The retire stage takes the engines' results in dispatch order and joins them
+to the queue, so the PI checker and the writer see each frame's bytes in their
+original order. A frame header carries the 64-bit addresses once, and the
+writer counts the address up from there.
+
+XTS decryption is P = D_K1(C xor T) xor T with T = E_K2(DUN) times alpha^j
+for block ``j`` of the data unit (IEEE Std 1619-2018, section 5.3). The engine
+array whitens the block with T before and after the engine. The engines also
+encrypt, and a tweak request (E_K2 of a DUN) is dispatched like a data block.
+Its result goes straight back to the realigner, out of order, with the
+request's tag and exchange.
+
+Tweak requests
+~~~~~~~~~~~~~~
+
+A block can only be dispatched once its tweak is known, so the tweak of each
+data unit is asked for early:
+
+* When the first block of a sector is dispatched, the realigner asks for the
+  next data unit's tweak, E_K2(DUN + 1). A sector takes at least 78 cycles to
+  dispatch at full engine load, against a tweak latency of about 35 cycles.
+* A frame that starts inside a sector's data asks for E_K2(DUN + 1) as its
+  first item.
+* At the end of a frame the stored tweak is marked valid only when the tweak
+  of the exchange's next block is known. That is the running tweak when the
+  next block is in the current sector, or the returned E_K2(DUN + 1) when it
+  is block 0 of the next sector. Otherwise the tweak is stored invalid, and
+  then the next block is always block 0 of its sector.
+* A frame that starts with an invalid tweak asks for E_K2 of the next block's
+  sector first and waits for it.
+
+A new exchange pays one tweak latency before its first block. Each request
+carries its exchange and a tag, and a result that comes back after its frame
+has ended is dropped. The third rule covers two cases that the first two leave
+open: a frame that ends in the PI field with the next tweak still outstanding,
+and a short frame that ends in the first 15 bytes of a sector before that
+sector's tweak has returned.
+
+Context memories
+----------------
+
+================  ========================  =====  ======================================  ===========================
+Group             Macro                     Count  Word                                    Written by
+================  ========================  =====  ======================================  ===========================
+Tweak             ``fakeram_256x128``       4      tweak of the exchange's next block      intake at frame end
+Residual          ``fakeram_256x128``       4      up to 15 ciphertext or 7 PI bytes        intake at frame end
+Context record    ``fakeram_256x128``       4      record fields (interface specification)  intake, PI checker, firmware
+Tweak key         ``fakeram7_256x256``      1      K2 of each key slot                     firmware
+Data key          ``fakeram7_256x256``      1      last round keys of K1                   firmware
+================  ========================  =====  ======================================  ===========================
+
+The 1,024 exchanges are spread over four banks by ``xid[1:0]``, so
+back-to-back frames of different exchanges rarely meet on one bank. The
+residual count follows from the sector offset (offset mod 16 in the data
+part, offset minus 512 in the PI field), so it is not stored.
+
+The macros have no write mask, so a record update is a read followed later by
+a write of the merged word. Two units update different fields of the same
+record: the intake (offset, DUN, tweak valid, carry address) at the end of a
+frame, and the PI checker (guard CRC, address error) when the frame retires,
+which can be hundreds of cycles later. If each read the word and wrote it back
+whole, the later write would undo the earlier one's fields. We therefore send
+every update with a field mask into a pending-write buffer, keyed by exchange.
+The controller merges an exchange's pending masks in arrival order into one
+read-merge-write of that record, which nothing else can interleave. The
+buffer forwards its fields to every later read of the same exchange, so no
+read returns a stale field.
+
+The intake's frame-start read has priority over everything else at its bank.
+The realigner also hands its end-of-frame state straight to a following frame
+of the same exchange. A frame therefore sees its exchange's updated context at
+most 5 cycles after the previous frame's last word, whatever else the bank is
+doing. Back-to-back frames of one exchange are normal traffic, so this bound
+is part of the specification.
+
+After a core reset the controller writes zero into all 1,024 records, four
+banks at once in 256 cycles, with ``link_ready`` low. Frames of exchanges set
+up before the reset are then dropped and counted until firmware sets them up
+again.
+
+AES engines
+-----------
+
+Each engine is one AES round in two register stages, after "An Efficient
+Hardware Implementation of AES Rijndael Block Cipher Algorithm" (Ahn and
+Shin, section III). Stage one holds the inverse affine map (decryption),
+ShiftRows or InvShiftRows and the first half of the GF(2^8) inversion. Stage
+two holds the second half of the inversion, the affine map (encryption),
+MixColumns or InvMixColumns and AddRoundKey. The S-box and the inverse S-box
+share one inversion per byte, as in "AES hardware implementation for smart
+cards" (Okada, Torii and Hasebe, section 3.1). The inversion is computed in a
+composite field, which splits naturally into two halves at the stage
+register.
+
+Two blocks alternate between the stages, so an engine finishes two blocks
+every 2 Nr cycles, and a slot takes a new block in the cycle after its block's
+last round. A slot therefore turns over every 2 Nr + 1 cycles.
+
+The key schedule runs beside the data on four forward S-boxes per engine. It
+runs backward from the last round keys for decryption and forward from K2 for
+tweak encryption, one round key per block every two cycles. Firmware writes
+K1 already expanded to its last round keys (round keys 13 and 14 for
+AES-256, round key 10 for AES-128), so the engines store no expanded key.
+
+Throughput
+~~~~~~~~~~
+
+N engines give 2N / (2 Nr + 1) blocks a cycle. The link delivers 51.2 Gb/s of
+payload, of which 512/520 is ciphertext (50.4 Gb/s). One tweak encryption
+per 512-byte data unit and about one more per 2,048-byte frame add about 4%.
+
+=====  ===========  ===========  ================================
+N      AES-256      AES-128      AES-256 ciphertext at 1.35 GHz
+=====  ===========  ===========  ================================
+4      0.276        0.381        47.7 Gb/s (short of 52.4 Gb/s)
+5      0.345        0.476        59.6 Gb/s
+6      0.414        0.571        71.5 Gb/s
+7      0.483        0.667        83.4 Gb/s
+=====  ===========  ===========  ================================
+
+N is the top-level parameter ``ENGINES`` (3 to 7). It is set after the first
+synthesis to bring the synthesized cell count nearest 80,000, and the
+floorplan is drawn for that N with the engines in two columns of ceil(N/2)
+and floor(N/2).
+
+Clocks, resets and modes
+------------------------
+
+=============  ========  =======================  ==========================================
+Clock          Period    Uncertainty (setup/hold)  Sinks
+=============  ========  =======================  ==========================================
+``core_clk``   740 ps    22 ps / 8 ps             everything but the AHB-Lite slave
+``fab_clk``    2.0 ns    60 ps / 8 ps             the AHB-Lite slave and its half of the crossing
+=============  ========  =======================  ==========================================
+
+The two clocks are asynchronous. The only paths between them are the command
+crossing of the register port (two-flop synchronisers on the request and
+acknowledge levels, with the payload held in registers that change only with
+a new command or response) and the synchronised core reset. They are bounded
+by one core period with a maximum delay, and have no hold check.
+
+In the ``func`` mode both clocks run at their periods with ``scan_en`` and
+``scan_mode`` low. In the ``shift`` mode both run at 4.0 ns (250 MHz) with
+both high.
+
+Each reset port is synchronised by two flip-flops in each domain it resets,
+for assertion as well as release. The logic and the handshake outputs of a
+domain then enter reset in the same cycle. An asynchronously asserted reset
+would drop ``link_ready`` inside the link layer's setup window, and would
+reset some of the block's registers one cycle before others. The synchronous
+assertion costs two cycles of latency, which the minimum reset length of
+32 ns covers with margin (two ``fab_clk`` cycles for the synchroniser, two for
+the command handshake in each direction and two more to settle). Every
+other flip-flop has a synchronous reset, because no ASAP7 scan flip-flop has
+an asynchronous one. In ``scan_mode`` each synchroniser passes its port
+straight through.
+
+Timing budgets
+--------------
+
+The slow corner sets every limit, with 5% on-chip variation on cells and nets
+and hold also checked at the fast corner. The SRAM views are typical only
+(218 ps clock to output, 50 ps setup), so they get a 10% derate, and every
+figure that rests on them is an estimate. A read is one cycle: the address
+register feeds the macro directly and the read data goes straight into a
+register. That leaves 740 - 22 - 240 = 478 ps for the read data's wire and
+the register's setup, and about 400 ps for the address path into the macro.
+
+The tightest logic stages are one half round with its part of the inversion,
+the realigner's merge and byte select, the 128-bit CRC step and the context
+forwarding compare. Long paths are cut in the RTL until the placed design
+meets timing at the slow corner within about 5% of the period (37 ps), with
+scan, clock gates, variation and uncertainty in.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock's insertion delay does not eat into them. Each port register must stay
+within 30 ps of that mean.
+
+===========================  =========  ==========  ======================================
+Interface                    Input      Output      Note
+===========================  =========  ==========  ======================================
+Link (west)                  300 ps     300 ps      boundary registers behind the pins
+Placement and status (east)  300 ps     370 ps      ready inputs as from a core-clocked neighbour
+AHB-Lite (north)             1.0 ns     0.9 ns      against ``fab_clk``
+Scan (south)                 1.0 ns     1.0 ns      25% of the 4.0 ns shift period
+===========================  =========  ==========  ======================================
+
+Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall, sized so that the
+standard cells and macros fill 60% of the core at placement start. The plan's
+estimate was 80,000 cells of about 0.14 um2 each (11,200 um2) and
+22,440 um2 of macros (twelve 16.72 x 84 um and two 33.25 x 84 um), which
+gives a core of 56,000 um2, about 300 um by 187 um. The floorplan script
+computes the size from the synthesized area.
+
+The macros are 84 um tall, so two rows of them leave a band of about 19 um,
+and no stack of them can repeat across the height. They sit in two rows in the
+west half, flush with the south and north core edges. Each row holds three
+back-to-back pairs of 256x128 macros, whose pins face 5 um channels, and at
+its east end one 256x256 macro, mirrored so that its pins face the logic. A
+row is then about 154 um long. The south row holds banks 0 and 1 of each
+context group and the tweak-key macro, and the north row banks 2 and 3 and
+the data-key macro.
+
+The logic fills the east part at full height in data-flow order from west to
+east: intake and context controller against the memory rows, the realigner,
+the dispatch between the two key macros, the N engines in two columns, and
+then retire, PI checker and writer against the east edge. The band between
+the rows holds the SRAM read registers and bank muxes, and at its west end the
+link boundary registers right behind the link pins. About 1,200 context
+signals and 274 link signals cross the rows on M6, against about 1,970 free
+M6 tracks over the rows (2 x 84 um / 0.064 um x 3/4).
+
+Link pins are on the west edge, placement and status pins on the east edge,
+AHB-Lite pins on the north edge above the AHB logic, and scan pins on the
+south edge. ``core_clk`` enters at the southwest corner and ``core_rst_n``
+on the west edge near it.
+
+Routing and power
+-----------------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. Every fourth M6
+and M7 track, counted from the die origin, is kept empty for the chip's
+routing of the other port over the block, with routing blockages from the
+floorplan on. The power grid is M1 and M2 rails, M5 straps across logic and
+macros (which also meet the macros' M4 rails), and M8 and M9 straps. The M5 to
+M8 via stacks use only M6 and M7 tracks that are not reserved. The block's
+supply pins are its M9 straps.
+
+Static IR drop must stay within 3% of the supply on each rail. The macros are
+taken at 3 mW per 256x128 and 5 mW per 256x256 (46 mW in all, estimates).
+
+Clock tree
+----------
+
+``core_clk`` enters at the southwest corner. Its trunk runs north over the
+south macro row on M7 to the band, east along the band on M6 with LVT or SLVT
+buffers, and then as a balanced tree on M6 and M7 down to the cluster drivers.
+Only the cluster drivers' nets use M1 to M5, and no trunk net runs more than
+10 um below M6. The insertion delay from the pin must stay within 380 ps and
+the skew within 60 ps. The SRAM clock pins are hung on the register tree after
+it is built, so that the tree builder does not put them on a macro tree of
+their own. ``fab_clk`` enters on the north edge and drives only the AHB-Lite
+logic beside it.
+
+Design for manufacturing
+------------------------
+
+The yield review's rules are applied to the installed kit at build time, in
+scripts, and only tighten it:
+
+* one site of placement padding on each side of every cell master with five
+  or more signal pins, which also binds the cells that repair adds;
+* the reserved M6 and M7 tracks;
+* clock trunks on M6 and M7.
+
+The DFM report is written from the routed database and shows that no block
+wire or via is on a reserved track, that every listed cell is still padded
+after repair, and that no clock trunk run below M6 is longer than 10 um.
+
+Test
+----
+
+Scan is full scan with 16 chains, each inside one clock domain. The flops are
+swapped for scan flops after the floorplan and stitched by location after
+global placement. Every gated register bank uses ``rxe_clock_gate``, an ICG
+cell whose test enable is ``scan_en``. The reset synchronisers' flip-flops are
+outside the chains.
+
+Verification
+------------
+
+The reference model and the self-checking top-level testbench are written from
+the interface specification. The model is checked against known-answer
+vectors from FIPS 197 (Appendix C) and IEEE Std 1619-2018 (Annex B). The
+testbench's runs cover the design review's findings (see
+``doc/design_review.rst``), and one of them is a sustained AES-256 workload
+that measures the throughput and gives the activity for power.
+
+Risks
+-----
+
+* The key and block fan-out from the dispatch to N engines spread across the
+  east part. The distribution is pipelined with a register stage near each
+  column of engines.
+* The realigner's 128-bit merge and select in front of the engines.
+* The clock crossing from the corner within 380 ps on M6 and M7, with a
+  quarter of their tracks reserved.
+* The routing of 14 macros' pins over M6, the only horizontal layer above the
+  macros.

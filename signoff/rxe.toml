@@ -1,0 +1,36 @@
+# Sign-off configuration of the level rxe
+include = "signoff/rxe.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/rxe/synth/rxe.v"
+def = "build/rxe/final/rxe.def"
+gds = "build/rxe/final/rxe.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["models/fakeram7_256x256.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rxe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxe_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "asynchronous reset ports, synchronised for assertion and release in each domain they reset"
