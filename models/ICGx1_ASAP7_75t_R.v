@@ -14,11 +14,13 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latched;
 
   // enable latch, transparent while the clock is low
+  /* verilator lint_off LATCH */
   always @(CLK or ENA or SE) begin
     if (!CLK) begin
       enable_latched = ENA | SE;
     end
   end
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latched;
 
