@@ -98,14 +98,17 @@ together with bytes carried from before. The engine ignores
 ``link_carry_addr`` when nothing is carried.
 
 The engine keeps bits 6:0 of the carried bytes' address in the exchange's
-context record. If ``link_carry_addr[6:0]`` differs from them, the engine
-still places the carried bytes at ``link_carry_addr`` and reports the
-address-rule error in the exchange's next status word.
+context record. It reports an address-rule error (``sts_err`` bit 3) for a
+frame that carries bytes when ``link_carry_addr[6:0]`` differs from them, and
+for a frame that completes no item and adds its bytes to carried ones when
+``link_addr[6:0]`` differs from bits 6:0 of the address right after the
+carried bytes. The bytes are placed all the same, at ``link_carry_addr``
+upwards.
 
 ``link_ready`` is low:
 
-* while ``core_rst_n`` is asserted, and for 2 cycles after it is asserted
-  (reset synchronisation), see `Resets`_;
+* from the second or third rising edge after ``core_rst_n`` falls (reset
+  synchronisation) until the reset ends, see `Resets`_;
 * after the core reset ends, until the context records are cleared (at most
   300 cycles after ``core_rst_n`` rises);
 * for a few cycles at the start of every frame, while the engine reads the
@@ -160,14 +163,14 @@ Bit    Name                  Set when
 0      guard                 guard checking is enabled and the CRC of the sector's plaintext differs from the guard tag
 1      application tag       application tag checking is enabled and the tag differs from the expected one
 2      reference tag         reference tag checking is enabled and the tag differs from ``DUN[31:0]``
-3      address rule          a frame of this exchange, since its previous status word, had a ``link_carry_addr`` that disagrees with the context record
+3      address rule          a frame of this exchange broke the carry address rule, see `Link stream`_
 =====  ====================  ================================================================
 
 A received application tag of 0xFFFF means that the sector was never written
 with protection information (T10 Type 1 escape). Bits 0 to 2 are then zero
-for that sector, whatever the other fields hold. Bit 3 is reported in the
-first status word of the exchange sent after the frame that caused it, and
-only once.
+for that sector, whatever the other fields hold. Bit 3 is reported once, in
+the status of the first sector of the exchange whose PI field is completed by
+the frame that broke the rule or by a later frame.
 
 Registers
 ---------
@@ -278,18 +281,21 @@ Resets
 
 Each reset port is synchronised into the domains it resets by two flip-flops,
 for assertion and release alike, so the logic and the handshake outputs of a
-domain enter and leave reset in the same cycle, two cycles after the port
-changes. Each reset must be held low for at least 32 ns (16 ``fab_clk``
+domain enter and leave reset in the same cycle, at the second or third rising
+edge after the port changes. At power-up the synchronisers start in an
+unknown state, so the handshake outputs are unknown until that edge. The
+neighbours must hold their own ``valid`` and ``ready`` low until their
+resets end, which at power-up is later than that edge. Each reset must be held low for at least 32 ns (16 ``fab_clk``
 cycles) with both clocks running. In ``scan_mode`` the synchronisers pass the
 ports straight through.
 
 While the core side is in reset, ``link_ready``, ``dma_valid`` and
 ``sts_valid`` are low, so no transfer happens on those streams. Every frame,
 block and status in flight is dropped, and the dropped-frame counter is
-cleared. Keys and context records stay in their memories, but after the reset
-the engine clears the valid bit of every context record, with ``link_ready``
-low (256 cycles), so frames of exchanges that were set up before the reset are
-dropped and counted until firmware sets them up again. ``STATUS.READY`` reads
+cleared. Keys stay in their memory, but after the reset the engine writes
+zero into every context record, with ``link_ready`` low (256 cycles), so
+frames of exchanges that were set up before the reset are dropped and counted
+until firmware sets them up again. ``STATUS.READY`` reads
 1 once the clear is done. The fabric side sees the core reset through its own
 synchroniser and ends every command with ERROR while it lasts.
 
