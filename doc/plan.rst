@@ -113,6 +113,14 @@ read-merge-write of that record, which nothing else can interleave. The
 buffer forwards its fields to every later read of the same exchange, so no
 read returns a stale field.
 
+The guard CRC and the address-error flag belong to the PI checker alone. It
+reads them when a frame header reaches it and writes them back at the frame's
+end. Retire is in order, so the previous frame's write-back is already in the
+pending buffer when the next frame's header asks, and the intake never
+supplies these two fields. A CRC read by the intake at frame start would be
+stale for most frames, since every 2,048-byte frame boundary splits a
+sector.
+
 The intake's frame-start read has priority over everything else at its bank.
 The realigner also hands its end-of-frame state straight to a following frame
 of the same exchange. A frame therefore sees its exchange's updated context at
@@ -140,8 +148,10 @@ composite field, which splits naturally into two halves at the stage
 register.
 
 Two blocks alternate between the stages, so an engine finishes two blocks
-every 2 Nr cycles, and a slot takes a new block in the cycle after its block's
-last round. A slot therefore turns over every 2 Nr + 1 cycles.
+every 2 Nr cycles. A slot takes its next block in the cycle of its block's
+last round, because the result leaves through an output register of its own
+and the round register is free at once. A slot therefore turns over every
+2 Nr cycles, and a block's latency is 2 Nr + 1 cycles (29 for AES-256).
 
 The key schedule runs beside the data on four forward S-boxes per engine. It
 runs backward from the last round keys for decryption and forward from K2 for
@@ -152,18 +162,20 @@ AES-256, round key 10 for AES-128), so the engines store no expanded key.
 Throughput
 ~~~~~~~~~~
 
-N engines give 2N / (2 Nr + 1) blocks a cycle. The link delivers 51.2 Gb/s of
-payload, of which 512/520 is ciphertext (50.4 Gb/s). One tweak encryption
-per 512-byte data unit and about one more per 2,048-byte frame add about 4%.
+N engines give N / Nr blocks a cycle, so N engines decrypt N blocks every
+14 cycles on AES-256. The link delivers 51.2 Gb/s of payload, of which
+512/520 is ciphertext (50.4 Gb/s). One tweak encryption per 512-byte data
+unit and about one more per 2,048-byte frame add about 4%, so the engines
+must give 52.4 Gb/s.
 
-=====  ===========  ===========  ================================
-N      AES-256      AES-128      AES-256 ciphertext at 1.35 GHz
-=====  ===========  ===========  ================================
-4      0.276        0.381        47.7 Gb/s (short of 52.4 Gb/s)
-5      0.345        0.476        59.6 Gb/s
-6      0.414        0.571        71.5 Gb/s
-7      0.483        0.667        83.4 Gb/s
-=====  ===========  ===========  ================================
+=====  =================  =================  ================================
+N      AES-256 (blocks)   AES-128 (blocks)   AES-256 ciphertext at 1.35 GHz
+=====  =================  =================  ================================
+4      0.286              0.400              49.4 Gb/s (short of 52.4 Gb/s)
+5      0.357              0.500              61.7 Gb/s
+6      0.429              0.600              74.1 Gb/s
+7      0.500              0.700              86.4 Gb/s
+=====  =================  =================  ================================
 
 N is the top-level parameter ``ENGINES`` (3 to 7). It is set after the first
 synthesis to bring the synthesized cell count nearest 80,000, and the
@@ -183,7 +195,9 @@ Clock          Period    Uncertainty (setup/hold)  Sinks
 The two clocks are asynchronous. The only paths between them are the command
 crossing of the register port (two-flop synchronisers on the request and
 acknowledge levels, with the payload held in registers that change only with
-a new command or response) and the synchronised core reset. They are bounded
+a new command or response), the core side's ready level behind
+``STATUS.READY`` (a two-flop synchroniser) and the core reset, synchronised
+into the fabric domain. They are bounded
 by one core period with a maximum delay, and have no hold check.
 
 In the ``func`` mode both clocks run at their periods with ``scan_en`` and

@@ -1,0 +1,253 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, before any design work,
+by reviewers who had no part in it. They worked concrete cases through it and
+reported only the faults they could show. A second review worked through the
+plan again, and the changes that its findings brought were reviewed in the
+same way. Each row gives the failing case, its severity, the fix now in the
+plan or the interface specification, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Back-to-back 2,048-byte frames of one exchange: 2048 mod 520 = 488,
+       so frame 0 ends 8 bytes into block 30 of sector 3, and frame 1 reaches
+       sector 4 with no request for its tweak. A 2,080-byte frame ends at the
+       sector end and would store T times alpha^32 as valid.
+     - critical
+     - A frame that starts inside a sector's data asks for E_K2(DUN + 1)
+       first. At frame end the tweak is stored valid only if the next block's
+       tweak is known. Requests carry exchange and tag, and late results are
+       dropped.
+     - bench ``back2back``
+   * - R2
+     - Leftover bytes placed at an address taken from the next frame, outside
+       the buffer when host pages are not contiguous.
+     - critical
+     - Superseded by C1: the link layer gives the carried bytes' address in
+       ``link_carry_addr``. The record keeps bits 6:0 of it, and a frame whose
+       carry address disagrees is reported (``sts_err`` bit 3).
+     - bench ``carry``
+   * - R3
+     - Frame A's context is written back, its blocks are in flight, and a
+       core reset pulses. Frame B of the same exchange, accepted right after
+       release, would continue from A's advanced context.
+     - critical
+     - After release the controller clears every record's valid bit
+       (256 cycles) with ``link_ready`` low. Frames of an invalid exchange are
+       consumed, not placed, and counted with their exchange index.
+     - bench ``core_reset``
+   * - R4
+     - Exchanges 0 and 4 share bank 0. A read-modify-write of exchange 4 by the
+       PI checker delays the context read of exchange 0's next frame past the
+       5-cycle bound.
+     - critical
+     - The intake's frame-start read has priority at its bank. Updates wait
+       in the pending-write buffer and are forwarded. The realigner hands its
+       end-of-frame state straight to the next frame of the same exchange.
+     - bench ``back2back`` (turnaround assertion with bank conflicts and
+       firmware context writes)
+   * - R5
+     - Output budgets with the full insertion delay added: ``link_ready`` at
+       317 ps against 300 ps.
+     - accepted in part
+     - Port budgets count from the mean clock arrival at the port registers.
+       The link boundary registers sit at the west end of the band behind the
+       pins, and every port register stays within 30 ps of the mean.
+     - sign-off timing (port budgets and port-register skew), both modes
+   * - R6
+     - ``dma_ready`` low for 50 cycles with ``sts_ready`` high: a sector's
+       status would be accepted while its last bytes are still held.
+     - major
+     - A status word goes out only after the beat with its sector's last
+       byte has been accepted.
+     - bench ``backpressure``
+   * - R7
+     - A command crossing the clocks when one side is reset: a read waits
+       forever, a fabric reset half-zeroes a key write, or a core reset clears
+       read data that then returns as OKAY.
+     - major
+     - The core reset is also synchronised into the fabric domain, where it
+       ends commands with ERROR. The crossing's payload registers have no
+       reset and change only with a new command or response.
+     - bench ``reset_min``
+   * - R8
+     - A registered ``link_ready`` hands over a word in the first cycle of a
+       reset, and the word is then discarded.
+     - major
+     - The handshake outputs are gated by the domain's reset after their
+       boundary registers. With C3 the gate uses the synchronised reset.
+     - bench ``core_reset`` (assertion that no handshake completes in reset)
+   * - R9
+     - A frame starting on a sector boundary brings 66 items in 65 words, so
+       one item a word falls behind.
+     - major
+     - The realigner has a block lane and a PI lane.
+     - bench ``peak``
+   * - R10
+     - The sizing rule picks seven engines from the plan's own estimates, but
+       the floorplan was drawn for six.
+     - major
+     - N is the value nearest 80,000 cells at first synthesis, and the
+       floorplan is drawn for that N in two engine columns.
+     - first synthesis run record (``runs/``)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 2,048-byte frames into 4 KiB pages. 4096 = 7 x 520 + 456 leaves
+       8 bytes carried into frame 3, which arrives on the next scatter-list
+       page at 0x58000. The low address bits match, so the merged block would
+       be written at 0x57FF8, outside the buffer, with a clean status.
+     - critical
+     - New port ``link_carry_addr`` with ``link_sop``: the carried bytes are
+       placed there, and the rest of the frame at ``link_addr``. The
+       contiguity rule is dropped.
+     - bench ``carry``
+   * - C2
+     - The PI checker and the intake both read exchange X's record, then both
+       write it back whole, so one of them loses the other's field (a false
+       guard error, or decryption at the wrong position).
+     - critical
+     - Updates carry field masks and are merged by one read-merge-write per
+       record that nothing interleaves. Pending fields are forwarded to reads.
+     - bench ``back2back``, ``mixed``
+   * - C3
+     - An asynchronously asserted reset drops ``link_ready`` inside the link
+       layer's setup window and resets some registers a cycle before others.
+     - major
+     - Each reset is synchronised for assertion as well as release, and the
+       port gating and all synchronous resets use the synchroniser's output.
+     - bench ``core_reset``, ``reset_min``; sign-off timing of the reset paths
+   * - C4
+     - An AES-256 exchange at byte 496 of sector n gets a 32-byte frame that
+       ends 8 bytes into sector n+1 before E_K2(n+1) returns. The next frame
+       starts inside the data and asks only for E_K2(n+2).
+     - major
+     - The tweak is stored valid at frame end only if the next block's tweak is
+       known, so invalid always means block 0 of a sector, and the next frame
+       asks for that sector's tweak first.
+     - bench ``short``
+   * - C5
+     - A key write in wait states when ``fab_rst_n`` is asserted: an idle
+       slave would answer OKAY and the write would be lost.
+     - major
+     - ``ahb_hreadyout`` is low during the fabric reset, and the slave leaves
+       reset with a two-cycle ERROR response.
+     - bench ``fab_reset``
+   * - C6
+     - Sectors that were never written carry all-ones PI and would report
+       guard and tag errors on a valid read.
+     - major
+     - A received application tag of 0xFFFF suppresses the guard,
+       application tag and reference tag errors of that sector (T10 Type 1).
+     - bench ``pi_errors``
+
+Review of the changes
+---------------------
+
+The fixes for C1 to C6 changed the architecture, so the plan and the interface
+specification were reviewed again in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Back-to-back 2,048-byte frames with guard checking: if the intake
+       supplied the guard CRC at frame start, it would read it long before the
+       previous frame retires and writes it, so every split sector would
+       report a false guard error.
+     - critical
+     - The PI checker alone reads the CRC and the address-error flag, when
+       the frame header reaches it, and writes them back at frame end. Retire
+       is in order, so the previous write-back is already pending and is
+       forwarded.
+     - bench ``back2back``
+   * - D2
+     - Frame Z of an AES-256 exchange starts at offset 480, is 56 bytes long
+       and completes block 0 of the next sector at its last word, about 30
+       cycles before that sector's tweak returns. Holding Z until then delays
+       the next frame's context by about 27 cycles, and closing Z would drop
+       the tweak and leave the block undispatched.
+     - major
+     - See the status in the last section.
+     - bench ``short``
+   * - D3
+     - The fabric reset ends at edge r and an access to ``ID`` is sampled at
+       r+1, inside the two-cycle ERROR, so it ends with a one-cycle ERROR. An
+       IDLE with ``ahb_hsel`` high across the reset also gets an ERROR.
+     - major
+     - A flag that follows the bus in every cycle, in reset too, marks a
+       transfer in its data phase. Only such a transfer waits in reset and
+       gets the two-cycle ERROR after it. Otherwise the slave is idle at once.
+     - bench ``fab_reset``, unit testbench of the register port
+   * - D4
+     - At power-up both flip-flops of a reset synchroniser can start at 1, so
+       the handshake outputs are live for two edges while the reset port is
+       low.
+     - major
+     - The interface specification requires the neighbours to keep ``valid``
+       and ``ready`` low until their own resets end, which covers the two
+       edges. The synchronous assertion (C3) stays.
+     - bench ``reset_min`` (random start)
+   * - D5
+     - With the assertion synchronised, ``link_ready`` stays high at the first
+       one or two edges after ``core_rst_n`` falls.
+     - minor
+     - The interface specification states the second or third edge.
+     - bench ``core_reset``
+   * - D6
+     - ``STATUS.READY`` needs the clear-done level in the fabric domain, a
+       third crossing.
+     - minor
+     - It crosses through a two-flop synchroniser, and the plan lists it.
+     - sign-off crossings
+   * - D7
+     - The plan zeroes whole records after a core reset, while the interface
+       specification cleared only the valid bit.
+     - minor
+     - The interface specification now zeroes whole records.
+     - bench ``core_reset``
+   * - D8
+     - The status word that carries the address-rule bit was given two
+       different ways.
+     - minor
+     - Bit 3 goes with the first sector whose PI field is completed by the
+       offending frame or a later one.
+     - bench ``carry``
+   * - D9
+     - A short frame on another page adds its bytes to carried ones, so the
+       carried bytes are no longer contiguous and part of them land outside
+       the buffer.
+     - minor
+     - A frame that completes no item and adds to carried bytes is checked
+       against the carried bytes' end address, and reported with bit 3.
+     - bench ``carry``
