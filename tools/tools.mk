@@ -1,0 +1,17 @@
+# Tool commands of the flow: synthesis by gatesyn, layout by laypnr, equivalence by eqcheck
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# $(call synthesize,FILE_LIST,SDC,OUTPUT_FOLDER,PARAMETERS)
+synthesize = $(GATESYN) tools/synth.tcl rxe $(1) $(2) $(3) "$(4)"
+
+# $(call lay_out,SCRIPT)
+lay_out = $(LAYPNR) -exit $(1)
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version
+
+.PHONY: tool-versions
+tool-versions:
+	@$(TOOL_VERSIONS)
