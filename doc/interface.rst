@@ -41,37 +41,37 @@ reflection and no final inversion (the check value of the ASCII string
 Ports
 -----
 
-==========================  =====  ====  ========================================================
-Port                        Dir    Bits  Meaning
-==========================  =====  ====  ========================================================
-``link_valid``              in     1     a word is offered
-``link_ready``              out    1     the engine takes the word
-``link_sop``                in     1     first word of a frame
-``link_eop``                in     1     last word of a frame
-``link_data``               in     128   payload bytes
-``link_last_bytes``         in     4     valid bytes minus one in the ``link_eop`` word
-``link_xid``                in     10    exchange index, valid with ``link_sop``
-``link_addr``               in     64    host address of the frame's first payload byte, valid with ``link_sop``
-``link_carry_addr``         in     64    host address of the first carried byte, valid with ``link_sop``
-``dma_valid``               out    1     a beat is offered
-``dma_ready``               in     1     the DMA block takes the beat
-``dma_addr``                out    64    host address of byte 0 of the beat, bits 3:0 zero
-``dma_data``                out    128   beat bytes
-``dma_strb``                out    16    bit ``i`` set: byte ``i`` is written
-``dma_last``                out    1     last beat of a frame's placement
-``dma_xid``                 out    10    exchange of the beat
-``sts_valid``               out    1     a status word is offered
-``sts_ready``               in     1     the exchange manager takes it
-``sts_xid``                 out    10    exchange of the sector
-``sts_dun``                 out    64    DUN of the sector
-``sts_err``                 out    4     error bits, see `Status stream`_
-``ahb_*``                   \-     \-    AHB-Lite slave, see `Registers`_
-``core_clk``, ``fab_clk``   in     1     clocks
-``core_rst_n``              in     1     core reset, active low, asynchronous
-``fab_rst_n``               in     1     fabric reset, active low, asynchronous
-``scan_en``, ``scan_mode``  in     1     test controls, low in functional use
-``scan_in``, ``scan_out``   in/out 16    scan chains
-==========================  =====  ====  ========================================================
+==========================  ======  ====  ========================================================
+Port                        Dir     Bits  Meaning
+==========================  ======  ====  ========================================================
+``link_valid``              in      1     a word is offered
+``link_ready``              out     1     the engine takes the word
+``link_sop``                in      1     first word of a frame
+``link_eop``                in      1     last word of a frame
+``link_data``               in      128   payload bytes
+``link_last_bytes``         in      4     valid bytes minus one in the ``link_eop`` word
+``link_xid``                in      10    exchange index, valid with ``link_sop``
+``link_addr``               in      64    host address of the frame's first payload byte, valid with ``link_sop``
+``link_carry_addr``         in      64    host address of the first carried byte, valid with ``link_sop``
+``dma_valid``               out     1     a beat is offered
+``dma_ready``               in      1     the DMA block takes the beat
+``dma_addr``                out     64    host address of byte 0 of the beat, bits 3:0 zero
+``dma_data``                out     128   beat bytes
+``dma_strb``                out     16    bit ``i`` set: byte ``i`` is written
+``dma_last``                out     1     last beat of a frame's placement
+``dma_xid``                 out     10    exchange of the beat
+``sts_valid``               out     1     a status word is offered
+``sts_ready``               in      1     the exchange manager takes it
+``sts_xid``                 out     10    exchange of the sector
+``sts_dun``                 out     64    DUN of the sector
+``sts_err``                 out     4     error bits, see `Status stream`_
+``ahb_*``                   \-      \-    AHB-Lite slave, see `Registers`_
+``core_clk``, ``fab_clk``   in      1     clocks
+``core_rst_n``              in      1     core reset, active low, asynchronous
+``fab_rst_n``               in      1     fabric reset, active low, asynchronous
+``scan_en``, ``scan_mode``  in      1     test controls, low in functional use
+``scan_in``, ``scan_out``   in/out  16    scan chains
+==========================  ======  ====  ========================================================
 
 Link stream
 -----------

@@ -21,17 +21,17 @@ Data flow
 
 A frame passes these units in order:
 
-=============================  ======================  ==============================================================
-Unit                           Module                  Job
-=============================  ======================  ==============================================================
-Intake and context pipeline    ``rxe_intake``          link registers, frame parse, context controller of the 12 context SRAMs, forwarding
-Realigner with tweak update    ``rxe_realign``         residual merge, 16-byte blocks, PI fields, tweak times alpha, tweak requests
-Engine array                   ``rxe_engine_array``    dispatch, key SRAMs, key and block distribution, in-order retire
-AES round engines              ``rxe_aes_engine`` x N  two-stage iterative round, two blocks in flight, key schedule on the fly
-PI checker                     ``rxe_pi_check``        CRC-16 T10-DIF over 16 bytes a cycle, tag checks, status
-Placement writer               ``rxe_place``           16-byte aligned beats with byte strobes, status after data
-Register port                  ``rxe_ahb``, ``rxe_regs``  AHB-Lite slave, command crossing, key and context writes, counters
-=============================  ======================  ==============================================================
+=============================  ==========================  ==============================================================
+Unit                           Module                      Job
+=============================  ==========================  ==============================================================
+Intake and context pipeline    ``rxe_intake``              link registers, frame parse, context controller of the 12 context SRAMs, forwarding
+Realigner with tweak update    ``rxe_realign``             residual merge, 16-byte blocks, PI fields, tweak times alpha, tweak requests
+Engine array                   ``rxe_engine_array``        dispatch, key SRAMs, key and block distribution, in-order retire
+AES round engines              ``rxe_aes_engine`` x N      two-stage iterative round, two blocks in flight, key schedule on the fly
+PI checker                     ``rxe_pi_check``            CRC-16 T10-DIF over 16 bytes a cycle, tag checks, status
+Placement writer               ``rxe_place``               16-byte aligned beats with byte strobes, status after data
+Register port                  ``rxe_ahb``, ``rxe_regs``   AHB-Lite slave, command crossing, key and context writes, counters
+=============================  ==========================  ==============================================================
 
 The intake holds a frame's first word while it reads the exchange's three
 context words (tweak, residual and context record) from bank ``xid[1:0]`` at
