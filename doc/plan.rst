@@ -86,15 +86,15 @@ sector's tweak has returned.
 Context memories
 ----------------
 
-================  ========================  =====  ======================================  ===========================
-Group             Macro                     Count  Word                                    Written by
-================  ========================  =====  ======================================  ===========================
-Tweak             ``fakeram_256x128``       4      tweak of the exchange's next block      intake at frame end
-Residual          ``fakeram_256x128``       4      up to 15 ciphertext or 7 PI bytes        intake at frame end
-Context record    ``fakeram_256x128``       4      record fields (interface specification)  intake, PI checker, firmware
-Tweak key         ``fakeram7_256x256``      1      K2 of each key slot                     firmware
-Data key          ``fakeram7_256x256``      1      last round keys of K1                   firmware
-================  ========================  =====  ======================================  ===========================
+==============  ====================  =====  =======================================  ============================
+Group           Macro                 Count  Word                                     Written by
+==============  ====================  =====  =======================================  ============================
+Tweak           ``fakeram_256x128``   4      tweak of the exchange's next block       intake at frame end
+Residual        ``fakeram_256x128``   4      up to 15 ciphertext or 7 PI bytes        intake at frame end
+Context record  ``fakeram_256x128``   4      record fields (interface specification)  intake, PI checker, firmware
+Tweak key       ``fakeram7_256x256``  1      K2 of each key slot                      firmware
+Data key        ``fakeram7_256x256``  1      last round keys of K1                    firmware
+==============  ====================  =====  =======================================  ============================
 
 The 1,024 exchanges are spread over four banks by ``xid[1:0]``, so
 back-to-back frames of different exchanges rarely meet on one bank. The
