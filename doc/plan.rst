@@ -185,12 +185,12 @@ and floor(N/2).
 Clocks, resets and modes
 ------------------------
 
-=============  ========  =======================  ==========================================
+=============  ========  ========================  ===============================================
 Clock          Period    Uncertainty (setup/hold)  Sinks
-=============  ========  =======================  ==========================================
-``core_clk``   740 ps    22 ps / 8 ps             everything but the AHB-Lite slave
-``fab_clk``    2.0 ns    60 ps / 8 ps             the AHB-Lite slave and its half of the crossing
-=============  ========  =======================  ==========================================
+=============  ========  ========================  ===============================================
+``core_clk``   740 ps    22 ps / 8 ps              everything but the AHB-Lite slave
+``fab_clk``    2.0 ns    60 ps / 8 ps              the AHB-Lite slave and its half of the crossing
+=============  ========  ========================  ===============================================
 
 The two clocks are asynchronous. The only paths between them are the command
 crossing of the register port (two-flop synchronisers on the request and
