@@ -8,8 +8,16 @@
     "rtl/rxe_aes_inverse_second.sv",
     "rtl/rxe_ahb.sv",
     "rtl/rxe_clock_gate.sv",
+    "rtl/rxe_context_bank.sv",
+    "rtl/rxe_context_ctrl.sv",
+    "rtl/rxe_engine_array.sv",
+    "rtl/rxe_intake.sv",
+    "rtl/rxe_pi_check.sv",
+    "rtl/rxe_place.sv",
+    "rtl/rxe_realign.sv",
     "rtl/rxe_regs.sv",
     "rtl/rxe_reset_sync.sv",
+    "rtl/rxe_skid_buffer.sv",
     "rtl/rxe_sram_256x128.sv",
     "rtl/rxe_sram_256x256.sv",
     "rtl/rxe_sync.sv"
