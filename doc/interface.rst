@@ -299,12 +299,25 @@ until firmware sets them up again. ``STATUS.READY`` reads
 1 once the clear is done. The fabric side sees the core reset through its own
 synchroniser and ends every command with ERROR while it lasts.
 
-While the fabric side is in reset, ``ahb_hreadyout`` is low and
-``ahb_hresp`` is OKAY, so no transfer completes. When the reset ends, the
-slave gives one two-cycle ERROR response, which ends any transfer whose data
-phase was caught by the reset, and is idle from the next cycle on. A command
-that the core side had already taken is completed whole on the core side. The
-core keeps moving traffic through a fabric reset.
+The AHB-Lite slave keeps a flag that is set while a transfer to it is in its
+data phase. At every rising edge where ``ahb_hready`` is high, the flag is set
+if ``ahb_hsel`` is high and ``ahb_htrans`` is NONSEQ or SEQ, and cleared
+otherwise. It follows the bus in reset too, so it has no reset, and it is
+clear from the first such edge with the bus idle, as at power-up. While the
+fabric side is in reset, the slave takes no address phase. An address phase
+to it that is sampled in reset sets the flag, and the transfer waits, because
+``ahb_hreadyout`` is low while the flag is set. With the flag clear,
+``ahb_hreadyout`` is high, so IDLE and BUSY transfers and the transfers of
+other slaves go on through the reset. ``ahb_hresp`` is OKAY in reset, except
+that an ERROR response whose first cycle was already given still gets its
+second. When the reset ends with the flag set, the caught transfer gets the
+two-cycle ERROR response and changes nothing. With the flag clear, the slave
+is idle at once and serves an address phase in the first cycle after the
+reset as usual. On a bus whose ``ahb_hready`` is the slave's own
+``ahb_hreadyout``, a flag that powers up set holds the bus until the fabric
+reset ends, and is then cleared by an ERROR response that no transfer waits
+for. A command that the core side had already taken is completed whole on the
+core side. The core keeps moving traffic through a fabric reset.
 
 A command is never half done: a key or context word is written whole or not
 at all, whichever reset comes.

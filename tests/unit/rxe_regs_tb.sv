@@ -67,6 +67,25 @@ module rxe_regs_tb #(
   logic         ahb_hresp;
   logic [31:0]  ahb_hrdata;
 
+  // The rest of the bus is one other slave that answers every transfer with a
+  // zero-wait OKAY. The bus starts with the data phase at our slave, so that
+  // ahb_hready is its own ahb_hreadyout, as on a bus of one slave.
+  localparam logic [31:0] OTHER_RDATA = 32'h0e0e_0e0e;
+
+  logic         other_hsel = 1'b0;
+  logic         other_owner = 1'b0;
+  logic         bus_hready;
+  logic         bus_hresp;
+  logic [31:0]  bus_hrdata;
+
+  assign bus_hready = other_owner ? 1'b1 : ahb_hreadyout;
+  assign bus_hresp = other_owner ? 1'b0 : ahb_hresp;
+  assign bus_hrdata = other_owner ? OTHER_RDATA : ahb_hrdata;
+
+  always @(posedge fab_clk) begin
+    if (bus_hready) other_owner <= other_hsel;
+  end
+
   logic         cmd_req;
   logic [3:0]   cmd_op;
   logic [9:0]   cmd_index;
@@ -102,7 +121,7 @@ module rxe_regs_tb #(
     .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (ahb_hwrite),
     .ahb_hsize     (ahb_hsize),
-    .ahb_hready    (ahb_hreadyout),
+    .ahb_hready    (bus_hready),
     .ahb_hwdata    (ahb_hwdata),
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
@@ -147,10 +166,13 @@ module rxe_regs_tb #(
   );
 
   int errors = 0;
+  int errors_shown = 20;
+
+  initial void'($value$plusargs("errors_shown=%d", errors_shown));
 
   function automatic void fail(input string message);
     errors++;
-    if (errors <= 20) $display("error at %0t ps: %s", $time, message);
+    if (errors <= errors_shown) $display("error at %0t ps: %s", $time, message);
   endfunction
 
   // stand-in key memories, kept through the core reset
@@ -245,61 +267,91 @@ module rxe_regs_tb #(
     end
   endtask
 
-  // bus monitor: reset values, and the ERROR response after the fabric reset
-  logic fab_rst_at_edge = 1'b0;
-  int   cycles_out_of_reset = 0;
-
-  int   fab_edges = 0;
+  // edges since the fabric side left reset
+  int edges_out_of_reset = 0;
 
   always @(posedge fab_clk) begin
-    fab_rst_at_edge <= fab_rst_n;
-    fab_edges <= fab_edges + 1;
+    edges_out_of_reset <= fab_rst_n === 1'b1 ? edges_out_of_reset + 1 : 0;
   end
 
-  always @(negedge fab_clk) begin
-    if (fab_edges < 4) begin
-      cycles_out_of_reset = 0;
-    end else if (!fab_rst_at_edge) begin
-      cycles_out_of_reset = 0;
-      if (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b0) fail("bus response during the fabric reset");
-    end else begin
-      cycles_out_of_reset++;
-      if (cycles_out_of_reset == 1 && (ahb_hreadyout !== 1'b0 || ahb_hresp !== 1'b1)) fail("first ERROR cycle missing after the fabric reset");
-      if (cycles_out_of_reset == 2 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b1)) fail("second ERROR cycle missing after the fabric reset");
+  // AHB-Lite protocol monitor, from the second fabric edge on: the outputs are
+  // known, an ERROR response takes exactly two cycles, and with no transfer to
+  // our slave in its data phase (IDLE, BUSY or not selected) the answer is a
+  // zero-wait OKAY.
+  int   fab_edges = 0;
+  logic monitor_data_phase = 1'b0;
+  logic monitor_error_first = 1'b0;
+
+  always @(posedge fab_clk) begin
+    fab_edges <= fab_edges + 1;
+    if (fab_edges >= 1) begin
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        fail($sformatf("unknown outputs, ahb_hreadyout %b ahb_hresp %b", ahb_hreadyout, ahb_hresp));
+      end else if (monitor_error_first && !(ahb_hreadyout && ahb_hresp)) begin
+        fail("ERROR response without its second cycle");
+      end else if (!monitor_error_first && ahb_hreadyout && ahb_hresp) begin
+        fail("ERROR response without its first cycle");
+      end else if (!monitor_data_phase && (!ahb_hreadyout || ahb_hresp)) begin
+        fail("no zero-wait OKAY without a transfer in the data phase");
+      end
     end
+    monitor_error_first <= monitor_data_phase && ahb_hresp && !ahb_hreadyout;
+    if (bus_hready) monitor_data_phase <= ahb_hsel && ahb_htrans[1];
   end
 
   // AHB-Lite master, pipelined: each address phase overlaps the previous data phase
+  localparam int BURST_MAX = 64;
+
   int          burst_length;
-  logic [1:0]  burst_trans [16];
-  logic        burst_write [16];
-  logic [11:0] burst_addr [16];
-  logic [2:0]  burst_size [16];
-  logic [31:0] burst_wdata [16];
-  logic        burst_resp [16];
-  logic [31:0] burst_rdata [16];
-  int          burst_waits [16];
-  longint      burst_end [16];
+  logic        burst_other [BURST_MAX];
+  logic [1:0]  burst_trans [BURST_MAX];
+  logic        burst_write [BURST_MAX];
+  logic [11:0] burst_addr [BURST_MAX];
+  logic [2:0]  burst_size [BURST_MAX];
+  logic [31:0] burst_wdata [BURST_MAX];
+  logic        burst_resp [BURST_MAX];
+  logic [31:0] burst_rdata [BURST_MAX];
+  int          burst_waits [BURST_MAX];
+  longint      burst_end [BURST_MAX];
+  int          burst_after_reset [BURST_MAX];
+  bit          park_other = 1'b0;
   event        address_sampled;
 
+  // The master runs in a process of its own and run_burst only hands it the
+  // burst. Verilator inlines every task call, and a long process that it then
+  // splits can lose the join of a fork in it.
+  bit burst_request = 1'b0;
+
   task automatic run_burst();
-    int address_index = 0;
-    int data_index = -1;
-    int watchdog = 0;
-    bit error_first = 1'b0;
+    burst_request = 1'b1;
+    wait (!burst_request);
+  endtask
+
+  always begin
+    int address_index;
+    int data_index;
+    int watchdog;
+    bit error_first;
+    wait (burst_request);
+    address_index = 0;
+    data_index = -1;
+    watchdog = 0;
+    error_first = 1'b0;
     while (address_index < burst_length || data_index >= 0) begin
       @(negedge fab_clk);
       if (data_index >= 0) begin
         ahb_hwdata = burst_wdata[data_index];
       end
       if (address_index < burst_length) begin
-        ahb_hsel = 1'b1;
+        ahb_hsel = !burst_other[address_index];
+        other_hsel = burst_other[address_index];
         ahb_htrans = burst_trans[address_index];
         ahb_hwrite = burst_write[address_index];
         ahb_haddr = burst_addr[address_index];
         ahb_hsize = burst_size[address_index];
       end else begin
         ahb_hsel = 1'b0;
+        other_hsel = park_other;
         ahb_htrans = IDLE;
         ahb_haddr = 'x;
         ahb_hwrite = 1'b0;
@@ -310,32 +362,36 @@ module rxe_regs_tb #(
         $finish;
       end
 
-      // the outputs now hold what the next rising edge samples
-      if (ahb_hreadyout) begin
+      // The outputs now hold what the next rising edge samples. An address
+      // phase is counted by that edge: 0 in reset, 1 at the first edge out of it.
+      if (bus_hready) begin
         if (data_index >= 0) begin
-          burst_resp[data_index] = ahb_hresp;
-          burst_rdata[data_index] = ahb_hrdata;
+          burst_resp[data_index] = bus_hresp;
+          burst_rdata[data_index] = bus_hrdata;
           burst_end[data_index] = $time + 64'(FAB_PERIOD / 2);
-          if (ahb_hresp && !error_first) fail("ERROR response of one cycle");
+          if (bus_hresp && !error_first) fail("ERROR response of one cycle");
         end
         error_first = 1'b0;
         data_index = -1;
         if (address_index < burst_length) begin
           data_index = address_index;
           burst_waits[data_index] = 0;
+          burst_after_reset[data_index] = fab_rst_n ? edges_out_of_reset + 1 : 0;
           address_index++;
           -> address_sampled;
         end
       end else if (data_index >= 0) begin
         if (error_first) fail("ERROR response not ended in the second cycle");
-        error_first = ahb_hresp;
+        error_first = bus_hresp;
         burst_waits[data_index]++;
       end
     end
     @(negedge fab_clk);
     ahb_hsel = 1'b0;
+    other_hsel = park_other;
     ahb_htrans = IDLE;
-  endtask
+    burst_request = 1'b0;
+  end
 
   function automatic void burst_clear();
     burst_length = 0;
@@ -343,12 +399,18 @@ module rxe_regs_tb #(
 
   function automatic void burst_add(input logic [1:0] trans, input logic write, input logic [11:0] addr,
                                     input logic [2:0] size, input logic [31:0] wdata);
+    burst_other[burst_length] = 1'b0;
     burst_trans[burst_length] = trans;
     burst_write[burst_length] = write;
     burst_addr[burst_length] = addr;
     burst_size[burst_length] = size;
     burst_wdata[burst_length] = wdata;
     burst_length++;
+  endfunction
+
+  function automatic void burst_add_other();
+    burst_add(NONSEQ, 1'b0, ADDR_ID, 3'd2, '0);
+    burst_other[burst_length - 1] = 1'b1;
   endfunction
 
   task automatic bus_write(input logic [11:0] addr, input logic [31:0] wdata, output logic resp);
@@ -596,6 +658,142 @@ module rxe_regs_tb #(
     end
   endtask
 
+  task automatic fabric_reset_pulse();
+    @(negedge fab_clk);
+    fab_rst_port = 1'b0;
+    repeat (reset_cycles) @(negedge fab_clk);
+    fab_rst_port = 1'b1;
+  endtask
+
+  // One access whose address phase lands near the end of a fabric reset, in
+  // steps of a cycle. Sampled in reset, it is caught and ends with ERROR and
+  // no effect. Sampled after, it is served as usual, with or without a transfer
+  // to the other slave just before it.
+  typedef enum int {EDGE_READ, EDGE_WDATA, EDGE_COMMAND} edge_access_t;
+
+  int edge_seen [4];
+
+  task automatic reset_edge_sweep(input edge_access_t access, input bit other_before);
+    string what;
+    logic [255:0] key_value;
+    logic [31:0] wdata_value;
+    logic [7:0] slot;
+    int writes_before;
+    int last;
+    int after;
+    string where;
+    case (access)
+      EDGE_READ: what = "ID read";
+      EDGE_WDATA: what = "WDATA write";
+      default: what = "COMMAND write";
+    endcase
+    if (other_before) what = {what, " behind the other slave"};
+    edge_seen = '{0, 0, 0, 0};
+    for (int step = 0; step < 8; step++) begin
+      key_value = random_word();
+      wdata_value = $urandom;
+      slot = 8'(step + (other_before ? 100 : 200));
+      load_wdata(key_value);
+      writes_before = key_writes + context_writes;
+      @(negedge fab_clk);
+      park_other = other_before;
+      other_hsel = other_before;
+      @(negedge fab_clk);
+      burst_clear();
+      if (other_before) burst_add_other();
+      case (access)
+        EDGE_READ: burst_add(NONSEQ, 1'b0, ADDR_ID, 3'd2, '0);
+        EDGE_WDATA: burst_add(NONSEQ, 1'b1, ADDR_WDATA + 12'h8, 3'd2, wdata_value);
+        default: burst_add(NONSEQ, 1'b1, ADDR_COMMAND, 3'd2, {6'b0, 2'b0, slot, 12'b0, OP_TWEAK_KEY});
+      endcase
+      fork
+        fabric_reset_pulse();
+        begin
+          repeat (reset_cycles + step - 3) @(negedge fab_clk);
+          run_burst();
+        end
+      join
+      park_other = 1'b0;
+      repeat (20) @(negedge fab_clk);
+
+      last = burst_length - 1;
+      after = burst_after_reset[last];
+      edge_seen[after < 3 ? after : 3]++;
+      where = $sformatf("%s, step %0d, address phase at edge %0d out of reset", what, step, after);
+      if (after == 0) begin
+        if (!burst_resp[last]) fail($sformatf("%s: caught access answered OKAY", where));
+        if (key_writes + context_writes != writes_before) fail($sformatf("%s: caught command was carried out", where));
+      end else begin
+        if (burst_resp[last]) fail($sformatf("%s: answered ERROR", where));
+        case (access)
+          EDGE_READ: begin
+            if (burst_waits[last] != 0) fail($sformatf("%s: read took wait states", where));
+            if (burst_rdata[last] !== {24'h525845, ENGINES, 4'h1}) fail($sformatf("%s: ID reads %08x", where, burst_rdata[last]));
+          end
+          EDGE_WDATA: begin
+            if (burst_waits[last] != 0) fail($sformatf("%s: write took wait states", where));
+            if (!burst_resp[last]) wdata_model[2] = wdata_value;
+          end
+          default: begin
+            if (key_memory[0][slot] !== key_value) fail($sformatf("%s: key slot %0d not written", where, slot));
+          end
+        endcase
+      end
+      check_registers(where);
+    end
+    $display("%s: address phases in reset %0d, at the first edge after %0d, the second %0d, later %0d", what, edge_seen[0], edge_seen[1], edge_seen[2], edge_seen[3]);
+    if (edge_seen[0] == 0 || edge_seen[1] == 0 || edge_seen[2] == 0) fail($sformatf("%s: steps missed an edge", what));
+  endtask
+
+  // IDLE transfers with ahb_hsel high through a whole fabric reset, alone or
+  // behind a read of ID or of an unmapped word, whose ERROR response the reset
+  // meets in one of the steps. Every IDLE is a zero-wait OKAY, so the bus never
+  // stops.
+  typedef enum int {LEAD_NONE, LEAD_ID, LEAD_UNMAPPED} lead_t;
+
+  task automatic idle_across_reset(input lead_t lead);
+    int idles = reset_cycles + 12;
+    int first_idle = lead == LEAD_NONE ? 0 : 1;
+    int failed;
+    if (idles + 1 > BURST_MAX) begin
+      fail("reset too long for the IDLE run");
+      idles = BURST_MAX - 1;
+    end
+    for (int step = 0; step < 6; step++) begin
+      burst_clear();
+      if (lead == LEAD_ID) burst_add(NONSEQ, 1'b0, ADDR_ID, 3'd2, '0);
+      if (lead == LEAD_UNMAPPED) burst_add(NONSEQ, 1'b0, 12'h040, 3'd2, '0);
+      for (int i = 0; i < idles; i++) burst_add(IDLE, 1'b0, ADDR_ID, 3'd2, '0);
+      fork
+        begin
+          repeat (2) @(negedge fab_clk);
+          run_burst();
+        end
+        begin
+          repeat (step) @(negedge fab_clk);
+          fabric_reset_pulse();
+        end
+      join
+      if (lead != LEAD_NONE && (lead == LEAD_UNMAPPED || burst_after_reset[0] == 0) && !burst_resp[0]) begin
+        fail($sformatf("read of an unmapped word or caught by a reset, step %0d: answered OKAY", step));
+      end
+      if (lead == LEAD_ID && burst_after_reset[0] != 0 && (burst_resp[0] || burst_waits[0] != 0 || burst_rdata[0] !== {24'h525845, ENGINES, 4'h1})) begin
+        fail($sformatf("read before a reset, step %0d: not a zero-wait OKAY with the ID", step));
+      end
+      failed = 0;
+      for (int i = first_idle; i < burst_length; i++) begin
+        if (burst_resp[i] || burst_waits[i] != 0) failed++;
+      end
+      if (failed > 0) fail($sformatf("IDLE across a reset, step %0d: %0d not a zero-wait OKAY", step, failed));
+      repeat (4) @(negedge fab_clk);
+      expect_read(ADDR_ID, {24'h525845, ENGINES, 4'h1}, "after IDLE across a reset");
+    end
+  endtask
+
+  // An unassigned variable starts at X only in a four-state simulator, where
+  // the monitor can see unknown outputs.
+  logic unassigned;
+
   // tests
   initial begin
     logic [31:0] rdata;
@@ -604,6 +802,12 @@ module rxe_regs_tb #(
     int answered;
 
     $display("fabric clock %0d ps, core clock %0d ps, resets of %0d fabric cycles", FAB_PERIOD, CORE_PERIOD, reset_cycles);
+    if ($isunknown(unassigned)) begin
+      $display("four-state simulator, unknown outputs are checked");
+    end else begin
+      $display("two-state simulator, unknown outputs are not checked");
+      if ($test$plusargs("unknown_check")) fail("two-state simulator, the check for unknown outputs cannot run");
+    end
 
     // both resets together, then the first accesses
     repeat (reset_cycles) @(negedge fab_clk);
@@ -766,6 +970,16 @@ module rxe_regs_tb #(
       if (command_resp) fail("command behind a stuck one answered ERROR");
       if (key_writes != writes_before + 1 || key_memory[0][92] !== next_key) fail("command behind a stuck one answered before it was done");
       if (context_memory[91] !== stuck_context) fail("stuck command not completed whole");
+    end
+
+    // the ends of a fabric reset, as bus traffic sees them
+    for (int lead = 0; lead < 3; lead++) begin
+      idle_across_reset(lead_t'(lead));
+    end
+    for (int access = 0; access < 3; access++) begin
+      for (int other = 1; other >= 0; other--) begin
+        reset_edge_sweep(edge_access_t'(access), other[0]);
+      end
     end
 
     // resets in every cycle of a command transfer
