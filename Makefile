@@ -1,0 +1,111 @@
+# rxe from RTL to placement
+# A stage runs again when the content of its inputs changes, not their dates.
+
+BUILD ?= build/rxe
+PYTHON ?= python3
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+DESIGN ?= design.json
+ENGINES ?=
+
+include tools/tools.mk
+
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SDC := constraints/rxe_func.sdc constraints/rxe_shift.sdc constraints/rxe_common.sdc
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl
+
+SYNTH := $(BUILD)/synth
+FLOORPLAN := $(BUILD)/floorplan
+PDN := $(BUILD)/pdn
+SCAN := $(BUILD)/scan
+PLACE := $(BUILD)/place
+
+.PHONY: all synth floorplan pdn scan place picture check-floorplan check-floorplan-bad early clean FORCE
+.DELETE_ON_ERROR:
+
+all: place picture check-floorplan
+
+synth: $(SYNTH)/rxe.v $(SYNTH)/units.txt
+floorplan: $(FLOORPLAN)/rxe.odb
+pdn: $(PDN)/rxe.odb
+scan: $(SCAN)/rxe.odb
+place: $(PLACE)/rxe.odb
+
+# $(call digest,FILES,WORDS) writes the target only when the files' content or the words change
+define digest
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run_stage,SCRIPT) runs a layout script with its folder and input in the environment
+define run_stage
+STAGE_DIR=$(@D) INPUT_DB=$(INPUT_DB) NETLIST=$(NETLIST) SDC=constraints/rxe_func.sdc \
+  $(call lay_out,$(1)) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+@grep -h '^[a-z]*:' $(@D)/log.txt | grep -v '^generated-by' || true
+endef
+
+# synthesis
+$(SYNTH)/inputs.sum: FORCE
+	$(call digest,$(DESIGN) $(RTL) $(SDC) tools/synth.tcl,$(ENGINES))
+
+$(SYNTH)/rxe.v: $(SYNTH)/inputs.sum
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["files"]))' > $(@D)/files.f
+	$(call synthesize,$(@D)/files.f,constraints/rxe_func.sdc,$(@D),$(if $(ENGINES),ENGINES=$(ENGINES))) \
+	  > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/log.txt || true
+
+$(SYNTH)/units.txt: $(SYNTH)/rxe.v scripts/unit_cells.py
+	$(PYTHON) scripts/unit_cells.py $< > $@
+	@cat $@
+
+# floorplan, power grid, scan flops, placement
+$(FLOORPLAN)/inputs.sum: $(SYNTH)/rxe.v FORCE
+	$(call digest,$(SYNTH)/rxe.v $(SDC) flow/floorplan.tcl $(FLOW_COMMON))
+
+$(FLOORPLAN)/rxe.odb: NETLIST = $(SYNTH)/rxe.v
+$(FLOORPLAN)/rxe.odb: $(FLOORPLAN)/inputs.sum
+	$(call run_stage,flow/floorplan.tcl)
+
+$(PDN)/inputs.sum: $(FLOORPLAN)/rxe.odb FORCE
+	$(call digest,$(FLOORPLAN)/rxe.odb flow/pdn.tcl $(FLOW_COMMON))
+
+$(PDN)/rxe.odb: INPUT_DB = $(FLOORPLAN)/rxe.odb
+$(PDN)/rxe.odb: $(PDN)/inputs.sum
+	$(call run_stage,flow/pdn.tcl)
+
+$(SCAN)/inputs.sum: $(PDN)/rxe.odb FORCE
+	$(call digest,$(PDN)/rxe.odb flow/scan_swap.tcl $(FLOW_COMMON))
+
+$(SCAN)/rxe.odb: INPUT_DB = $(PDN)/rxe.odb
+$(SCAN)/rxe.odb: $(SCAN)/inputs.sum
+	$(call run_stage,flow/scan_swap.tcl)
+
+$(PLACE)/inputs.sum: $(SCAN)/rxe.odb FORCE
+	$(call digest,$(SCAN)/rxe.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+
+$(PLACE)/rxe.odb: INPUT_DB = $(SCAN)/rxe.odb
+$(PLACE)/rxe.odb: $(PLACE)/inputs.sum
+	$(call run_stage,flow/place.tcl)
+
+# picture of the placed layout
+picture: runs/rxe_placed.png
+
+runs/rxe_placed.png: $(PLACE)/rxe.odb flow/picture.py
+	DEF=$(PLACE)/rxe.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
+
+# own checks of the floorplan and scan targets
+check-floorplan: $(PLACE)/rxe.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(PLACE)/rxe.def
+
+# A macro turned so that its pins face away from its channel must fail the check.
+check-floorplan-bad: $(PLACE)/rxe.odb
+	$(PYTHON) tests/floorplan/turn_macro.py $(PLACE)/rxe.def $(PLACE)/turned.def
+	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(PLACE)/turned.def
+
+# sign-off's checks before routing
+early: $(PLACE)/rxe.odb
+	$(SIGNOFF) run signoff/rxe.toml --early $(PLACE)/rxe.def
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,222 @@
+# Floorplan of rxe: die from the synthesized area, macro rows, pins, reserved tracks, taps and padding
+
+source [file join [file dirname [info script]] kit.tcl]
+
+read_kit_lefs
+read_verilog $::env(NETLIST)
+link_design rxe
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+proc dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+proc master_area {master} { expr {[um [$master getWidth]] * [um [$master getHeight]]} }
+
+# area at placement start, with every flip-flop already a scan flop
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+        incr flops
+    }
+    set cell_area [expr {$cell_area + [master_area $master]}]
+}
+set tap_area [master_area [[ord::get_db] findMaster $tap_master]]
+
+# Macro pins must land on M4 tracks. That fixes the macro's y modulo the track pitch in each orientation, so the core's
+# south and north edges are chosen to suit, and the macros sit on track and flush with them.
+set pitch [dbu $pin_track_pitch]
+set residues {}
+foreach name $macro_masters {
+    set master [[ord::get_db] findMaster $name]
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        set box [[lindex [$term getMPins] 0] getGeometry]
+        set centre [expr {([[lindex $box 0] yMin] + [[lindex $box 0] yMax]) / 2}]
+        break
+    }
+    set macro_height [$master getHeight]
+    lappend residues [list [expr {([dbu $pin_track_offset] - $centre) % $pitch}] \
+        [expr {([dbu $pin_track_offset] - ($macro_height - $centre)) % $pitch}] $macro_height]
+}
+if {[llength [lsort -unique $residues]] != 1} { error "floorplan: the macros want different track offsets: $residues" }
+lassign [lindex $residues 0] south north macro_height
+set row [dbu $row_height]
+set margin_rows [expr {int(ceil($core_margin / $row_height))}]
+while {($margin_rows * $row - $south) % $pitch != 0} { incr margin_rows }
+set core_margin [expr {$margin_rows * $row_height}]
+
+# core 1.6 times as wide as tall, taps counted by two rounds of estimate
+set tap_estimate 0.0
+for {set round 0} {$round < 2} {incr round} {
+    set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilisation}]
+    set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
+    for {set step 0} {$step < 64} {incr step} {
+        set candidate [expr {$rows + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+        if {(($margin_rows + $candidate) * $row - $macro_height - $north) % $pitch == 0} break
+    }
+    if {$step == 64} { error "floorplan: no row count puts the north macros on track" }
+    set rows $candidate
+    set height [expr {$rows * $row_height}]
+    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
+    set tap_estimate [expr {$rows * (ceil($width / $tap_distance) + 6) * $tap_area}]
+}
+puts [format "floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2, taps about %.1f um2" \
+    $cell_area $flops $macro_area $tap_estimate]
+puts [format "floorplan: core %.3f x %.3f um, aspect %.3f, %d rows" $width $height [expr {$width / $height}] $rows]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $width}]
+set core_y1 [expr {$core_margin + $height}]
+set die_x1 [expr {$core_x1 + $core_margin}]
+set die_y1 [expr {$core_y1 + $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+
+# macro rows
+# The south row holds banks 0 and 1 of each context group and the tweak key, the north row banks 2 and 3 and the
+# data key. Pairs stand back to back with their pins on the outer edges, facing the channels.
+set pairs {}
+set keys {}
+foreach inst [macros] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+        set role ""
+        foreach {word pattern} $key_roles { if {[regexp -nocase $pattern $name]} { set role $word; break } }
+        if {$role eq ""} { error "floorplan: no key role in the name $name" }
+        dict set keys $role $inst
+        continue
+    }
+    set group ""
+    foreach {word pattern} $context_groups { if {[regexp -nocase $pattern $name]} { set group $word; break } }
+    if {$group eq "" || ![regexp {.*\D(\d+)\D*$} $name -> bank]} { error "floorplan: no group or bank in the name $name" }
+    dict set pairs $group $bank $inst
+}
+
+set macro_rise [um $macro_height]
+set macro_x [expr {$core_x0 + $macro_channel}]
+set pair_width 0.0
+foreach {word pattern} $context_groups {
+    foreach {row banks} {south {0 1} north {2 3}} {
+        set x $macro_x
+        foreach bank $banks side {west east} {
+            set inst [dict get $pairs $word $bank]
+            set y [expr {$row eq "south" ? $core_y0 : $core_y1 - $macro_rise}]
+            set orient [dict get {south,west R0 south,east MY north,west MX north,east R180} $row,$side]
+            place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+            set x [expr {$x + [um [[$inst getMaster] getWidth]]}]
+        }
+    }
+    set pair_width [expr {$x - $macro_x}]
+    set macro_x [expr {$x + $macro_channel}]
+}
+foreach {role row} {tweak south data north} {
+    set inst [dict get $keys $role]
+    set y [expr {$row eq "south" ? $core_y0 : $core_y1 - $macro_rise}]
+    place_macro -macro_name [$inst getName] -location [list $macro_x $y] -orientation [expr {$row eq "south" ? "MY" : "R180"}]
+}
+set rows_east [expr {$macro_x + [um [[[dict get $keys tweak] getMaster] getWidth]]}]
+set band_y0 [expr {$core_y0 + $macro_rise}]
+set band_y1 [expr {$core_y1 - $macro_rise}]
+puts [format "floorplan: macro rows end at x %.2f um, band %.2f to %.2f um" $rows_east $band_y0 $band_y1]
+
+foreach inst [macros] {
+    lassign [$inst getLocation] x y
+    set top [expr {$y + [[$inst getMaster] getHeight]}]
+    if {$y != [dbu $core_y0] && $top != [dbu $core_y1]} { error "floorplan: [$inst getName] is not flush with a core edge" }
+    $inst setPlacementStatus FIRM
+    set halo [dbu $macro_halo]
+    $inst setHalo $halo $halo $halo $halo
+}
+
+# The placer would fill the pin channels with logic and crowd their mouths, so they only take what repair adds.
+for {set channel 0} {$channel < 4} {incr channel} {
+    set x0 [expr {$core_x0 + $channel * ($pair_width + $macro_channel)}]
+    set x1 [expr {$x0 + $macro_channel}]
+    foreach {y0 y1} [list $core_y0 $band_y0 $band_y1 $core_y1] {
+        set blockage [odb::dbBlockage_create $block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+        $blockage setSoft
+    }
+}
+
+# pins
+set band_mid [expr {($band_y0 + $band_y1) / 2}]
+set link_ports [get_ports {link_*}]
+set east_ports [get_ports {dma_* sts_*}]
+set ahb_ports [get_ports {ahb_* fab_clk fab_rst_n}]
+set scan_ports [get_ports {scan_*}]
+set link_span [expr {max(($band_y1 - $band_y0) + 20.0, 40.0)}]
+set_io_pin_constraint -pin_names $link_ports -region [format "left:%.2f-%.2f" \
+    [expr {$band_mid - $link_span / 2}] [expr {$band_mid + $link_span / 2}]]
+set_io_pin_constraint -pin_names $east_ports -region [format "right:%.2f-%.2f" $core_y0 $core_y1]
+set_io_pin_constraint -pin_names $ahb_ports -region [format "top:%.2f-%.2f" \
+    [expr {$rows_east + 0.05 * ($core_x1 - $rows_east)}] [expr {$rows_east + 0.35 * ($core_x1 - $rows_east)}]]
+set_io_pin_constraint -pin_names $scan_ports -region [format "bottom:%.2f-%.2f" \
+    [expr {$rows_east + 0.45 * ($core_x1 - $rows_east)}] [expr {$rows_east + 0.75 * ($core_x1 - $rows_east)}]]
+place_pin -pin_name core_clk -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + $clock_pin_offset}]] \
+    -pin_size {0.4 0.024} -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list 0 [expr {$core_y0 + $reset_pin_offset}]] \
+    -pin_size {0.4 0.024} -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# reserved tracks
+# Every fourth M6 and M7 track from the die origin stays free for the chip's own routing over the block. A narrow
+# blockage on each keeps block wires off the track and leaves its neighbours usable at minimum spacing.
+set reserved 0
+foreach layer_name $reserved_layers {
+    set layer [$tech findLayer $layer_name]
+    set step [expr {$reserved_pitch * $reserved_every}]
+    set half [expr {$reserved_width / 2}]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        for {set y $reserved_offset} {$y < $die_y1} {set y [expr {$y + $step}]} {
+            odb::dbObstruction_create $block $layer 0 [dbu [expr {$y - $half}]] [dbu $die_x1] [dbu [expr {$y + $half}]]
+            incr reserved
+        }
+    } else {
+        for {set x $reserved_offset} {$x < $die_x1} {set x [expr {$x + $step}]} {
+            odb::dbObstruction_create $block $layer [dbu [expr {$x - $half}]] 0 [dbu [expr {$x + $half}]] [dbu $die_y1]
+            incr reserved
+        }
+    }
+}
+puts "floorplan: $reserved reserved tracks blocked"
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Short rows beside the macros can be left without a tap. tapcell drops such pieces, and we make sure none is left.
+set tap [[ord::get_db] findMaster $tap_master]
+set tapped {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tap} continue
+    lassign [$inst getLocation] x y
+    dict lappend tapped $y $x
+}
+set bare 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set xs [expr {[dict exists $tapped [$box yMin]] ? [dict get $tapped [$box yMin]] : {}}]
+    if {![llength [lmap x $xs { expr {$x >= [$box xMin] && $x < [$box xMax] ? $x : [continue]} }]]} { incr bare }
+}
+if {$bare} { error "floorplan: $bare rows without a tap" }
+puts "floorplan: [llength [$block getRows]] rows, each with a tap"
+
+puts "floorplan: [pad_crowded_masters] masters padded"
+
+write_stage

@@ -1,0 +1,150 @@
+# ASAP7 views at the slow corner, and the helpers every stage shares
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set nldm $platform/lib/NLDM
+foreach vt $vts {
+    foreach group {AO INVBUF OA SIMPLE} {
+        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+        read_liberty $nldm/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz
+    }
+    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro $macro_masters { read_liberty $nldm/$macro.lib }
+
+proc read_kit_lefs {} {
+    global platform vts macro_masters
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt $vts { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+    foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
+}
+
+proc macros {} {
+    global macro_masters
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $macro_masters} { lappend found $inst }
+    }
+    return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} { string compare [$a getName] [$b getName] }
+
+# One site of padding on each side of every master with five or more signal pins, found anew from the LEFs, so
+# that the cells that repair adds are bound too. Called ahead of every legalisation.
+proc pad_crowded_masters {} {
+    global padding_sites padding_pins
+    set crowded {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {![string match CORE* [$master getType]]} continue
+            set signals 0
+            foreach term [$master getMTerms] {
+                if {[$term getSigType] in {SIGNAL CLOCK}} { incr signals }
+            }
+            if {$signals >= $padding_pins} { lappend crowded [$master getName] }
+        }
+    }
+    set_placement_padding -masters $crowded -left $padding_sites -right $padding_sites
+    return [llength $crowded]
+}
+
+# the scan twin of a plain flip-flop master, or nothing
+proc scan_twin {master} {
+    if {[regexp {^DFFHQN(x[123])_(ASAP7_75t_\w+)$} $master -> drive suffix]} { return SDFH${drive}_$suffix }
+    return ""
+}
+
+# flip-flops whose D reads the net, straight or through buffers and inverters
+proc flops_behind {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && [$iterm getMTerm] eq [$master findMTerm D]} {
+                lappend found $inst
+            } elseif {[single_input $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc single_input {master} {
+    set inputs 0
+    set outputs 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$term getIoType] eq "INPUT"} { incr inputs } elseif {[$term getIoType] eq "OUTPUT"} { incr outputs }
+    }
+    expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}
+}
+
+# Removes the cells that drive a net nobody reads any more, and so on up their inputs
+proc remove_dead_drivers {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+    set inputs {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs [$input getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { remove_dead_drivers $input }
+}
+
+proc write_stage {} {
+    write_db $::env(STAGE_DIR)/rxe.odb
+    write_def $::env(STAGE_DIR)/rxe.def
+}
+
+# Shapes of supply and signal nets on M6 and M7 that come closer to a reserved track than the layer's spacing
+proc reserved_track_intrusions {} {
+    global reserved_layers reserved_offset reserved_pitch reserved_every
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {round($reserved_pitch * $reserved_every * $dbu)}]
+    set first [expr {round($reserved_offset * $dbu)}]
+    set count 0
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    lassign [$box getViaXY] x y
+                    foreach shape [$via getBoxes] {
+                        set layer [$shape getTechLayer]
+                        if {$layer eq "NULL"} continue
+                        incr count [on_reserved $layer [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                            [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}] $first $step]
+                    }
+                } else {
+                    incr count [on_reserved [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $first $step]
+                }
+            }
+        }
+    }
+    return $count
+}
+
+proc on_reserved {layer x0 y0 x1 y1 first step} {
+    global reserved_layers
+    if {[$layer getName] ni $reserved_layers} { return 0 }
+    set half_wire [expr {[$layer getWidth] / 2}]
+    set gap [$layer getSpacing]
+    if {[$layer getDirection] eq "HORIZONTAL"} { set low $y0; set high $y1 } else { set low $x0; set high $x1 }
+    set track [expr {$first + $step * int(ceil(double($low - $gap - $half_wire - $first) / $step))}]
+    expr {$track - $half_wire - $gap < $high && $track + $half_wire + $gap > $low}
+}
