@@ -1,0 +1,430 @@
+"""Holds a placed rxe layout and the flow's settings to the floorplan and scan targets.
+
+check_floorplan.py --settings flow/settings.tcl [--start PRE_PLACEMENT.def] PLACED.def
+Exits 1 on the first broken target group, after printing every finding.
+"""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+SCAN_MASTER = re.compile(r"^SDFH")
+CLOCK_GATE = re.compile(r"^ICG")
+
+
+def read_settings(path):
+    settings = {}
+    env = {"FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow")}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+            if not match:
+                continue
+            value = re.sub(r"\$::env\((\w+)\)", lambda m: env[m.group(1)], match.group(2))
+            value = re.sub(r"\$(\w+)", lambda m: str(settings.get(m.group(1), "")), value)
+            settings[match.group(1)] = value.strip("{}")
+    return settings
+
+
+def number(settings, name):
+    return float(settings[name])
+
+
+class Lef:
+    """Sizes, signal pins and pin edges of the masters."""
+
+    def __init__(self, paths):
+        self.size = {}
+        self.pins = defaultdict(dict)
+        self.pin_x = defaultdict(list)
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        master = pin = None
+        use = direction = None
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    master = words[1]
+                elif words[0] == "SIZE" and master and pin is None:
+                    self.size[master] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and master:
+                    pin, use, direction = words[1], "SIGNAL", "INPUT"
+                elif words[0] == "USE" and pin:
+                    use = words[1]
+                elif words[0] == "DIRECTION" and pin:
+                    direction = words[1]
+                elif words[0] == "RECT" and pin and use == "SIGNAL":
+                    self.pin_x[master].append(float(words[1]))
+                elif words[0] == "END" and pin and len(words) > 1 and words[1] == pin:
+                    if use in ("SIGNAL", "CLOCK"):
+                        self.pins[master][pin] = direction
+                    pin = None
+                elif words[0] == "END" and master and len(words) > 1 and words[1] == master:
+                    master = None
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as stream:
+            text = stream.read()
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        box = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = [int(value) / self.units for value in box.groups()]
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            x, y, count, _, step, _ = (int(value) for value in match.groups())
+            self.rows.append((x / self.units, y / self.units, (x + count * step) / self.units))
+        self.components = {}
+        for statement in self.section(text, "COMPONENTS"):
+            words = statement.split()
+            name, master = words[1], words[2]
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            halo = "+ HALO" in statement
+            location = None
+            if place:
+                location = (int(place.group(2)) / self.units, int(place.group(3)) / self.units, place.group(4))
+            self.components[name] = (master, location, halo)
+        self.pins = {}
+        self.directions = {}
+        self.supplies = set()
+        for statement in self.section(text, "PINS"):
+            words = statement.split()
+            layer = re.search(r"\+ LAYER (\w+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            direction = re.search(r"\+ DIRECTION (\w+)", statement)
+            self.directions[words[1]] = direction.group(1) if direction else "INPUT"
+            if re.search(r"\+ USE (POWER|GROUND)", statement):
+                self.supplies.add(words[1])
+            if place:
+                self.pins[words[1]] = (layer.group(1) if layer else None,
+                                       int(place.group(2)) / self.units, int(place.group(3)) / self.units)
+        self.blockages = []
+        for statement in self.section(text, "BLOCKAGES"):
+            layer = re.search(r"- LAYER (\w+)", statement)
+            soft = "+ SOFT" in statement
+            for rect in re.finditer(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                box = [int(value) / self.units for value in rect.groups()]
+                self.blockages.append((layer.group(1) if layer else "placement", soft, box))
+        self.nets = {}
+        self.wire_layers = set()
+        for statement in self.section(text, "NETS"):
+            words = statement.split()
+            self.nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+            for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
+                self.wire_layers.add(layer)
+
+    @staticmethod
+    def section(text, name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
+        if not match:
+            return []
+        return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+class Report:
+    def __init__(self):
+        self.failed = 0
+
+    def check(self, condition, text):
+        print(("PASS " if condition else "FAIL ") + text)
+        if not condition:
+            self.failed += 1
+
+
+def core_box(layout):
+    x0 = min(row[0] for row in layout.rows)
+    y0 = min(row[1] for row in layout.rows)
+    x1 = max(row[2] for row in layout.rows)
+    y1 = max(row[1] for row in layout.rows) + 0.27
+    return x0, y0, x1, y1
+
+
+def cell_box(lef, master, location):
+    width, height = lef.size[master]
+    x, y, orient = location
+    if orient in ("N", "S", "FN", "FS"):
+        return x, y, x + width, y + height
+    return x, y, x + height, y + width
+
+
+def pins_face(lef, master, orient):
+    """The edge on which a macro's signal pins lie, as placed."""
+    width = lef.size[master][0]
+    west = sum(1 for x in lef.pin_x[master] if x < width / 2) >= len(lef.pin_x[master]) / 2
+    mirrored = orient in ("FN", "S")
+    return "west" if west != mirrored else "east"
+
+
+def check_die(report, settings, layout, start, lef):
+    x0, y0, x1, y1 = core_box(layout)
+    aspect = (x1 - x0) / (y1 - y0)
+    target = number(settings, "aspect")
+    report.check(abs(aspect / target - 1) <= 0.03, f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f} (target {target})")
+    if start is None:
+        report.check(False, "utilisation at placement start: no pre-placement DEF given")
+        return
+    area = 0.0
+    for master, location, _ in start.components.values():
+        width, height = lef.size[master]
+        area += width * height
+    core = (x1 - x0) * (y1 - y0)
+    utilisation = area / core
+    target = number(settings, "utilisation")
+    report.check(abs(utilisation - target) <= 0.015, f"utilisation at placement start {100 * utilisation:.1f}% (target {100 * target:.0f}%)")
+
+
+def check_macros(report, settings, layout, lef):
+    x0, y0, x1, y1 = core_box(layout)
+    macros = {name: entry for name, entry in layout.components.items() if entry[0].startswith("fakeram")}
+    small = {name: entry for name, entry in macros.items() if entry[0] == "fakeram_256x128"}
+    large = {name: entry for name, entry in macros.items() if entry[0] == "fakeram7_256x256"}
+    report.check(len(small) == 12 and len(large) == 2, f"{len(small)} 256x128 and {len(large)} 256x256 macros")
+    boxes = {name: cell_box(lef, master, location) for name, (master, location, _) in macros.items()}
+    rows_ok = all(abs(box[1] - y0) < 0.01 or abs(box[3] - y1) < 0.01 for box in boxes.values())
+    report.check(rows_ok, "every macro flush with the south or north core edge")
+    west_half = all(box[2] <= x0 + (x1 - x0) * 0.55 for box in boxes.values())
+    report.check(west_half, "macros in the west half")
+    for name, (master, location, _) in sorted(large.items()):
+        face = pins_face(lef, master, location[2])
+        report.check(face == "east", f"{name} ({location[2]}) has its pins facing {face}, east wanted, toward the logic")
+    channel = number(settings, "macro_channel")
+    for name, (master, location, _) in sorted(small.items()):
+        box = boxes[name]
+        face = pins_face(lef, master, location[2])
+        backs = [other for other, other_box in boxes.items() if other != name and abs(other_box[1] - box[1]) < 0.01
+                 and abs((other_box[0] if face == "west" else other_box[2]) - (box[2] if face == "west" else box[0])) < 0.01]
+        partner_faces = [pins_face(lef, macros[other][0], macros[other][1][2]) for other in backs]
+        report.check(len(backs) == 1 and partner_faces[0] != face,
+                     f"{name} stands back to back with a partner, pins facing {face}")
+        if face == "west":
+            neighbours = [other_box[2] for other_box in boxes.values() if abs(other_box[1] - box[1]) < 0.01 and other_box[2] <= box[0] + 0.01]
+            gap = box[0] - max(neighbours + [x0])
+        else:
+            neighbours = [other_box[0] for other_box in boxes.values() if abs(other_box[1] - box[1]) < 0.01 and other_box[0] >= box[2] - 0.01]
+            gap = min(neighbours + [x1]) - box[2]
+        report.check(gap >= channel - 0.01, f"{name} pins face a channel of {gap:.2f} um")
+    report.check(all(entry[2] for entry in macros.values()), "every macro has a halo")
+
+
+def check_keepouts(report, settings, layout):
+    soft = [box for layer, is_soft, box in layout.blockages if layer == "placement" and is_soft]
+    report.check(len(soft) >= 8, f"{len(soft)} soft placement blockages over the macro channels")
+    die_x1, die_y1 = layout.die[2], layout.die[3]
+    offset = number(settings, "reserved_offset")
+    step = number(settings, "reserved_pitch") * number(settings, "reserved_every")
+    for layer in settings["reserved_layers"].split():
+        horizontal = layer == "M6"
+        span = die_y1 if horizontal else die_x1
+        length = die_x1 if horizontal else die_y1
+        blocked = set()
+        for name, _, box in layout.blockages:
+            if name != layer:
+                continue
+            low, high = (box[1], box[3]) if horizontal else (box[0], box[2])
+            covers = (box[2] - box[0] if horizontal else box[3] - box[1]) >= length - 0.001
+            if covers:
+                blocked.add(round((low + high) / 2, 3))
+        expected = []
+        position = offset
+        while position < span:
+            expected.append(round(position, 3))
+            position += step
+        missing = [track for track in expected if track not in blocked]
+        report.check(not missing and expected, f"{layer}: {len(expected) - len(missing)} of {len(expected)} reserved tracks blocked across the die")
+
+
+def check_padding(report, settings, layout, lef):
+    site = 0.054
+    needed = int(settings["padding_sites"])
+    least = int(settings["padding_pins"])
+    rows = defaultdict(list)
+    for name, (master, location, _) in layout.components.items():
+        if location is None or master.startswith("fakeram"):
+            continue
+        box = cell_box(lef, master, location)
+        rows[round(box[1], 3)].append((box[0], box[2], master))
+    crowded = {master for master, pins in lef.pins.items() if len(pins) >= least}
+    checked = 0
+    short = 0
+    for cells in rows.values():
+        cells.sort()
+        for index, (left, right, master) in enumerate(cells):
+            if master not in crowded:
+                continue
+            checked += 1
+            before = cells[index - 1][1] if index > 0 else None
+            after = cells[index + 1][0] if index + 1 < len(cells) else None
+            if (before is not None and left - before < needed * site - 1e-6) or \
+               (after is not None and after - right < needed * site - 1e-6):
+                short += 1
+    report.check(checked > 0 and short == 0, f"{checked} cells with {least} or more signal pins, {short} without {needed} free site on each side")
+
+
+def check_pins(report, settings, layout):
+    die_x0, die_y0, die_x1, die_y1 = layout.die
+    sides = {}
+    for name, (layer, x, y) in layout.pins.items():
+        if abs(x - die_x0) < 0.5:
+            sides[name] = "west"
+        elif abs(x - die_x1) < 0.5:
+            sides[name] = "east"
+        elif abs(y - die_y0) < 0.5:
+            sides[name] = "south"
+        elif abs(y - die_y1) < 0.5:
+            sides[name] = "north"
+        else:
+            sides[name] = "inside"
+    groups = [("link", r"^link_", "west"), ("placement and status", r"^(dma|sts)_", "east"),
+              ("AHB-Lite", r"^(ahb_|fab_clk|fab_rst_n)", "north"), ("scan", r"^scan_", "south")]
+    for label, pattern, side in groups:
+        names = [name for name in sides if re.match(pattern, name)]
+        wrong = [name for name in names if sides[name] != side]
+        report.check(names and not wrong, f"{len(names)} {label} pins on the {side} edge" + (f", not {wrong[:4]}" if wrong else ""))
+    clock = layout.pins.get("core_clk")
+    report.check(clock is not None and sides["core_clk"] == "west" and clock[2] < 10.0, "core_clk on the west edge at the southwest corner")
+    reset = layout.pins.get("core_rst_n")
+    report.check(reset is not None and sides["core_rst_n"] == "west" and reset[2] < 15.0, "core_rst_n on the west edge near the corner")
+    top = int(settings["top_signal_layer"].lstrip("M"))
+    signals = {name: entry for name, entry in layout.pins.items() if name not in layout.supplies}
+    high = [name for name, (layer, _, _) in signals.items() if layer and int(layer.lstrip("M")) > top]
+    reserved = set(settings["reserved_layers"].split())
+    on_reserved = [name for name, (layer, _, _) in signals.items() if layer in reserved]
+    report.check(not high and not on_reserved, f"pins on M{top} or below and off the reserved layers")
+
+
+def driver_of(layout, lef, net):
+    for inst, pin in layout.nets.get(net, []):
+        if inst == "PIN":
+            if layout.directions.get(pin) == "INPUT":
+                return ("PIN", pin)
+            continue
+        master = layout.components[inst][0]
+        if lef.pins[master].get(pin) == "OUTPUT":
+            return (inst, pin)
+    return None
+
+
+def check_chains(report, settings, layout, lef):
+    net_of = {}
+    for net, members in layout.nets.items():
+        for member in members:
+            net_of[member] = net
+    scan_flops = {name for name, entry in layout.components.items() if SCAN_MASTER.match(entry[0])}
+    count = int(settings["scan_chains"])
+    fabric = {int(index) for index in settings["fabric_chains"].split()}
+
+    def domain(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None:
+                return None
+            driver = driver_of(layout, lef, net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            master = layout.components[driver[0]][0]
+            inputs = [pin for pin, direction in lef.pins[master].items() if direction == "INPUT"]
+            if CLOCK_GATE.match(master):
+                net = net_of.get((driver[0], "CLK"))
+            elif len(inputs) == 1:
+                net = net_of.get((driver[0], inputs[0]))
+            else:
+                return None
+        return None
+
+    def single_input(master):
+        pins = lef.pins[master]
+        return sum(1 for d in pins.values() if d == "INPUT") == 1 and sum(1 for d in pins.values() if d == "OUTPUT") == 1
+
+    def reached(net):
+        """Scan inputs and output ports that a net reaches, straight or through buffers and inverters."""
+        found, ports, nets = [], [], [net]
+        while nets:
+            current = nets.pop()
+            for inst, pin in layout.nets.get(current, []):
+                if inst == "PIN":
+                    if layout.directions.get(pin) == "OUTPUT":
+                        ports.append(pin)
+                    continue
+                master = layout.components[inst][0]
+                if pin == "SI" and inst in scan_flops:
+                    found.append(inst)
+                elif lef.pins[master].get(pin) == "INPUT" and single_input(master) and not SCAN_MASTER.match(master):
+                    output = [name for name, direction in lef.pins[master].items() if direction == "OUTPUT"][0]
+                    if (inst, output) in net_of:
+                        nets.append(net_of[(inst, output)])
+        return found, ports
+
+    seen = set()
+    chains = 0
+    for index in range(count):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        members = []
+        domains = set()
+        ended = None
+        while net is not None and len(members) <= len(scan_flops):
+            nexts, ports = reached(net)
+            ports = [port for port in ports if port.startswith("scan_out")]
+            if ports:
+                ended = ports[0]
+            if not nexts:
+                break
+            inst = nexts[0]
+            if inst in seen:
+                break
+            seen.add(inst)
+            members.append(inst)
+            domains.add(domain(inst))
+            net = net_of.get((inst, "QN"))
+        wanted = "fab_clk" if index in fabric else "core_clk"
+        good = bool(members) and ended == f"scan_out[{index}]" and domains == {wanted}
+        chains += good
+        report.check(good, f"chain {index}: {len(members)} flops on {sorted(str(d) for d in domains)}, ends at {ended}")
+    report.check(chains == count and seen == scan_flops, f"{chains} of {count} chains whole, {len(seen)} of {len(scan_flops)} scan flops in them")
+
+
+def check_layers(report, settings, layout):
+    top = int(settings["top_signal_layer"].lstrip("M"))
+    routing_top = int(settings["routing_layers"].split("-")[-1].lstrip("M"))
+    report.check(routing_top <= top, f"signal routing set to {settings['routing_layers']}")
+    high = [layer for layer in layout.wire_layers if layer.startswith("M") and int(layer.lstrip("M")) > top]
+    report.check(not high, f"no signal wire above M{top}" + (f", found {sorted(high)}" if high else ""))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--start")
+    parser.add_argument("layout")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    platform = settings["platform"]
+    paths = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in settings["vts"].split()]
+    paths += [f"{platform}/lef/{macro}.lef" for macro in settings["macro_masters"].split()]
+    lef = Lef(paths)
+    layout = Def(arguments.layout)
+    start = Def(arguments.start) if arguments.start else None
+
+    report = Report()
+    check_die(report, settings, layout, start, lef)
+    check_macros(report, settings, layout, lef)
+    check_keepouts(report, settings, layout)
+    check_padding(report, settings, layout, lef)
+    check_pins(report, settings, layout)
+    check_chains(report, settings, layout, lef)
+    check_layers(report, settings, layout)
+    print(f"{report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
