@@ -53,8 +53,9 @@ set_output_delay {*}$core -max $core_test $core_scan_outputs
 set_output_delay {*}$core -min 0 $core_scan_outputs
 
 ## core reset, west
-set_input_delay {*}$core -max $core_test [get_ports core_rst_n]
-set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+# The reset's bound below ignores clock latency, so its delay counts from the clock's source, not from the registers.
+set_input_delay -clock core_clk -max $core_test [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
 
 # fab_clk ports
 set fab [at_mean_arrival fab_clk]
@@ -74,8 +75,8 @@ set_output_delay {*}$fab -max $fab_test [get_ports {scan_out[15]}]
 set_output_delay {*}$fab -min 0 [get_ports {scan_out[15]}]
 
 ## fabric reset, north
-set_input_delay {*}$fab -max $fab_test [get_ports fab_rst_n]
-set_input_delay {*}$fab -min 0 [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -max $fab_test [get_ports fab_rst_n]
+set_input_delay -clock fab_clk -min 0 [get_ports fab_rst_n]
 
 # crossings
 set crossing [expr {min($core_period, $fab_period)}]
