@@ -19,8 +19,11 @@ FLOORPLAN := $(BUILD)/floorplan
 PDN := $(BUILD)/pdn
 SCAN := $(BUILD)/scan
 PLACE := $(BUILD)/place
+CTS := $(BUILD)/cts
+ROUTE := $(BUILD)/route
+FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place picture check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: place picture check-floorplan
@@ -30,6 +33,10 @@ floorplan: $(FLOORPLAN)/rxe.odb
 pdn: $(PDN)/rxe.odb
 scan: $(SCAN)/rxe.odb
 place: $(PLACE)/rxe.odb
+cts: $(CTS)/rxe.odb
+route: $(ROUTE)/rxe.odb
+final: $(FINAL)/rxe.odb
+gds: $(FINAL)/rxe.gds
 
 # $(call digest,FILES,WORDS) writes the target only when the files' content or the words change
 define digest
@@ -87,6 +94,30 @@ $(PLACE)/inputs.sum: $(SCAN)/rxe.odb FORCE
 $(PLACE)/rxe.odb: INPUT_DB = $(SCAN)/rxe.odb
 $(PLACE)/rxe.odb: $(PLACE)/inputs.sum
 	$(call run_stage,flow/place.tcl)
+
+$(CTS)/inputs.sum: $(PLACE)/rxe.odb FORCE
+	$(call digest,$(PLACE)/rxe.odb $(SDC) flow/cts.tcl $(FLOW_COMMON))
+
+$(CTS)/rxe.odb: INPUT_DB = $(PLACE)/rxe.odb
+$(CTS)/rxe.odb: $(CTS)/inputs.sum
+	$(call run_stage,flow/cts.tcl)
+
+$(ROUTE)/inputs.sum: $(CTS)/rxe.odb FORCE
+	$(call digest,$(CTS)/rxe.odb $(SDC) flow/route.tcl $(FLOW_COMMON))
+
+$(ROUTE)/rxe.odb: INPUT_DB = $(CTS)/rxe.odb
+$(ROUTE)/rxe.odb: $(ROUTE)/inputs.sum
+	$(call run_stage,flow/route.tcl)
+
+$(FINAL)/inputs.sum: $(ROUTE)/rxe.odb FORCE
+	$(call digest,$(ROUTE)/rxe.odb $(SDC) flow/final.tcl $(FLOW_COMMON))
+
+$(FINAL)/rxe.odb: INPUT_DB = $(ROUTE)/rxe.odb
+$(FINAL)/rxe.odb: $(FINAL)/inputs.sum
+	$(call run_stage,flow/final.tcl)
+
+$(FINAL)/rxe.gds: $(FINAL)/rxe.odb flow/gds.py
+	DEF=$(FINAL)/rxe.def GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
 
 # picture of the placed layout
 picture: runs/rxe_placed.png

@@ -1,6 +1,7 @@
 # Floorplan of rxe: die from the synthesized area, macro rows, pins, reserved tracks, taps and padding
 
 source [file join [file dirname [info script]] kit.tcl]
+read_libraries
 
 read_kit_lefs
 read_verilog $::env(NETLIST)

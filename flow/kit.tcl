@@ -1,17 +1,25 @@
-# ASAP7 views at the slow corner, and the helpers every stage shares
+# ASAP7 views and the helpers every stage shares
 
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
 
-set nldm $platform/lib/NLDM
-foreach vt $vts {
-    foreach group {AO INVBUF OA SIMPLE} {
-        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty $nldm/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib.gz
+# Liberty of the slow corner, or of several corners by name (SS, FF); the SRAMs have one typical view for all.
+proc read_libraries {{corners SS}} {
+    global platform vts macro_masters
+    set nldm $platform/lib/NLDM
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt $vts {
+            foreach group {AO INVBUF OA SIMPLE} {
+                set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+                read_liberty {*}$scope $nldm/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
+            }
+            read_liberty {*}$scope $nldm/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+        }
+        foreach macro $macro_masters { read_liberty {*}$scope $nldm/$macro.lib }
     }
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
-foreach macro $macro_masters { read_liberty $nldm/$macro.lib }
 
 proc read_kit_lefs {} {
     global platform vts macro_masters

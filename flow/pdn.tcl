@@ -1,6 +1,7 @@
 # Power grid of rxe: M1 and M2 rails, M5 straps over logic and macros, M8 and M9 straps, supply pins on M9
 
 source [file join [file dirname [info script]] kit.tcl]
+read_libraries
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 # Placement of rxe: global placement, scan stitching, repair and legalisation
 
 source [file join [file dirname [info script]] kit.tcl]
+read_libraries
 
 read_db $::env(INPUT_DB)
 read_sdc $::env(SDC)

@@ -1,6 +1,7 @@
 # Scan flops for rxe: every flip-flop but those of the reset synchronisers becomes its scan twin
 
 source [file join [file dirname [info script]] kit.tcl]
+read_libraries
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]

@@ -59,3 +59,15 @@ set place_density 0.68
 set routing_layers M2-M7
 set clock_routing_layers M4-M7
 set setup_margin 0
+
+# clock tree
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_trunk_layers M6-M7
+set clock_max_skew 40
+set hold_margin 20
+
+# routing
+set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
