@@ -53,19 +53,36 @@
       "models/fakeram_256x128.v",
       "models/fakeram7_256x256.v",
       "models/ICGx1_ASAP7_75t_R.v",
+      "tb/rxe_crypto_pkg.sv",
+      "tb/rxe_known_answer_pkg.sv",
+      "tb/rxe_model_pkg.sv",
       "tb/rxe_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload"
+    "data": [
+      "tests/cases"
     ],
-    "timescale": "1ns/1ps"
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=back2back +seed=3",
+      "+test=pi_errors +seed=4",
+      "+test=backpressure +seed=5",
+      "+test=core_reset +seed=6",
+      "+test=fab_reset +seed=7",
+      "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=carry +seed=9",
+      "+test=midsector +seed=10",
+      "+test=registers +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/rxe_model.sv",
+  "model": "tb/rxe_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x256"
