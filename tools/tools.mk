@@ -7,8 +7,11 @@ EQCHECK ?= eqcheck
 # $(call synthesize,FILE_LIST,SDC,OUTPUT_FOLDER,PARAMETERS)
 synthesize = $(GATESYN) tools/synth.tcl rxe $(1) $(2) $(3) "$(4)"
 
+# the hooks that layout stages source, as inputs of those stages
+TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
+
 # $(call lay_out,SCRIPT)
-lay_out = $(LAYPNR) -exit $(1)
+lay_out = FLOW_HOOKS=tools/hooks $(LAYPNR) -exit $(1)
 
 TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version
 
