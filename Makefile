@@ -1,4 +1,4 @@
-# rxe from RTL to placement
+# rxe from RTL to GDS
 # A stage runs again when the content of its inputs changes, not their dates.
 
 BUILD ?= build/rxe
@@ -12,7 +12,7 @@ include tools/tools.mk
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/rxe_func.sdc constraints/rxe_shift.sdc constraints/rxe_common.sdc
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl $(TOOL_HOOKS)
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan
@@ -23,10 +23,10 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
-all: place picture check-floorplan
+all: gds picture check-floorplan check-dfm
 
 synth: $(SYNTH)/rxe.v $(SYNTH)/units.txt
 floorplan: $(FLOORPLAN)/rxe.odb
@@ -128,6 +128,10 @@ runs/rxe_placed.png: $(PLACE)/rxe.odb flow/picture.py
 # own checks of the floorplan and scan targets
 check-floorplan: $(PLACE)/rxe.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(PLACE)/rxe.def
+
+# the same targets on the routed layout, with its reserved tracks and clock trunk runs
+check-dfm: $(FINAL)/rxe.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(FINAL)/rxe.def
 
 # A macro turned so that its pins face away from its channel must fail the check.
 check-floorplan-bad: $(PLACE)/rxe.odb

@@ -112,6 +112,13 @@ proc remove_dead_drivers {net} {
     foreach input [lsort -unique $inputs] { remove_dead_drivers $input }
 }
 
+# Sources the router's own commands for a step from the tools' hooks, where it has any
+proc hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
 proc write_stage {} {
     write_db $::env(STAGE_DIR)/rxe.odb
     write_def $::env(STAGE_DIR)/rxe.def

@@ -66,6 +66,7 @@ set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 set clock_sram_buffer BUFx8_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
+set clock_trunk_low_run 10.0
 set clock_max_skew 40
 set hold_margin 20
 
