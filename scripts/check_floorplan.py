@@ -70,6 +70,46 @@ class Lef:
                     master = None
 
 
+class Tech:
+    """Routing layers' width and spacing, and the shapes of the technology's vias."""
+
+    def __init__(self, path):
+        self.width = {}
+        self.spacing = {}
+        self.wide_spacing = {}
+        self.vias = {}
+        layer = via = None
+        with open(path) as text:
+            lines = text.read().splitlines()
+        for index, line in enumerate(lines):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2 and via is None:
+                layer = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+            elif layer and words[0] == "WIDTH" and layer not in self.width and len(words) == 3:
+                self.width[layer] = float(words[1])
+            elif layer and words[0] == "SPACING" and len(words) == 3 and layer not in self.spacing:
+                self.spacing[layer] = float(words[1])
+            elif layer and words[0] == "WIDTH" and len(words) == 3 and words[2] != ";" and layer in self.spacing:
+                pass
+            elif layer and words[:1] == ["WIDTH"] and len(words) == 4 and words[3] == ";":
+                self.wide_spacing[layer] = float(words[2])
+            elif words[0] == "VIA" and len(words) >= 2:
+                via = words[1]
+                self.vias[via] = []
+                shape_layer = None
+            elif via and words[0] == "LAYER":
+                shape_layer = words[1]
+            elif via and words[0] == "RECT":
+                box = [float(value) for value in words[1:5]]
+                self.vias[via].append((shape_layer, box))
+            elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                via = None
+
+
 class Def:
     def __init__(self, path):
         with open(path) as stream:
@@ -113,12 +153,44 @@ class Def:
                 box = [int(value) / self.units for value in rect.groups()]
                 self.blockages.append((layer.group(1) if layer else "placement", soft, box))
         self.nets = {}
+        self.clock_nets = set()
+        self.rules = {}
+        self.routes = {}
         self.wire_layers = set()
         for statement in self.section(text, "NETS"):
             words = statement.split()
             self.nets[words[1]] = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
-            for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
-                self.wire_layers.add(layer)
+            if "+ USE CLOCK" in statement:
+                self.clock_nets.add(words[1])
+            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
+            if rule:
+                self.rules[words[1]] = rule.group(1)
+            if "+ ROUTED" in statement:
+                self.routes[words[1]] = statement[statement.index("+ ROUTED") + 8:]
+                for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
+                    self.wire_layers.add(layer)
+        self.rule_width = defaultdict(dict)
+        for statement in self.section(text, "NONDEFAULTRULES"):
+            name = statement.split()[1]
+            for layer, width in re.findall(r"\+ LAYER (\w+) WIDTH (\d+)", statement):
+                self.rule_width[name][layer] = int(width) / self.units
+        self.vias = {}
+        for statement in self.section(text, "VIAS"):
+            name = statement.split()[1]
+            shapes = [(layer, [int(value) / self.units for value in box])
+                      for layer, *box in re.findall(r"\+ RECT (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)]
+            rule = re.search(r"\+ CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\w+) (\w+) (\w+)\s+\+ CUTSPACING (\d+) (\d+)\s+"
+                             r"\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)(?:\s+\+ ROWCOL (\d+) (\d+))?", statement)
+            if rule:
+                cut_x, cut_y, bottom, _, top, space_x, space_y, bx, by, tx, ty = (rule.group(i) for i in range(1, 12))
+                rows, columns = int(rule.group(12) or 1), int(rule.group(13) or 1)
+                cut_x, cut_y, space_x, space_y = (int(v) / self.units for v in (cut_x, cut_y, space_x, space_y))
+                width = columns * cut_x + (columns - 1) * space_x
+                height = rows * cut_y + (rows - 1) * space_y
+                for layer, ex, ey in ((bottom, bx, by), (top, tx, ty)):
+                    ex, ey = int(ex) / self.units, int(ey) / self.units
+                    shapes.append((layer, [-width / 2 - ex, -height / 2 - ey, width / 2 + ex, height / 2 + ey]))
+            self.vias[name] = shapes
 
     @staticmethod
     def section(text, name):
@@ -246,7 +318,7 @@ def check_padding(report, settings, layout, lef):
     least = int(settings["padding_pins"])
     rows = defaultdict(list)
     for name, (master, location, _) in layout.components.items():
-        if location is None or master.startswith("fakeram"):
+        if location is None or master.startswith(("fakeram", "FILLER", "DECAP")):
             continue
         box = cell_box(lef, master, location)
         rows[round(box[1], 3)].append((box[0], box[2], master))
@@ -391,6 +463,87 @@ def check_chains(report, settings, layout, lef):
     report.check(chains == count and seen == scan_flops, f"{chains} of {count} chains whole, {len(seen)} of {len(scan_flops)} scan flops in them")
 
 
+def route_shapes(layout, tech, net):
+    """Rectangles of a net's routed metal, as (layer, x0, y0, x1, y1, is_wire)."""
+    rule = layout.rules.get(net)
+    shapes = []
+    for segment in re.split(r"\bNEW\b", layout.routes[net]):
+        tokens = re.findall(r"[()]|[^\s()]+", segment)
+        if not tokens:
+            continue
+        layer = tokens[0]
+        half = layout.rule_width[rule].get(layer, tech.width.get(layer, 0.0)) / 2 if rule else tech.width.get(layer, 0.0) / 2
+        points = []
+        index = 1
+        while index < len(tokens):
+            token = tokens[index]
+            if token == "(":
+                end = tokens.index(")", index)
+                values = tokens[index + 1:end]
+                x = points[-1][0] if values[0] == "*" else int(values[0]) / layout.units
+                y = points[-1][1] if values[1] == "*" else int(values[1]) / layout.units
+                if points:
+                    (px, py) = points[-1]
+                    shapes.append((layer, min(px, x) - half, min(py, y) - half, max(px, x) + half, max(py, y) + half, True))
+                points.append((x, y))
+                index = end + 1
+            elif token == "RECT":
+                end = tokens.index(")", index)
+                a, b, c, d = (int(value) / layout.units for value in tokens[index + 2:end])
+                x, y = points[-1]
+                shapes.append((layer, x + a, y + b, x + c, y + d, False))
+                index = end + 1
+            elif token in ("TAPER", "VIRTUAL"):
+                index += 1
+            elif token in ("TAPERRULE", "STYLE", "SHAPE", "MASK"):
+                index += 2
+            elif token in ("+", ";"):
+                break
+            else:
+                x, y = points[-1]
+                for via_layer, box in layout.vias.get(token, tech.vias.get(token, [])):
+                    shapes.append((via_layer, x + box[0], y + box[1], x + box[2], y + box[3], False))
+                index += 1
+    return shapes
+
+
+def check_routes(report, settings, layout, tech, lef):
+    if not layout.routes:
+        print("NOTE no routed wires in this layout, so the routed rules are left for the final one")
+        return
+    offset = number(settings, "reserved_offset")
+    step = number(settings, "reserved_pitch") * number(settings, "reserved_every")
+    reserved = settings["reserved_layers"].split()
+    track_half = {layer: tech.width[layer] / 2 for layer in reserved}
+    touching = defaultdict(int)
+    below = {}
+    trunks = []
+    for net, members in layout.nets.items():
+        if net in layout.clock_nets and members and all(
+                inst == "PIN" or re.match(r"(BUF|INV|CKINV)", layout.components[inst][0]) for inst, _ in members):
+            trunks.append(net)
+    trunk_set = set(trunks)
+    for net in layout.routes:
+        for layer, x0, y0, x1, y1, is_wire in route_shapes(layout, tech, net):
+            if layer in reserved:
+                horizontal = layer == "M6"
+                low, high = (y0, y1) if horizontal else (x0, x1)
+                width = high - low
+                gap = tech.spacing[layer] if width <= tech.width[layer] + 1e-6 else tech.wide_spacing.get(layer, tech.spacing[layer])
+                track = offset + step * round(((low + high) / 2 - offset) / step)
+                for candidate in (track - step, track, track + step):
+                    if high + gap > candidate - track_half[layer] + 1e-6 and low - gap < candidate + track_half[layer] - 1e-6:
+                        touching[layer] += 1
+            if net in trunk_set and is_wire and layer.startswith("M") and int(layer.lstrip("M")) < 6:
+                below[net] = max(below.get(net, 0.0), max(x1 - x0, y1 - y0) - min(x1 - x0, y1 - y0))
+    for layer in reserved:
+        report.check(touching[layer] == 0, f"{layer}: {touching[layer]} signal shapes on or beside a reserved track")
+    limit = number(settings, "clock_trunk_low_run")
+    long_runs = sorted((length, net) for net, length in below.items() if length > limit)
+    report.check(trunks and not long_runs, f"{len(trunks)} clock trunk nets, {len(long_runs)} with a run of over {limit:g} um below M6"
+                 + (f", the longest {long_runs[-1][1]} with {long_runs[-1][0]:.1f} um" if long_runs else ""))
+
+
 def check_layers(report, settings, layout):
     top = int(settings["top_signal_layer"].lstrip("M"))
     routing_top = int(settings["routing_layers"].split("-")[-1].lstrip("M"))
@@ -411,6 +564,7 @@ def main():
     paths = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in settings["vts"].split()]
     paths += [f"{platform}/lef/{macro}.lef" for macro in settings["macro_masters"].split()]
     lef = Lef(paths)
+    tech = Tech(f"{platform}/lef/asap7_tech_1x_201209.lef")
     layout = Def(arguments.layout)
     start = Def(arguments.start) if arguments.start else None
 
@@ -422,6 +576,7 @@ def main():
     check_pins(report, settings, layout)
     check_chains(report, settings, layout, lef)
     check_layers(report, settings, layout)
+    check_routes(report, settings, layout, tech, lef)
     print(f"{report.failed} failed")
     return 1 if report.failed else 0
 
