@@ -63,25 +63,30 @@ Tweak requests
 A block can only be dispatched once its tweak is known, so the tweak of each
 data unit is asked for early:
 
-* When the first block of a sector is dispatched, the realigner asks for the
-  next data unit's tweak, E_K2(DUN + 1). A sector takes at least 78 cycles to
+* When the first block of a sector is queued, the realigner asks for the next
+  data unit's tweak, E_K2(DUN + 1). A sector takes at least 78 cycles to
   dispatch at full engine load, against a tweak latency of about 35 cycles.
 * A frame that starts inside a sector's data asks for E_K2(DUN + 1) as its
   first item.
-* At the end of a frame the stored tweak is marked valid only when the tweak
-  of the exchange's next block is known. That is the running tweak when the
-  next block is in the current sector, or the returned E_K2(DUN + 1) when it
-  is block 0 of the next sector. Otherwise the tweak is stored invalid, and
-  then the next block is always block 0 of its sector.
 * A frame that starts with an invalid tweak asks for E_K2 of the next block's
-  sector first and waits for it.
+  sector first.
 
-A new exchange pays one tweak latency before its first block. Each request
-carries its exchange and a tag, and a result that comes back after its frame
-has ended is dropped. The third rule covers two cases that the first two leave
-open: a frame that ends in the PI field with the next tweak still outstanding,
-and a short frame that ends in the first 15 bytes of a sector before that
-sector's tweak has returned.
+The merge does not wait for tweaks. It writes its items into an in-order queue
+of 8 transfers, and a tweak stage behind the queue attaches each block's tweak
+and drives the dispatch stream. A queued block carries the source of its tweak
+instead of the value. The source is the previous block of the same data unit
+times alpha, the tweak of the context record, or the result of a request times
+alpha^j for block j, which the tweak stage computes at one multiplication a
+cycle. Requests bypass the queue and carry their exchange and one of four
+tags. A result is kept under its tag until its block takes it, even after the
+asking frame has ended, and is discarded when no queued block needs it. The
+tweak of the exchange's next block is known only when the frame end reaches
+the tweak stage. The tweak stage then writes it and the record's tweak valid
+bit through the pending-write buffer, after the merge's own end-of-frame
+update has marked the tweak invalid. A frame of the exchange that reads the
+record before that asks for its tweak again, while a frame handed over
+straight after by the realigner asks for nothing. A new exchange pays one
+tweak latency before its first block.
 
 Context memories
 ----------------
