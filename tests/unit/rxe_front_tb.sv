@@ -75,12 +75,15 @@ module rxe_front_tb;
   logic         wb_valid;
   logic         wb_ready;
   logic [9:0]   wb_xid;
-  logic [127:0] wb_tweak;
   logic [127:0] wb_residual;
-  logic         wb_tweak_valid;
   logic [9:0]   wb_offset;
   logic [63:0]  wb_dun;
   logic [6:0]   wb_carry_addr;
+  logic         tweak_wb_valid;
+  logic         tweak_wb_ready;
+  logic [9:0]   tweak_wb_xid;
+  logic [127:0] tweak_wb_value;
+  logic         tweak_wb_known;
 
   rxe_intake u_intake (.*, .scan_en(1'b0));
   rxe_realign u_realign (.*, .scan_en(1'b0));
@@ -137,6 +140,7 @@ module rxe_front_tb;
     logic [3:0]   carry_bytes;
     logic         addr_err;
     longint       start;
+    int           index;
   } item_t;
 
   item_t expected[$];
@@ -173,7 +177,7 @@ module rxe_front_tb;
     end
     item = '{kind: ITEM_HEADER, xid: xid, data: {carry_addr, addr}, tweak: '0, dun: '0,
              carry_bytes: 4'(carried), addr_err: carried > 0 && carry_addr[6:0] != record_carry[xid],
-             start: position[xid]};
+             start: position[xid], index: 0};
     expected.push_back(item);
     for (int i = 0; i < carried; i++) begin
       addresses.push_back(longint'(carry_addr) + i);
@@ -198,6 +202,7 @@ module rxe_front_tb;
         end
         item.tweak = tweak;
         item.dun = first_dun[xid] + 64'(sector);
+        item.index = offset / 16;
         expected.push_back(item);
       end else if (offset == 519) begin
         item.kind = ITEM_PI;
@@ -277,53 +282,53 @@ module rxe_front_tb;
     logic [1:0]   tag;
     logic [9:0]   xid;
     logic [127:0] data;
+    logic [63:0]  dun;
   } tweak_job_t;
 
   tweak_job_t jobs[$];
-  int         next_block_sector[1024];
-  bit         after_header = 1'b0;
-  item_t      last_header;
+  longint     take_cycle[1024];
+  longint     take_gap[1024];
+  longint     last_eop_cycle = 0;
+
+  // requests per exchange and DUN, and the stream position of each
+  // exchange's last dispatched header
+  int     request_count[logic [73:0]];
+  longint header_start[1024];
+  longint header_cycle[1024];
+  longint return_cycle[logic [73:0]];
+
+  function automatic int requests_for(int xid, logic [63:0] dun);
+    return request_count.exists({10'(xid), dun}) ? request_count[{10'(xid), dun}] : 0;
+  endfunction
 
   task automatic check_item(dispatch_t item);
     item_t want;
     if (item.tweak) begin
       tweak_job_t job;
+      longint sector;
       requests_seen++;
       if (item.block || item.pi || item.header || item.frame_end) fail("tweak request shares a transfer");
       if (!configured[item.xid] || item.key_slot != slot[item.xid] || item.key256 != key256[item.xid]) begin
         fail($sformatf("tweak request of xid %0d has a wrong key", item.xid));
       end
       if (item.data[127:64] != 0) fail("tweak request data above the DUN");
-      if (after_header) begin
-        // first item after a header: rule 3 asks for the next block's sector,
-        // rule 1 for the one after it when the frame starts inside the data
-        longint start;
-        int offset;
-        longint next_sector;
-        start = last_header.start;
-        offset = int'(start % 520);
-        next_sector = offset < 512 ? start / 520 : start / 520 + 1;
-        if (item.data[63:0] != first_dun[item.xid] + 64'(next_sector)
-            && !(offset >= 16 && offset < 512 && item.data[63:0] == first_dun[item.xid] + 64'(next_sector) + 1)) begin
-          fail($sformatf("first request of xid %0d asks DUN %0d at stream offset %0d", item.xid, item.data[63:0], start));
-        end
+      // Requests overtake queued items, so one may come before its frame's
+      // header, but it never asks below the sector of the exchange's last
+      // dispatched header nor beyond the sector after its last planned byte.
+      sector = longint'(item.data[63:0] - first_dun[item.xid]);
+      if (sector < header_start[item.xid] / 520 || sector > position[item.xid] / 520 + 1) begin
+        fail($sformatf("request of xid %0d asks sector %0d, stream between %0d and %0d", item.xid, sector,
+                       header_start[item.xid], position[item.xid]));
       end
+      request_count[{item.xid, item.data[63:0]}] = requests_for(item.xid, item.data[63:0]) + 1;
       job.due = cycle + longint'($urandom_range(tweak_delay_max, tweak_delay_min));
       job.tag = item.tweak_tag;
       job.xid = item.xid;
       job.data = tweak_key_encrypt(item.key_slot, item.key256, item.data[63:0]);
+      job.dun = item.data[63:0];
       jobs.push_back(job);
-      after_header = 1'b0;
       return;
     end
-    if (after_header && item.block) begin
-      longint start;
-      int offset;
-      start = last_header.start;
-      offset = int'(start % 520);
-      if (offset >= 16 && offset < 512) fail("frame inside a sector dispatched a block before its tweak request");
-    end
-    after_header = 1'b0;
     if (item.header) begin
       if (item.block || item.pi || item.frame_end) fail("header shares a transfer");
       if (expected.size() == 0) begin
@@ -337,8 +342,8 @@ module rxe_front_tb;
                        item.xid, item.addr_err, item.carry_bytes, want.kind, want.xid, want.addr_err, want.carry_bytes));
       end
       if (item.addr_err) addr_errors_seen++;
-      last_header = want;
-      after_header = 1'b1;
+      header_start[want.xid] = want.start;
+      header_cycle[want.xid] = cycle;
       return;
     end
     if (item.block) begin
@@ -348,6 +353,10 @@ module rxe_front_tb;
           || item.key_slot != slot[want.xid] || item.key256 != key256[want.xid]) begin
         fail($sformatf("block of xid %0d dun %0d: data %0d tweak %0d (kind %0d)", item.xid, want.dun,
                        item.data == want.data, item.tweak_value == want.tweak, want.kind));
+      end
+      if (want.kind == ITEM_BLOCK && want.index == 31 && requests_for(want.xid, want.dun + 64'd1) == 0) begin
+        fail($sformatf("last block of xid %0d dun %0d went before the next sector's tweak was asked for",
+                       want.xid, want.dun));
       end
     end
     if (item.pi) begin
@@ -379,6 +388,7 @@ module rxe_front_tb;
         tweak_ret_tag = jobs[i].tag;
         tweak_ret_xid = jobs[i].xid;
         tweak_ret_data = jobs[i].data;
+        return_cycle[{jobs[i].xid, jobs[i].dun}] = cycle;
         jobs.delete(i);
         break;
       end
@@ -392,6 +402,11 @@ module rxe_front_tb;
       if (expected_drops.size() > 0) void'(expected_drops.pop_front());
     end
     if (!ctx_ready && link_ready) fail("link_ready before the context clear is done");
+    if (word_valid && word_ready && word_eop) last_eop_cycle = cycle;
+    if (frame_take) begin
+      take_cycle[frame_xid] = cycle;
+      take_gap[frame_xid] = cycle - last_eop_cycle;
+    end
   end
 
   // firmware
@@ -415,10 +430,13 @@ module rxe_front_tb;
     end
   endtask
 
-  task automatic setup_exchange(int xid, logic [63:0] dun);
+  // A start offset other than 0 is for directed tests of the tweak rules
+  // and must be a multiple of 16, so that no residual is needed.
+  task automatic setup_exchange(int xid, logic [63:0] dun, int offset = 0);
     context_t record;
     logic [127:0] unused;
     record = '0;
+    record.offset = 10'(offset);
     record.valid = 1'b1;
     record.key_slot = 8'(xid * 7 + 3);
     record.key256 = xid[0];
@@ -427,7 +445,8 @@ module rxe_front_tb;
     record.app_tag = 16'(xid * 33);
     record.dun = dun;
     configured[xid] = 1'b1;
-    position[xid] = 0;
+    position[xid] = offset;
+    header_start[xid] = offset;
     first_dun[xid] = dun;
     slot[xid] = record.key_slot;
     key256[xid] = record.key256;
@@ -593,6 +612,84 @@ module rxe_front_tb;
     send_frame(2, 2);
     send_frame(2, 700);
     settle();
+
+    // Y/Z/A: Y leaves exchange 17 at offset 480 with a valid tweak. Z runs
+    // from there into the next sector, whose tweak Z asks for first and gets
+    // back long after its last word. A is offered right after Z and must be
+    // handed Z's end state at once: its second word is taken by edge k+6 and
+    // it asks for nothing.
+    tweak_delay_min = 2;
+    tweak_delay_max = 4;
+    setup_exchange(17, 64'd5000);
+    setup_exchange(18, 64'd6000);
+    setup_exchange(19, 64'd7000);
+    send_frame(17, 480);
+    send_frame(18, 40);
+    settle();
+    tweak_delay_min = 35;
+    tweak_delay_max = 35;
+    accept_cycle.delete();
+    accept_sop.delete();
+    accept_eop.delete();
+    begin
+      int asked_before;
+      longint last_word;
+      asked_before = requests_for(17, 64'd5001);
+      send_frame(17, 56);
+      send_frame(17, 600);
+      settle();
+      last_word = accept_cycle[3];
+      $display("Y/Z/A: A handed over %0d cycles after Z's last word left the intake, its second word taken at k+%0d",
+               take_gap[17], accept_cycle[5] - last_word);
+      if (accept_cycle[5] > last_word + 6) begin
+        fail($sformatf("Y/Z/A: second word of A taken at k+%0d", accept_cycle[5] - last_word));
+      end
+      if (take_gap[17] > 5 || take_cycle[17] >= return_cycle[{10'd17, 64'd5001}]) begin
+        fail($sformatf("Y/Z/A: A handed over %0d cycles after the last word of Z, at k+%0d", take_gap[17],
+                       take_cycle[17] - last_word));
+      end
+      if (requests_for(17, 64'd5001) != asked_before + 1 || requests_for(17, 64'd5002) != 1) begin
+        fail("Y/Z/A: A asked for a tweak that Z had asked for");
+      end
+      if (return_cycle[{10'd17, 64'd5001}] < last_word + 20) begin
+        fail("Y/Z/A: the tweak of the next sector did not come back late");
+      end
+    end
+    check_turnaround();
+
+    // The same with a frame of another exchange after Z, so that Z's late
+    // result must be kept for Z's queued block after a new stream has begun.
+    // C, the next frame of 19, reads the record before Z's tweak is written
+    // back, so it sees the tweak invalid at block 1 and asks again.
+    tweak_delay_min = 2;
+    tweak_delay_max = 4;
+    send_frame(19, 480);
+    send_frame(18, 40);
+    settle();
+    tweak_delay_min = 35;
+    tweak_delay_max = 35;
+    send_frame(19, 56);
+    send_frame(18, 40);
+    send_frame(19, 100);
+    settle();
+    if (return_cycle[{10'd19, 64'd7001}] <= header_cycle[18]) begin
+      fail("late result: Z's tweak came back before the next stream's header went");
+    end
+    if (requests_for(19, 64'd7001) != 3) begin
+      fail($sformatf("late result: sector 7001 asked for %0d times, want 3", requests_for(19, 64'd7001)));
+    end
+
+    // A stored tweak that is invalid with the next block at 31 of its
+    // sector: one request for the sector, then 31 steps of alpha.
+    tweak_delay_min = 5;
+    tweak_delay_max = 20;
+    setup_exchange(21, 64'd8000, 496);
+    send_frame(21, 100);
+    send_frame(21, 30);
+    settle();
+    if (requests_for(21, 64'd8000) != 1 || requests_for(21, 64'd8001) != 1) begin
+      fail("invalid tweak at block 31: wrong requests");
+    end
 
     // random traffic on shared banks with PI and firmware activity
     pi_xids = '{1, 5, 9, 13, 2, 6, 0};
