@@ -82,7 +82,7 @@ First review
      - The core reset is also synchronised into the fabric domain, where it
        ends commands with ERROR. The crossing's payload registers have no
        reset and change only with a new command or response.
-     - bench ``reset_min``
+     - bench ``min_reset``
    * - R8
      - A registered ``link_ready`` hands over a word in the first cycle of a
        reset, and the word is then discarded.
@@ -95,7 +95,7 @@ First review
        one item a word falls behind.
      - major
      - The realigner has a block lane and a PI lane.
-     - bench ``peak``
+     - bench ``midsector``
    * - R10
      - The sizing rule picks seven engines from the plan's own estimates, but
        the floorplan was drawn for six.
@@ -149,7 +149,7 @@ Second review
      - The tweak is stored valid at frame end only if the next block's tweak is
        known, so invalid always means block 0 of a sector, and the next frame
        asks for that sector's tweak first.
-     - bench ``short``
+     - bench ``midsector``
    * - C5
      - A key write in wait states when ``fab_rst_n`` is asserted: an idle
        slave would answer OKAY and the write would be lost.
@@ -198,8 +198,13 @@ specification were reviewed again in the same way.
        the next frame's context by about 27 cycles, and closing Z would drop
        the tweak and leave the block undispatched.
      - major
-     - See the status in the last section.
-     - bench ``short``
+     - An in-order item queue sits between the realigner's merge and a tweak
+       stage that attaches each block's tweak. The merge goes on with the
+       next frame while a block waits, tweak requests bypass the queue, and a
+       result is kept until its block takes it. The tweak word is written
+       back when the frame end passes the tweak stage.
+     - unit testbench of the front half (the Y, Z, A sequence, second word
+       at k+6), bench ``back2back``, ``midsector``
    * - D3
      - The fabric reset ends at edge r and an access to ``ID`` is sampled at
        r+1, inside the two-cycle ERROR, so it ends with a one-cycle ERROR. An
@@ -217,7 +222,7 @@ specification were reviewed again in the same way.
      - The interface specification requires the neighbours to keep ``valid``
        and ``ready`` low until their own resets end, which covers the two
        edges. The synchronous assertion (C3) stays.
-     - bench ``reset_min`` (random start)
+     - bench ``min_reset`` (random start)
    * - D5
      - With the assertion synchronised, ``link_ready`` stays high at the first
        one or two edges after ``core_rst_n`` falls.
