@@ -140,7 +140,7 @@ Second review
      - major
      - Each reset is synchronised for assertion as well as release, and the
        port gating and all synchronous resets use the synchroniser's output.
-     - bench ``core_reset``, ``reset_min``; sign-off timing of the reset paths
+     - bench ``core_reset``, ``min_reset``; sign-off timing of the reset paths
    * - C4
      - An AES-256 exchange at byte 496 of sector n gets a 32-byte frame that
        ends 8 bytes into sector n+1 before E_K2(n+1) returns. The next frame
