@@ -31,6 +31,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers are weak, and a few on long wires came out over the slew limit at sign-off's extraction.
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 pad_crowded_masters
 detailed_placement
 global_route -end_incremental

@@ -69,6 +69,7 @@ set clock_trunk_layers M6-M7
 set clock_trunk_low_run 10.0
 set clock_max_skew 40
 set hold_margin 20
+set slew_margin 10
 
 # routing
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
