@@ -26,7 +26,7 @@ FINAL := $(BUILD)/final
 .PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
-all: gds picture check-floorplan check-dfm
+all: synth gds picture check-floorplan check-dfm
 
 synth: $(SYNTH)/rxe.v $(SYNTH)/units.txt
 floorplan: $(FLOORPLAN)/rxe.odb
@@ -70,49 +70,49 @@ $(SYNTH)/units.txt: $(SYNTH)/rxe.v scripts/unit_cells.py
 $(FLOORPLAN)/inputs.sum: $(SYNTH)/rxe.v FORCE
 	$(call digest,$(SYNTH)/rxe.v $(SDC) flow/floorplan.tcl $(FLOW_COMMON))
 
-$(FLOORPLAN)/rxe.odb: NETLIST = $(SYNTH)/rxe.v
+$(FLOORPLAN)/rxe.odb: private NETLIST = $(SYNTH)/rxe.v
 $(FLOORPLAN)/rxe.odb: $(FLOORPLAN)/inputs.sum
 	$(call run_stage,flow/floorplan.tcl)
 
 $(PDN)/inputs.sum: $(FLOORPLAN)/rxe.odb FORCE
 	$(call digest,$(FLOORPLAN)/rxe.odb flow/pdn.tcl $(FLOW_COMMON))
 
-$(PDN)/rxe.odb: INPUT_DB = $(FLOORPLAN)/rxe.odb
+$(PDN)/rxe.odb: private INPUT_DB = $(FLOORPLAN)/rxe.odb
 $(PDN)/rxe.odb: $(PDN)/inputs.sum
 	$(call run_stage,flow/pdn.tcl)
 
 $(SCAN)/inputs.sum: $(PDN)/rxe.odb FORCE
 	$(call digest,$(PDN)/rxe.odb flow/scan_swap.tcl $(FLOW_COMMON))
 
-$(SCAN)/rxe.odb: INPUT_DB = $(PDN)/rxe.odb
+$(SCAN)/rxe.odb: private INPUT_DB = $(PDN)/rxe.odb
 $(SCAN)/rxe.odb: $(SCAN)/inputs.sum
 	$(call run_stage,flow/scan_swap.tcl)
 
 $(PLACE)/inputs.sum: $(SCAN)/rxe.odb FORCE
 	$(call digest,$(SCAN)/rxe.odb $(SDC) flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
 
-$(PLACE)/rxe.odb: INPUT_DB = $(SCAN)/rxe.odb
+$(PLACE)/rxe.odb: private INPUT_DB = $(SCAN)/rxe.odb
 $(PLACE)/rxe.odb: $(PLACE)/inputs.sum
 	$(call run_stage,flow/place.tcl)
 
 $(CTS)/inputs.sum: $(PLACE)/rxe.odb FORCE
 	$(call digest,$(PLACE)/rxe.odb $(SDC) flow/cts.tcl $(FLOW_COMMON))
 
-$(CTS)/rxe.odb: INPUT_DB = $(PLACE)/rxe.odb
+$(CTS)/rxe.odb: private INPUT_DB = $(PLACE)/rxe.odb
 $(CTS)/rxe.odb: $(CTS)/inputs.sum
 	$(call run_stage,flow/cts.tcl)
 
 $(ROUTE)/inputs.sum: $(CTS)/rxe.odb FORCE
 	$(call digest,$(CTS)/rxe.odb $(SDC) flow/route.tcl $(FLOW_COMMON))
 
-$(ROUTE)/rxe.odb: INPUT_DB = $(CTS)/rxe.odb
+$(ROUTE)/rxe.odb: private INPUT_DB = $(CTS)/rxe.odb
 $(ROUTE)/rxe.odb: $(ROUTE)/inputs.sum
 	$(call run_stage,flow/route.tcl)
 
 $(FINAL)/inputs.sum: $(ROUTE)/rxe.odb FORCE
 	$(call digest,$(ROUTE)/rxe.odb $(SDC) flow/final.tcl $(FLOW_COMMON))
 
-$(FINAL)/rxe.odb: INPUT_DB = $(ROUTE)/rxe.odb
+$(FINAL)/rxe.odb: private INPUT_DB = $(ROUTE)/rxe.odb
 $(FINAL)/rxe.odb: $(FINAL)/inputs.sum
 	$(call run_stage,flow/final.tcl)
 
