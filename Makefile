@@ -144,3 +144,6 @@ early: $(PLACE)/rxe.odb
 
 clean:
 	rm -rf $(BUILD)
+
+include tools/equivalence.mk
+include ci.mk
