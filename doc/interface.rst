@@ -145,8 +145,9 @@ Beats are aligned to 16 bytes. ``dma_data`` byte ``i`` goes to address
 bit set. The carried bytes, if any, are placed first, then the frame's own
 bytes in increasing address order. A frame's beats never share a beat with
 another frame, and beats of different frames are never interleaved.
-``dma_last`` marks the last beat of a frame that places at least one byte. A
-frame that completes no item places nothing and sends no beat.
+``dma_last`` marks the last beat of a frame that places at least one byte, and
+is low while ``dma_valid`` is low. A frame that completes no item places
+nothing and sends no beat.
 
 Status stream
 -------------
