@@ -147,3 +147,4 @@ clean:
 
 include tools/equivalence.mk
 include ci.mk
+include scripts/checks.mk

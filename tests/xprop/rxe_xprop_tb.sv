@@ -67,8 +67,10 @@ module rxe_xprop_tb;
     .scan_out        (scan_out)
   );
 
-  localparam int OUTPUTS = 22;
-  wire [OUTPUTS-1:0] control = {scan_out, ahb_hresp, ahb_hreadyout, sts_valid, dma_last, dma_valid, link_ready};
+  // scan_out is left out: in the functional mode it shows the last flop of
+  // each chain, which is data and may hold any value after reset.
+  localparam int OUTPUTS = 6;
+  wire [OUTPUTS-1:0] control = {ahb_hresp, ahb_hreadyout, sts_valid, dma_last, dma_valid, link_ready};
 
   function automatic string output_name(int index);
     case (index)
@@ -77,8 +79,7 @@ module rxe_xprop_tb;
       2: return "dma_last";
       3: return "sts_valid";
       4: return "ahb_hreadyout";
-      5: return "ahb_hresp";
-      default: return $sformatf("scan_out[%0d]", index - 6);
+      default: return "ahb_hresp";
     endcase
   endfunction
 
