@@ -88,7 +88,8 @@ if {$registers == 0 || $memories != [llength [macros]]} {
     exit 1
 }
 
-# Early and late arrivals carry the SDC's derates of -5% and +5%, so their mean is the underated insertion delay.
+# Late arrivals carry the SDC's +5% derate. The targets hold with variation in, so the insertion delay is the
+# latest late arrival and the skew is the spread of the late arrivals, each sink taken on the same side.
 if {$mode eq "func"} {
     foreach corner {SS FF} {
         set earliest 1e9
@@ -96,7 +97,7 @@ if {$mode eq "func"} {
         foreach pin $sinks {
             with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
             lassign [rising $text {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $pin] early late
-            set delay [expr {($early + $late) / 2.0}]
+            set delay $late
             if {$delay < $earliest} { set earliest $delay; set first $pin }
             if {$delay > $latest} { set latest $delay; set last $pin }
         }
