@@ -21,13 +21,22 @@ foreach inst [macros] {
     [$inst findITerm clk] disconnect
 }
 
+# clock gates
+# The wrapper's ICGx1 took some 40 ps to drive the root of its branch, and two thirds of the registers sit behind a
+# gate, so those branches set the insertion delay. Each gate becomes a stronger SLVT one before the tree is built.
+set gate_master [[ord::get_db] findMaster $clock_gate_master]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { $inst swapMaster $gate_master }
+}
+pad_crowded_masters
+detailed_placement
+
 # The tree starts at the southwest pin, and the nets above the leaves route on M6 and M7 only. A trunk of our own
 # ahead of the tree builder, with the nets behind the clock gates listed for it, left the gated registers up to 250 ps
 # behind the others, so the builder lays the trunk too and balances the gated branches with the rest.
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net one level above the nearest leaf of the
-# ungated tree, so that it is clocked with the registers around it.
+# ungated leaf nets, and the cells that drive them
 set leaves {}
 set nets [list [[$block findBTerm core_clk] getNet]]
 while {[llength $nets]} {
@@ -43,33 +52,63 @@ while {[llength $nets]} {
         }
     }
 }
-set leaves [lsort -unique $leaves]
+set drivers {}
+foreach leaf [lsort -unique $leaves] {
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
+    }
+}
+
+estimate_parasitics -placement
+set arrivals [lsort -real [lmap pin [clock_sinks core_clk] { lindex [clock_arrival $pin SS] 1 }]]
+set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+
+# Each SRAM gets a buffer of its own beside its clock pin. Its input joins the ungated tree at the input of one of the
+# nearest leaf drivers or one level above, wherever the SRAM's late arrival comes nearest the registers' median. Its
+# pin takes some 25 fF, as much as a whole cluster of registers, so it can't hang on a leaf net itself. The buffer
+# and its net must not share a name: a SPEF reader takes the net's inner nodes for pins of the instance then.
 set buffer_master [[ord::get_db] findMaster $clock_sram_buffer]
+set dbu [$block getDbUnitsPerMicron]
 set index 0
 foreach inst $memories {
     lassign [[$inst findITerm clk] getAvgXY] found x y
-    set nearest 1e12
-    foreach leaf $leaves {
-        foreach iterm [$leaf getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $nearest} { set nearest $distance; set driver [$iterm getInst] }
-        }
-    }
     set box [$inst getBBox]
-    set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -[$block getDbUnitsPerMicron] * 2 : [$block getDbUnitsPerMicron]}]
-    set buffer [odb::dbInst_create $block $buffer_master "clock_sram_$index"]
-    set net [odb::dbNet_create $block "clock_sram_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    [$inst findITerm clk] connect $net
+    set outward [expr {$x - [$box xMin] < [$box xMax] - $x ? -2 * $dbu : $dbu}]
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$index"]
     $buffer setLocation [expr {$x + $outward}] $y
     $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "clock_sram_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+
+    set nearest [lsort -real -index 0 [lmap driver $drivers {
+        lassign [$driver getLocation] driver_x driver_y
+        list [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $driver
+    }]]
+    set taps {}
+    foreach entry [lrange $nearest 0 [expr {$clock_sram_taps - 1}]] {
+        set tap [[[lindex $entry 1] findITerm A] getNet]
+        lappend taps $tap
+        foreach iterm [$tap getITerms] {
+            if {[$iterm isOutputSignal] && [single_input [[$iterm getInst] getMaster]]} {
+                lappend taps [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+    }
+    set best ""
+    foreach tap [lsort -unique $taps] {
+        [$buffer findITerm A] connect $tap
+        estimate_parasitics -placement
+        set miss [expr {abs([lindex [clock_arrival [get_pins [$inst getName]/clk] SS] 1] - $target)}]
+        if {$best eq "" || $miss < $best_miss} { set best $tap; set best_miss $miss }
+    }
+    [$buffer findITerm A] connect $best
+    puts [format "cts: %s from %s, %.1f ps off the median" [$inst getName] [$best getName] $best_miss]
     incr index
 }
-puts "cts: [llength $memories] SRAMs clocked from the ungated tree's last level but one"
+puts [format "cts: %d SRAMs clocked from the ungated tree, registers' median late arrival %.1f ps at SS" \
+    [llength $memories] $target]
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -95,6 +134,12 @@ foreach clock {core_clk fab_clk} {
     with_output_to_variable latency { report_clock_latency -clock $clock -corner SS -digits 1 }
     regexp {([-\d.]+)\s+([-\d.]+) latency} $latency -> early late
     puts "cts: $clock reaches its registers at SS from $early to $late ps, with derates"
+}
+set sinks [clock_sinks core_clk]
+foreach corner {SS FF} {
+    lassign [clock_figures $sinks $corner] insertion skew early
+    puts [format "cts: core_clk at %s, insertion %.1f ps, skew %.1f ps at %d register and SRAM pins (earliest early arrival %.1f ps)" \
+        $corner $insertion $skew [llength $sinks] $early]
 }
 foreach corner {SS FF} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/setup_$corner.txt

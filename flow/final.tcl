@@ -18,6 +18,12 @@ foreach corner {SS FF} {
     puts [format "final: %s setup worst %.1f ps, hold worst %.1f ps, core_clk at the registers from %s to %s ps" $corner \
         [worst_slack -max -corner $corner] [worst_slack -min -corner $corner] $early $late]
 }
+set sinks [clock_sinks core_clk]
+foreach corner {SS FF} {
+    lassign [clock_figures $sinks $corner] insertion skew early
+    puts [format "final: core_clk at %s, insertion %.1f ps, skew %.1f ps at %d register and SRAM pins (earliest early arrival %.1f ps)" \
+        $corner $insertion $skew [llength $sinks] $early]
+}
 report_clock_latency -digits 1 > $::env(STAGE_DIR)/clock.txt
 report_clock_skew -digits 1 >> $::env(STAGE_DIR)/clock.txt
 

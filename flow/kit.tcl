@@ -96,6 +96,54 @@ proc single_input {master} {
     expr {$inputs == 1 && $outputs == 1 && ![$master isSequential]}
 }
 
+# register and SRAM clock pins behind a clock port, through buffers and clock gates
+proc clock_sinks {port} {
+    set sinks {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match ICG* [$master getName]]} {
+                set onward [[$inst findITerm GCLK] getNet]
+            } elseif {[single_input $master]} {
+                set onward [[$inst findITerm Y] getNet]
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                continue
+            } else {
+                continue
+            }
+            if {$onward ne "NULL"} { lappend nets $onward }
+        }
+    }
+    return $sinks
+}
+
+# early and late arrival of a clock's rising edge at a pin, ps
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} { error "no clock arrival at [get_full_name $pin]" }
+    list $early $late
+}
+
+# Insertion delay (latest late arrival), skew (spread of the late arrivals) and the earliest early arrival of the
+# rising edge at the sinks, in ps at one corner, derates included
+proc clock_figures {sinks corner} {
+    set latest -1e9
+    set earliest 1e9
+    set early_min 1e9
+    foreach pin $sinks {
+        lassign [clock_arrival $pin $corner] early late
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $late)}]
+        set early_min [expr {min($early_min, $early)}]
+    }
+    list $latest [expr {$latest - $earliest}] $early_min
+}
+
 # Removes the cells that drive a net nobody reads any more, and so on up their inputs
 proc remove_dead_drivers {net} {
     if {[llength [$net getBTerms]] > 0} return

@@ -61,9 +61,11 @@ set clock_routing_layers M4-M7
 set setup_margin 0
 
 # clock tree
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_tree_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_gate_master ICGx4_ASAP7_75t_SL
+set clock_sram_buffer BUFx12f_ASAP7_75t_SL
+set clock_sram_taps 4
 set clock_wire_layer M5
 set clock_trunk_layers M6-M7
 set clock_trunk_low_run 10.0
