@@ -53,11 +53,11 @@ Routing over the block
 
 The block routes its signals on M1 to M7. M8 and M9 carry its power grid, and
 its supply pins are the M9 straps. Every fourth M6 and M7 track, counted from
-the die origin (the tracks at 0, 0.256 um, 0.512 um and so on, on the
-0.064 um pitch), is left empty for the chip's routing of the other port over
-the block. The block must therefore be placed at an x and y that are
-multiples of 0.256 um from the chip's track origin, so that the reserved
-tracks line up with the chip's.
+the first track above the die origin (the tracks at 0.016 um, 0.272 um,
+0.528 um and so on, on the 0.064 um pitch), is left empty for the chip's
+routing of the other port over the block. The block must therefore be placed
+at an x and y that are multiples of 0.256 um from the chip's track origin, so
+that the reserved tracks line up with the chip's.
 
 Link layer
 ----------

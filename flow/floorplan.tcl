@@ -176,8 +176,9 @@ place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list 0 [e
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 # reserved tracks
-# Every fourth M6 and M7 track from the die origin stays free for the chip's own routing over the block. A narrow
-# blockage on each keeps block wires off the track and leaves its neighbours usable at minimum spacing.
+# The first M6 and M7 track, 0.016 um from the die origin, and every fourth after it (0.016 + 0.256 k um) stay free
+# for the chip's own routing over the block. A narrow blockage on each keeps block wires off the track and leaves its
+# neighbours usable at minimum spacing.
 set reserved 0
 foreach layer_name $reserved_layers {
     set layer [$tech findLayer $layer_name]
