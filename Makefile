@@ -23,7 +23,7 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-dfm-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -129,9 +129,16 @@ runs/rxe_placed.png: $(PLACE)/rxe.odb flow/picture.py
 check-floorplan: $(PLACE)/rxe.odb
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(PLACE)/rxe.def
 
-# the same targets on the routed layout, with its reserved tracks and clock trunk runs
+# the same targets on the routed layout, with its reserved tracks and clock trunk runs, and the DFM report
 check-dfm: $(FINAL)/rxe.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(FINAL)/rxe.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/dfm.txt $(FINAL)/rxe.def
+
+# A signal wire along a reserved M6 track must fail the DFM report.
+check-dfm-bad: $(FINAL)/rxe.odb
+	$(PYTHON) tests/dfm/wire_on_track.py flow/settings.tcl $(FINAL)/rxe.def $(FINAL)/planted.def
+	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/planted_dfm.txt \
+	  $(FINAL)/planted.def > $(FINAL)/planted_check.txt
+	grep '^FAIL M6: [1-9]' $(FINAL)/planted_dfm.txt
 
 # A macro turned so that its pins face away from its channel must fail the check.
 check-floorplan-bad: $(PLACE)/rxe.odb

@@ -169,6 +169,12 @@ class Def:
                 self.routes[words[1]] = statement[statement.index("+ ROUTED") + 8:]
                 for layer in re.findall(r"(?:ROUTED|NEW) (\w+)", statement):
                     self.wire_layers.add(layer)
+        self.special = []
+        for statement in self.section(text, "SPECIALNETS"):
+            for part in re.split(r"\b(?:ROUTED|NEW)\b", statement)[1:]:
+                match = re.match(r"\s*(\w+) (\d+)(?: \+ SHAPE \w+)? \( (-?\d+) (-?\d+) \)(?: \( (\S+) (\S+) \))?\s*(\w+)?", part)
+                if match:
+                    self.special.append(match.groups())
         self.rule_width = defaultdict(dict)
         for statement in self.section(text, "NONDEFAULTRULES"):
             name = statement.split()[1]
@@ -203,11 +209,20 @@ class Def:
 class Report:
     def __init__(self):
         self.failed = 0
+        self.dfm = []
 
-    def check(self, condition, text):
-        print(("PASS " if condition else "FAIL ") + text)
+    def check(self, condition, text, dfm=False):
+        line = ("PASS " if condition else "FAIL ") + text
+        print(line)
+        if dfm:
+            self.dfm.append(line)
         if not condition:
             self.failed += 1
+
+    def note(self, text, dfm=False):
+        print("NOTE " + text)
+        if dfm:
+            self.dfm.append("NOTE " + text)
 
 
 def core_box(layout):
@@ -336,7 +351,8 @@ def check_padding(report, settings, layout, lef):
             if (before is not None and left - before < needed * site - 1e-6) or \
                (after is not None and after - right < needed * site - 1e-6):
                 short += 1
-    report.check(checked > 0 and short == 0, f"{checked} cells with {least} or more signal pins, {short} without {needed} free site on each side")
+    report.check(checked > 0 and short == 0, f"{checked} cells with {least} or more signal pins, {short} without {needed} free site on each side",
+                 dfm=True)
 
 
 def check_pins(report, settings, layout):
@@ -507,6 +523,22 @@ def route_shapes(layout, tech, net):
     return shapes
 
 
+def special_shapes(layout, tech):
+    """Rectangles of the supply nets' wires and vias, as (layer, x0, y0, x1, y1)."""
+    shapes = []
+    for layer, width, x, y, next_x, next_y, via in layout.special:
+        x, y = int(x) / layout.units, int(y) / layout.units
+        if next_x is not None:
+            x1 = x if next_x == "*" else int(next_x) / layout.units
+            y1 = y if next_y == "*" else int(next_y) / layout.units
+            half = int(width) / layout.units / 2
+            shapes.append((layer, min(x, x1) - half, min(y, y1) - half, max(x, x1) + half, max(y, y1) + half))
+        elif via:
+            for via_layer, box in layout.vias.get(via, tech.vias.get(via, [])):
+                shapes.append((via_layer, x + box[0], y + box[1], x + box[2], y + box[3]))
+    return shapes
+
+
 def check_routes(report, settings, layout, tech, lef):
     if not layout.routes:
         print("NOTE no routed wires in this layout, so the routed rules are left for the final one")
@@ -515,33 +547,57 @@ def check_routes(report, settings, layout, tech, lef):
     step = number(settings, "reserved_pitch") * number(settings, "reserved_every")
     reserved = settings["reserved_layers"].split()
     track_half = {layer: tech.width[layer] / 2 for layer in reserved}
+
+    # A shape wider than the layer's wire needs the wide spacing from a wire on the track, which only the chip's
+    # router will draw, so those shapes are counted apart.
+    def on_track(layer, x0, y0, x1, y1, wide=False):
+        horizontal = layer == "M6"
+        low, high = (y0, y1) if horizontal else (x0, x1)
+        narrow = min(x1 - x0, y1 - y0) <= tech.width[layer] + 1e-6
+        gap = tech.spacing[layer] if narrow or not wide else tech.wide_spacing.get(layer, tech.spacing[layer])
+        track = offset + step * round(((low + high) / 2 - offset) / step)
+        return any(high + gap > candidate - track_half[layer] + 1e-6 and low - gap < candidate + track_half[layer] - 1e-6
+                   for candidate in (track - step, track, track + step))
+
+    supply = defaultdict(int)
+    wide = defaultdict(int)
+    for layer, x0, y0, x1, y1 in special_shapes(layout, tech):
+        if layer in reserved and on_track(layer, x0, y0, x1, y1):
+            supply[layer] += 1
+        elif layer in reserved and on_track(layer, x0, y0, x1, y1, wide=True):
+            wide[layer] += 1
     touching = defaultdict(int)
     below = {}
     trunks = []
+    # A trunk net feeds only buffers and inverters, whatever drives it (the pin, a buffer or a clock gate).
     for net, members in layout.nets.items():
-        if net in layout.clock_nets and members and all(
-                inst == "PIN" or re.match(r"(BUF|INV|CKINV)", layout.components[inst][0]) for inst, _ in members):
+        if net not in layout.clock_nets or not members:
+            continue
+        driver = driver_of(layout, lef, net)
+        loads = [(inst, pin) for inst, pin in members if (inst, pin) != driver]
+        if loads and all(inst == "PIN" or re.match(r"(BUF|INV|CKINV)", layout.components[inst][0]) for inst, _ in loads):
             trunks.append(net)
     trunk_set = set(trunks)
     for net in layout.routes:
         for layer, x0, y0, x1, y1, is_wire in route_shapes(layout, tech, net):
-            if layer in reserved:
-                horizontal = layer == "M6"
-                low, high = (y0, y1) if horizontal else (x0, x1)
-                width = high - low
-                gap = tech.spacing[layer] if width <= tech.width[layer] + 1e-6 else tech.wide_spacing.get(layer, tech.spacing[layer])
-                track = offset + step * round(((low + high) / 2 - offset) / step)
-                for candidate in (track - step, track, track + step):
-                    if high + gap > candidate - track_half[layer] + 1e-6 and low - gap < candidate + track_half[layer] - 1e-6:
-                        touching[layer] += 1
+            if layer in reserved and on_track(layer, x0, y0, x1, y1):
+                touching[layer] += 1
+            elif layer in reserved and on_track(layer, x0, y0, x1, y1, wide=True):
+                wide[layer] += 1
             if net in trunk_set and is_wire and layer.startswith("M") and int(layer.lstrip("M")) < 6:
                 below[net] = max(below.get(net, 0.0), max(x1 - x0, y1 - y0) - min(x1 - x0, y1 - y0))
     for layer in reserved:
-        report.check(touching[layer] == 0, f"{layer}: {touching[layer]} signal shapes on or beside a reserved track")
+        report.check(touching[layer] == 0 and supply[layer] == 0,
+                     f"{layer}: {touching[layer]} signal and {supply[layer]} supply shapes, wires and vias, on a reserved track "
+                     f"or within {tech.spacing[layer]:g} um of it", dfm=True)
+        report.note(f"{layer}: {wide[layer]} shapes wider than a wire within the wide spacing of "
+                    f"{tech.wide_spacing.get(layer, tech.spacing[layer]):g} um of a reserved track", dfm=True)
     limit = number(settings, "clock_trunk_low_run")
     long_runs = sorted((length, net) for net, length in below.items() if length > limit)
+    longest = max(below.values(), default=0.0)
     report.check(trunks and not long_runs, f"{len(trunks)} clock trunk nets, {len(long_runs)} with a run of over {limit:g} um below M6"
-                 + (f", the longest {long_runs[-1][1]} with {long_runs[-1][0]:.1f} um" if long_runs else ""))
+                 + (f", the longest {long_runs[-1][1]} with {long_runs[-1][0]:.1f} um" if long_runs else f", the longest {longest:.1f} um"),
+                 dfm=True)
 
 
 def check_layers(report, settings, layout):
@@ -556,6 +612,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start")
+    parser.add_argument("--dfm", help="file for the DFM report of a routed layout")
     parser.add_argument("layout")
     arguments = parser.parse_args()
 
@@ -578,6 +635,26 @@ def main():
     check_layers(report, settings, layout)
     check_routes(report, settings, layout, tech, lef)
     print(f"{report.failed} failed")
+
+    if arguments.dfm:
+        padding = int(settings["padding_sites"])
+        with open(arguments.dfm, "w") as text:
+            text.write(f"DFM report of {os.path.basename(arguments.layout)}, generated by scripts/check_floorplan.py --dfm\n\n")
+            text.write(f"Reserved tracks: the first {settings['reserved_layers'].replace(' ', ' and ')} track, "
+                       f"{settings['reserved_offset']} um from the die origin, and every {settings['reserved_every']}th after it. "
+                       "No wire or via of a signal or supply net may lie on one or within the layer's spacing of it.\n")
+            text.write(f"Padding: every cell whose master has {settings['padding_pins']} or more signal pins keeps {padding} free "
+                       f"site on each side, that is no other cell but fill within {padding} site of either side in its row.\n")
+            text.write(f"Clock trunks: clock nets that drive only buffers and inverters have no run of wire longer than "
+                       f"{settings['clock_trunk_low_run']} um on a layer below M6.\n\n")
+            for line in report.dfm:
+                text.write(line + "\n")
+            dfm_failed = sum(line.startswith("FAIL") for line in report.dfm)
+            checks = sum(not line.startswith("NOTE") for line in report.dfm)
+            text.write(f"\n{dfm_failed} of {checks} failed\n")
+        if sum(not line.startswith("NOTE") for line in report.dfm) < 4:
+            print(f"FAIL the DFM report holds fewer than its 4 findings: is {arguments.layout} routed?")
+            return 1
     return 1 if report.failed else 0
 
 
