@@ -23,7 +23,7 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-dfm-bad check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-dfm-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -144,6 +144,20 @@ check-dfm-bad: $(FINAL)/rxe.odb
 check-floorplan-bad: $(PLACE)/rxe.odb
 	$(PYTHON) tests/floorplan/turn_macro.py $(PLACE)/rxe.def $(PLACE)/turned.def
 	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(PLACE)/turned.def
+
+# CI gate on the route and final reports
+check-flow: $(FINAL)/rxe.odb
+	$(PYTHON) scripts/check_flow.py --route $(ROUTE) --final $(FINAL)
+
+# A final report with a hold miss and a constraint that matches nothing must fail the gate on both.
+check-flow-bad: $(FINAL)/rxe.odb
+	@mkdir -p $(BUILD)/flow-bad
+	cp $(FINAL)/unconstrained.txt $(BUILD)/flow-bad/
+	sed -E 's/^(final: FF setup worst [-0-9.]+ ps, hold worst )[-0-9.]+/\1-3.0/' $(FINAL)/log.txt > $(BUILD)/flow-bad/log.txt
+	{ cat $(FINAL)/sdc_messages.txt; echo "[WARNING STA-0366] port 'link_spare' not found."; } > $(BUILD)/flow-bad/sdc_messages.txt
+	! $(PYTHON) scripts/check_flow.py --route $(ROUTE) --final $(BUILD)/flow-bad > $(BUILD)/flow-bad/check.txt
+	grep -E '^FAIL (hold|sdc):' $(BUILD)/flow-bad/check.txt
+	test $$(grep -cE '^FAIL (hold|sdc):' $(BUILD)/flow-bad/check.txt) -eq 2
 
 # sign-off's checks before routing
 early: $(PLACE)/rxe.odb
