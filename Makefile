@@ -23,7 +23,7 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route final gds picture check-floorplan check-dfm check-dfm-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds handoff picture check-floorplan check-dfm check-dfm-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -118,6 +118,37 @@ $(FINAL)/rxe.odb: $(FINAL)/inputs.sum
 
 $(FINAL)/rxe.gds: $(FINAL)/rxe.odb flow/gds.py
 	DEF=$(FINAL)/rxe.def GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
+
+# views for the chip, each corner's timing model in a session of its own
+HANDOFF := $(BUILD)/handoff
+CORNERS := SS TT FF
+
+handoff: $(addprefix $(HANDOFF)/rxe,.gds .def .v .lef .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
+  doc/pin_order.csv
+
+$(HANDOFF)/rxe.gds $(HANDOFF)/rxe.def $(HANDOFF)/rxe.v: $(HANDOFF)/rxe.%: $(FINAL)/rxe.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/rxe.lef: $(FINAL)/rxe.odb flow/abstract.tcl $(SDC) $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$< SDC=constraints/rxe_func.sdc $(call lay_out,flow/abstract.tcl) \
+	  > $(@D)/abstract_log.txt 2>&1 || { tail -40 $(@D)/abstract_log.txt; exit 1; }
+	@grep '^abstract:' $(@D)/abstract_log.txt
+
+$(HANDOFF)/rxe.sdc: $(HANDOFF)/rxe.lef ;
+
+$(HANDOFF)/rxe_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe.sdc flow/timing_views.tcl $(FLOW_COMMON)
+	STAGE_DIR=$(@D) INPUT_DB=$< SDC=$(HANDOFF)/rxe.sdc CORNER=$* $(call lay_out,flow/timing_views.tcl) \
+	  > $(@D)/views_$*_log.txt 2>&1 || { tail -40 $(@D)/views_$*_log.txt; exit 1; }
+	@grep '^views:' $(@D)/views_$*_log.txt
+
+$(HANDOFF)/rxe_%.spef: $(HANDOFF)/rxe_%.lib ;
+
+# The pin order is committed for the neighbours, and rewritten only when it changes.
+doc/pin_order.csv: $(PLACE)/rxe.odb scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $(PLACE)/rxe.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 
 # picture of the placed layout
 picture: runs/rxe_placed.png
