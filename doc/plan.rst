@@ -261,7 +261,10 @@ standard cells and macros fill 60% of the core at placement start. The plan's
 estimate was 80,000 cells of about 0.14 um2 each (11,200 um2) and
 22,440 um2 of macros (twelve 16.72 x 84 um and two 33.25 x 84 um), which
 gives a core of 56,000 um2, about 300 um by 187 um. The floorplan script
-computes the size from the synthesized area.
+computes the size from the synthesized area. With five engines synthesis gives
+93,352 cells, 16,230 um2 after the scan swap, so the core is 322.5 um by
+202.0 um (aspect 1.597) and the cells and macros fill 59.8% of it at
+placement start (first synthesis record in ``runs/``).
 
 The macros are 84 um tall, so two rows of them leave a band of about 19 um,
 and no stack of them can repeat across the height. They sit in two rows in the
@@ -289,13 +292,13 @@ on the west edge near it.
 Routing and power
 -----------------
 
-Signals route on M1 to M7, and M8 and M9 carry power only. Every fourth M6
-and M7 track, counted from the die origin, is kept empty for the chip's
-routing of the other port over the block, with routing blockages from the
-floorplan on. The power grid is M1 and M2 rails, M5 straps across logic and
-macros (which also meet the macros' M4 rails), and M8 and M9 straps. The M5 to
-M8 via stacks use only M6 and M7 tracks that are not reserved. The block's
-supply pins are its M9 straps.
+Signals route on M1 to M7, and M8 and M9 carry power only. Every fourth M6 and
+M7 track, the first at 0.016 um from the die origin and then one every 0.256
+um, is kept empty for the chip's routing of the other port over the block,
+with routing blockages from the floorplan on. The power grid is M1 and M2
+rails, M5 straps across logic and macros (which also meet the macros' M4
+rails), and M8 and M9 straps. The M5 to M8 via stacks use only M6 and M7
+tracks that are not reserved. The block's supply pins are its M9 straps.
 
 Static IR drop must stay within 3% of the supply on each rail. The macros are
 taken at 3 mW per 256x128 and 5 mW per 256x256 (46 mW in all, estimates).
@@ -312,6 +315,19 @@ the skew within 60 ps. The SRAM clock pins are hung on the register tree after
 it is built, so that the tree builder does not put them on a macro tree of
 their own. ``fab_clk`` enters on the north edge and drives only the AHB-Lite
 logic beside it.
+
+Two thirds of the registers sit behind one of 82 clock gates. The tree builder
+balances every branch to the latest gated one, so a weak gate at the root of a
+branch delays the whole tree. The clock-tree stage therefore sizes every gate
+up to an SLVT ``ICGx4`` before it builds the tree, and builds the tree from
+SLVT buffers. Each SRAM gets an SLVT ``BUFx12f`` of its own, tapped from the
+leaf level where its arrival meets the registers' median. We take the
+insertion delay as the latest late arrival (with the 5% variation in) and the
+skew as the spread of the late arrivals. The routed tree gives 308.7 ps and
+37.1 ps at SS, and 205.4 ps and 23.1 ps at FF (clock tree record in
+``runs/``). Measured from the earliest early arrival to the latest late one,
+the spread is 76 ps, because the variation alone separates a pin's early and
+late arrivals by about 10% of its insertion delay.
 
 Design for manufacturing
 ------------------------
@@ -358,3 +374,11 @@ Risks
   quarter of their tracks reserved.
 * The routing of 14 macros' pins over M6, the only horizontal layer above the
   macros.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ee36421, with line and branch coverage of the
+testbench above 90% and the mutant bars met. A later change of the RTL needs
+a reason from a report, a review or a failing test, and is listed here with
+it.
