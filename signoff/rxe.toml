@@ -34,3 +34,18 @@ reason = "the scan chains are stitched by location after global placement"
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 reason = "asynchronous reset ports, synchronised for assertion and release in each domain they reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request", "u_regs.cmd_ack", "u_regs.core_ready"]
+reason = "the command handshake's request and acknowledge levels and the core side's ready level, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.cmd_op", "u_ahb.cmd_index", "u_ahb.g_wdata[*].value"]
+reason = "command payload, held by the fabric side from before the request rises until the acknowledge is seen, and read by the core side only after its synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cmd_rdata", "u_regs.cmd_error"]
+reason = "command response, held by the core side from before the acknowledge rises until the next command, and read by the fabric side only after its synchronised acknowledge"
