@@ -49,3 +49,13 @@ reason = "command payload, held by the fabric side from before the request rises
 scheme = "qualified"
 from = ["u_regs.cmd_rdata", "u_regs.cmd_error"]
 reason = "command response, held by the core side from before the acknowledge rises until the next command, and read by the fabric side only after its synchronised acknowledge"
+
+[[allow]]
+what = "constant_output"
+names = ["dma_addr[0]", "dma_addr[1]", "dma_addr[2]", "dma_addr[3]"]
+reason = "placement beats are aligned to 16 bytes, so the interface specification fixes the address's low four bits at zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and treats NONSEQ and SEQ alike"
