@@ -23,7 +23,7 @@ CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route final gds handoff picture check-floorplan check-dfm check-dfm-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -170,6 +170,15 @@ check-dfm-bad: $(FINAL)/rxe.odb
 	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/planted_dfm.txt \
 	  $(FINAL)/planted.def > $(FINAL)/planted_check.txt
 	grep '^FAIL M6: [1-9]' $(FINAL)/planted_dfm.txt
+
+# Stack pads on M6 and M7 grown to 0.108 um across the tracks, 0.058 um from a reserved one, must fail the DFM report
+# on the wide spacing of both layers.
+check-dfm-pads-bad: $(FINAL)/rxe.odb
+	$(PYTHON) tests/dfm/widen_pads.py $(FINAL)/rxe.def $(FINAL)/wide_pads.def
+	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/wide_pads_dfm.txt \
+	  $(FINAL)/wide_pads.def > $(FINAL)/wide_pads_check.txt
+	grep -E '^FAIL M6: 0 signal and [1-9][0-9]* supply shapes wider' $(FINAL)/wide_pads_dfm.txt
+	grep -E '^FAIL M7: 0 signal and [1-9][0-9]* supply shapes wider' $(FINAL)/wide_pads_dfm.txt
 
 # A macro turned so that its pins face away from its channel must fail the check.
 check-floorplan-bad: $(PLACE)/rxe.odb

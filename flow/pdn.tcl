@@ -26,6 +26,19 @@ proc lane_offset {origin distance} {
     expr {$centre - $origin}
 }
 
+# grows the box of a stack's pad on one layer
+proc pad_add {boxes key layer x0 y0 x1 y1} {
+    upvar $boxes pad
+    if {[info exists pad($key,$layer)]} {
+        lassign $pad($key,$layer) a b c d
+        set x0 [expr {min($a, $x0)}]
+        set y0 [expr {min($b, $y0)}]
+        set x1 [expr {max($c, $x1)}]
+        set y1 [expr {max($d, $y1)}]
+    }
+    set pad($key,$layer) [list $x0 $y0 $x1 $y1]
+}
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -55,19 +68,81 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen -failed_via_report $::env(STAGE_DIR)/failed_vias.txt
 
-set stacks 0
+# Cuts of each M5 to M8 stack, and its metal on M6 and M7 as one box a layer
+set stack_layers {M5 M6 M7}
+set fills {}
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia]} continue
+            if {![$box isVia]} {
+                if {[[$box getTechLayer] getName] in $reserved_layers} { lappend fills $box }
+                continue
+            }
             set via [$box getTechVia]
             if {$via eq "NULL"} { set via [$box getBlockVia] }
-            if {[string match via6_7* [$via getName]]} { incr stacks }
+            if {[[$via getBottomLayer] getName] ni $stack_layers} continue
+            lassign [$box getViaXY] x y
+            lappend levels($x,$y) [[$via getBottomLayer] getName]
+            foreach shape [$via getBoxes] {
+                set layer [$shape getTechLayer]
+                if {$layer eq "NULL"} continue
+                if {[$layer getType] eq "CUT"} { incr cuts($x,$y) }
+                if {[$layer getName] in $reserved_layers} {
+                    pad_add pads $x,$y [$layer getName] [expr {$x + [$shape xMin]}] [expr {$y + [$shape yMin]}] \
+                        [expr {$x + [$shape xMax]}] [expr {$y + [$shape yMax]}]
+                }
+            }
         }
     }
 }
+
+# Min-area fill belongs to the stack at its centre.
+foreach box $fills {
+    set key [expr {([$box xMin] + [$box xMax]) / 2}],[expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![info exists levels($key)]} { set key fill[incr loose] }
+    pad_add pads $key [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set stacks [array size levels]
+set open_stacks 0
+set cut_counts {}
+foreach key [array names levels] {
+    if {[lsort $levels($key)] ne $stack_layers} { incr open_stacks }
+    dict incr cut_counts $cuts($key)
+}
+puts "pdn: $stacks stacks from M5 to M8, cuts a stack (cuts stacks): $cut_counts"
+if {$open_stacks > 0} { error "pdn: $open_stacks stacks do not join M5 to M8" }
+
+# A pad wider than a wire needs the wide spacing from the chip's wire on a reserved track, not only the layer's.
+set step [expr {round($reserved_pitch * $reserved_every * $dbu)}]
+set first [expr {round($reserved_offset * $dbu)}]
+foreach name $reserved_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set half_wire [expr {[$layer getWidth] / 2}]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set sizes {}
+    set short 0
+    set margin 1e9
+    foreach key [array names pads *,$name] {
+        lassign $pads($key) x0 y0 x1 y1
+        set width [expr {min($x1 - $x0, $y1 - $y0)}]
+        set rule [$layer getSpacing $width]
+        if {$horizontal} { set low $y0; set high $y1 } else { set low $x0; set high $x1 }
+        set below [expr {$first + $step * int(floor(double(($low + $high) / 2 - $first) / $step))}]
+        set gap [expr {min($low - $below - $half_wire, $below + $step - $half_wire - $high)}]
+        if {$gap < $rule} { incr short }
+        if {$gap - $rule < $margin} { set margin [expr {$gap - $rule}]; set nearest [list $gap $rule] }
+        dict incr sizes "[expr {$x1 - $x0}] x [expr {$y1 - $y0}]"
+    }
+    if {$sizes eq {}} { error "pdn: no stack pads on $name" }
+    lassign $nearest gap rule
+    puts [format "pdn: %s pads (nm, pads) %s, nearest %.3f um from a reserved track where %.3f um is needed, %d too close" \
+        $name $sizes [expr {double($gap) / $dbu}] [expr {double($rule) / $dbu}] $short]
+    if {$short > 0} { error "pdn: $short $name pads of the grid break the spacing to a reserved track" }
+}
+
 set intrusions [reserved_track_intrusions]
-puts "pdn: $stacks stacks from M5 to M8, $intrusions grid shapes on reserved tracks"
+puts "pdn: $intrusions grid shapes on reserved tracks"
 if {$intrusions > 0} { error "pdn: the grid touches reserved tracks" }
 
 write_stage

@@ -10,3 +10,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 03_clock_tree,6993dcc,final,28.7,0,4.6,,,,check-clock passes: insertion 308.7 ps and skew 37.1 ps at SS; FF 205.4 and 23.1 ps; earliest early 232.7 ps
 04_engine_columns,6993dcc,place,-6.0,-13,,,,39723,no placement guidance (kept); array to engine nets 49332 um HPWL
 04_engine_columns,6993dcc,place,-47.7,-8470,,,,40064,inclusive region per engine column (not kept); array to engine nets 122976 um HPWL
+05_power_pads,6211bc0,route,28.7,0,4.6,,0,,stack pads unchanged: M6 0.054 x 0.054 um 0.085 um from a reserved track (0.072 needed); 3 cuts a stack
+05_power_pads,6211bc0,final,28.7,0,4.6,,,,DFM 0 of 6 failed with the wide spacing now a check; check-flow passes
