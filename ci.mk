@@ -22,3 +22,10 @@ ci-early: ci-flow
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
+
+# The whole sign-off: every result rebuilt to GDS and the hand-off views, the
+# sign-off command's run, and the project's own checks of the routed layout.
+.PHONY: signoff
+signoff: gds handoff
+	$(SIGNOFF) run signoff/rxe.toml
+	$(MAKE) check-floorplan check-dfm check-flow checks
