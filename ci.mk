@@ -15,7 +15,7 @@ ci-function:
 
 ci-flow:
 	$(MAKE) gds
-	$(MAKE) check-floorplan check-floorplan-bad check-dfm
+	$(MAKE) check-floorplan check-floorplan-bad check-dfm check-flow
 
 ci-early: ci-flow
 	$(SIGNOFF) run signoff/rxe.toml --early $(PLACE)/rxe.def --out $(CI_OUT)/early
