@@ -8,7 +8,7 @@ CI_CORES ?= 8
 .PHONY: ci ci-function ci-flow ci-early ci-equivalence
 
 ci: ci-function ci-flow ci-early ci-equivalence
-	@echo "ci: all checks passed"
+	@echo "ci: 4 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/function
