@@ -21,9 +21,10 @@ SCAN := $(BUILD)/scan
 PLACE := $(BUILD)/place
 CTS := $(BUILD)/cts
 ROUTE := $(BUILD)/route
+ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -35,6 +36,7 @@ scan: $(SCAN)/rxe.odb
 place: $(PLACE)/rxe.odb
 cts: $(CTS)/rxe.odb
 route: $(ROUTE)/rxe.odb
+eco: $(ECO)/rxe.odb
 final: $(FINAL)/rxe.odb
 gds: $(FINAL)/rxe.gds
 
@@ -109,10 +111,17 @@ $(ROUTE)/rxe.odb: private INPUT_DB = $(CTS)/rxe.odb
 $(ROUTE)/rxe.odb: $(ROUTE)/inputs.sum
 	$(call run_stage,flow/route.tcl)
 
-$(FINAL)/inputs.sum: $(ROUTE)/rxe.odb FORCE
-	$(call digest,$(ROUTE)/rxe.odb $(SDC) flow/final.tcl $(FLOW_COMMON))
+$(ECO)/inputs.sum: $(ROUTE)/rxe.odb FORCE
+	$(call digest,$(ROUTE)/rxe.odb $(SDC) flow/eco.tcl $(FLOW_COMMON))
 
-$(FINAL)/rxe.odb: private INPUT_DB = $(ROUTE)/rxe.odb
+$(ECO)/rxe.odb: private INPUT_DB = $(ROUTE)/rxe.odb
+$(ECO)/rxe.odb: $(ECO)/inputs.sum
+	$(call run_stage,flow/eco.tcl)
+
+$(FINAL)/inputs.sum: $(ECO)/rxe.odb FORCE
+	$(call digest,$(ECO)/rxe.odb $(SDC) flow/final.tcl $(FLOW_COMMON))
+
+$(FINAL)/rxe.odb: private INPUT_DB = $(ECO)/rxe.odb
 $(FINAL)/rxe.odb: $(FINAL)/inputs.sum
 	$(call run_stage,flow/final.tcl)
 

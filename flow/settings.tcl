@@ -75,3 +75,6 @@ set slew_margin 10
 
 # routing
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ECO
+set eco_hold_margin 5

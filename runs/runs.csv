@@ -12,3 +12,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 04_engine_columns,6993dcc,place,-47.7,-8470,,,,40064,inclusive region per engine column (not kept); array to engine nets 122976 um HPWL
 05_power_pads,6211bc0,route,28.7,0,4.6,,0,,stack pads unchanged: M6 0.054 x 0.054 um 0.085 um from a reserved track (0.072 needed); 3 cuts a stack
 05_power_pads,6211bc0,final,28.7,0,4.6,,,,DFM 0 of 6 failed with the wide spacing now a check; check-flow passes
+06_eco,82f615c,route,28.7,0,4.6,,0,,
+06_eco,82f615c,eco,28.7,,16.2,,0,,hold margin 5 ps; 124 hold buffers (121 BUFx2 and 3 BUFx4 RVT) and 33 cells resized; 61 nets routed again
+06_eco,82f615c,final,28.7,,16.2,,,,hold at SS 40.9 ps; check-flow and check-dfm pass

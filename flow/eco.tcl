@@ -1,0 +1,135 @@
+# ECO of rxe on the routed database: one round of timing repair where the extracted wires miss
+
+source [file join [file dirname [info script]] kit.tcl]
+read_libraries {SS FF}
+
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
+
+# setup at SS, hold at FF and SS, functional mode
+proc slack_figures {} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
+    set_case_analysis 0 [get_ports scan_en]
+    list [worst_slack -max -corner SS] [worst_slack -min -corner FF] [worst_slack -min -corner SS]
+}
+
+proc show_figures {when figures} {
+    lassign $figures setup hold_ff hold_ss
+    puts [format "eco: %s, setup worst %.1f ps at SS, hold worst %.1f ps at FF and %.1f ps at SS" $when $setup $hold_ff $hold_ss]
+}
+
+set before [slack_figures]
+show_figures "before the round" $before
+lassign $before setup hold_ff hold_ss
+if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin} {
+    puts "eco: no violation and hold slack of at least $eco_hold_margin ps, database written unchanged"
+    write_stage
+    exit
+}
+
+# netlist before the round
+set block [ord::get_db_block]
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc pin_list {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+set pins {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins [$net getName] [pin_list $net]
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+# The shift paths get hold repair as in routing, so scan_en is left free here.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move, so the routed neighbours keep their wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+pad_crowded_masters
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+set added {}
+set resized 0
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $cells $name]} {
+        dict incr added $master
+        lappend moved $name
+    } elseif {[dict get $cells $name] ne [list $master {*}[$inst getLocation]]} {
+        if {[lindex [dict get $cells $name] 0] ne $master} { incr resized }
+        lappend moved $name
+    }
+}
+set count 0
+dict for {master number} $added { incr count $number }
+set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $count)}]
+
+# wires of the nets whose pins changed or moved
+set moved [lsort $moved]
+set rewired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set now [pin_list $net]
+    set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now}]
+    foreach pin $now {
+        if {$touched} break
+        if {[lsearch -sorted -exact $moved [lindex $pin 0]] >= 0} { set touched 1 }
+    }
+    if {$touched} {
+        odb::dbWire_destroy [$net getWire]
+        incr rewired
+    }
+}
+global_route -end_incremental
+
+detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
+    -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_signal_layer
+set violations 0
+if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
+    set file [open $::env(STAGE_DIR)/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+
+filler_placement $fill_masters
+global_connect
+check_placement
+
+# results
+puts "eco: $count cells added ([lsort -stride 2 $added]), $resized resized, $removed removed; wires of $rewired nets taken up"
+puts "eco: $violations router violations after the round"
+set after [slack_figures]
+show_figures "after the round" $after
+foreach corner {SS FF} {
+    report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/setup_$corner.txt
+    report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/hold_$corner.txt
+}
+if {$violations > 0} { error "eco: the round left $violations router violations ($::env(STAGE_DIR)/drc.rpt)" }
+
+write_stage
