@@ -24,7 +24,7 @@ ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 
-.PHONY: all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -164,6 +164,12 @@ picture: runs/rxe_placed.png
 
 runs/rxe_placed.png: $(PLACE)/rxe.odb flow/picture.py
 	DEF=$(PLACE)/rxe.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
+
+# the same picture of the routed layout
+picture-routed: runs/rxe_routed.png
+
+runs/rxe_routed.png: $(FINAL)/rxe.odb flow/picture.py
+	DEF=$(FINAL)/rxe.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
 
 # own checks of the floorplan and scan targets
 check-floorplan: $(PLACE)/rxe.odb
