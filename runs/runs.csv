@@ -15,3 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06_eco,82f615c,route,28.7,0,4.6,,0,,
 06_eco,82f615c,eco,28.7,,16.2,,0,,hold margin 5 ps; 124 hold buffers (121 BUFx2 and 3 BUFx4 RVT) and 33 cells resized; 61 nets routed again
 06_eco,82f615c,final,28.7,,16.2,,,,hold at SS 40.9 ps; check-flow and check-dfm pass
+07_signoff,6423847,signoff,36.2,0,14.3,,0,18373,SIGNOFF PASS: 28 checks passed; hold at FF; IR drop 0.85%; power 163.8 mW
