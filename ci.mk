@@ -29,3 +29,22 @@ ci-equivalence: ci-flow
 signoff: gds handoff
 	$(SIGNOFF) run signoff/rxe.toml
 	$(MAKE) check-floorplan check-dfm check-flow checks
+
+# Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
+UNIT_OUT = $(BUILD)/unit
+UNIT_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN)"))["files"] if not f.endswith("/rxe.sv")))')
+UNIT_MODELS = tb/rxe_crypto_pkg.sv models/fakeram_256x128.v models/fakeram7_256x256.v models/ICGx1_ASAP7_75t_R.v
+UNIT_BENCHES = rxe_aes_engine_tb rxe_front_tb rxe_back_tb rxe_regs_tb
+
+.PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+$(addprefix unit-,$(UNIT_BENCHES)): unit-%:
+	@mkdir -p $(UNIT_OUT)/$*
+	verilator --binary --timing -j 4 -Wno-fatal --top-module $* -Mdir $(UNIT_OUT)/$* \
+	  $(wildcard tests/unit/rxe_front.vlt) $(UNIT_RTL) $(UNIT_MODELS) tests/unit/$*.sv > $(UNIT_OUT)/$*/build.log 2>&1 \
+	  || { tail -20 $(UNIT_OUT)/$*/build.log; exit 1; }
+	$(UNIT_OUT)/$*/V$* > $(UNIT_OUT)/$*/run.log 2>&1 || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
+	@grep -q '^BENCH PASS' $(UNIT_OUT)/$*/run.log && ! grep -q 'BENCH FAIL' $(UNIT_OUT)/$*/run.log \
+	  || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
+	@echo "unit: $* passed"
