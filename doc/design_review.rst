@@ -154,8 +154,9 @@ Second review
      - A key write in wait states when ``fab_rst_n`` is asserted: an idle
        slave would answer OKAY and the write would be lost.
      - major
-     - ``ahb_hreadyout`` is low during the fabric reset, and the slave leaves
-       reset with a two-cycle ERROR response.
+     - A transfer caught by the fabric reset waits with ``ahb_hreadyout``
+       low and ends with the two-cycle ERROR response when the reset ends.
+       Holding the bus for every reset would break AHB-Lite (see D3).
      - bench ``fab_reset``
    * - C6
      - Sectors that were never written carry all-ones PI and would report
