@@ -1,4 +1,4 @@
-# Floorplan of rxe: die from the synthesized area, macro rows, pins, reserved tracks, taps and padding
+# Floorplan of rxe: the fixed die and core, macro rows, pins, reserved tracks, taps and padding
 
 source [file join [file dirname [info script]] kit.tcl]
 read_libraries
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 set tap_area [master_area [[ord::get_db] findMaster $tap_master]]
 
 # Macro pins must land on M4 tracks. That fixes the macro's y modulo the track pitch in each orientation, so the core's
-# south and north edges are chosen to suit, and the macros sit on track and flush with them.
+# south and north edges must suit, with the macros on track and flush with them.
 set pitch [dbu $pin_track_pitch]
 set residues {}
 foreach name $macro_masters {
@@ -54,36 +54,43 @@ foreach name $macro_masters {
 }
 if {[llength [lsort -unique $residues]] != 1} { error "floorplan: the macros want different track offsets: $residues" }
 lassign [lindex $residues 0] south north macro_height
-set row [dbu $row_height]
-set margin_rows [expr {int(ceil($core_margin / $row_height))}]
-while {($margin_rows * $row - $south) % $pitch != 0} { incr margin_rows }
-set core_margin [expr {$margin_rows * $row_height}]
 
-# core 1.6 times as wide as tall, taps counted by two rounds of estimate
-set tap_estimate 0.0
-for {set round 0} {$round < 2} {incr round} {
-    set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilisation}]
-    set rows [expr {round(sqrt($core_area / $aspect) / $row_height)}]
-    for {set step 0} {$step < 64} {incr step} {
-        set candidate [expr {$rows + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
-        if {(($margin_rows + $candidate) * $row - $macro_height - $north) % $pitch == 0} break
+# The die and core are fixed figures of the settings, drawn at the RTL freeze (plan, Floorplan). Each rule that chose
+# them is checked here, so that a changed figure that breaks one stops the stage.
+lassign $die_size die_x1 die_y1
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
+set rows [expr {round($height / $row_height)}]
+set lane [dbu [expr {$reserved_pitch * $reserved_every}]]
+set problems {}
+if {[dbu $width] % [dbu $site_width]} { lappend problems "core width $width um is not a whole number of sites" }
+if {[dbu $height] != $rows * [dbu $row_height]} { lappend problems "core height $height um is not a whole number of rows" }
+if {[dbu $core_x0] % [dbu $site_width]} { lappend problems "core x $core_x0 um is off the site grid" }
+if {([dbu $core_y0] - $south) % $pitch} { lappend problems "the south macros' pins miss the M4 tracks" }
+if {([dbu $core_y1] - $macro_height - $north) % $pitch} { lappend problems "the north macros' pins miss the M4 tracks" }
+# A reserved track at offset o from one edge lies at o from the opposite edge too when the side is 2o past a whole
+# number of reserved steps: mirrored or turned, the block's reserved tracks are then the same tracks.
+foreach side {x y} size [list $die_x1 $die_y1] {
+    if {([dbu $size] - 2 * [dbu $reserved_offset]) % $lane} {
+        lappend problems "die $side size $size um is not 2 x $reserved_offset um past a multiple of [um $lane] um"
     }
-    if {$step == 64} { error "floorplan: no row count puts the north macros on track" }
-    set rows $candidate
-    set height [expr {$rows * $row_height}]
-    set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
-    set tap_estimate [expr {$rows * (ceil($width / $tap_distance) + 6) * $tap_area}]
 }
+if {[llength $problems]} { error "floorplan: [join $problems {; }]" }
+
+set tap_estimate [expr {$rows * (ceil($width / $tap_distance) + 6) * $tap_area}]
+set core_area [expr {$width * $height}]
+set start_utilisation [expr {($cell_area + $macro_area + $tap_estimate) / $core_area}]
 puts [format "floorplan: cells %.1f um2 (%d scan flops), macros %.1f um2, taps about %.1f um2" \
     $cell_area $flops $macro_area $tap_estimate]
-puts [format "floorplan: core %.3f x %.3f um, aspect %.3f, %d rows" $width $height [expr {$width / $height}] $rows]
+puts [format "floorplan: die %.3f x %.3f um (%.1f um2), core %.3f x %.3f um, aspect %.3f, %d rows" \
+    $die_x1 $die_y1 [expr {$die_x1 * $die_y1}] $width $height [expr {$width / $height}] $rows]
+puts [format "floorplan: utilisation at placement start %.1f%%, band %.0f%% to %.0f%%" [expr {100 * $start_utilisation}] \
+    [expr {100 * [lindex $utilisation_band 0]}] [expr {100 * [lindex $utilisation_band 1]}]]
+if {$start_utilisation < [lindex $utilisation_band 0] || $start_utilisation > [lindex $utilisation_band 1]} {
+    error "floorplan: utilisation at placement start [format %.1f%% [expr {100 * $start_utilisation}]] is outside the plan's band"
+}
 
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_margin + $width}]
-set core_y1 [expr {$core_margin + $height}]
-set die_x1 [expr {$core_x1 + $core_margin}]
-set die_y1 [expr {$core_y1 + $core_margin}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_x1 $die_y1] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]

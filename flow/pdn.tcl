@@ -53,7 +53,13 @@ foreach net {VDD VSS} start [list 1.0 [expr {1.0 + $m8_strap_pitch / 2}]] {
             -offset [expr {[lane_offset $core_y0 $start] + $line * $lane}]
     }
 }
-add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 2.0 \
+# The M9 straps, the block's supply pins, stand symmetric about the die's vertical centre line, so that a mirrored
+# copy (MY) has VDD and VSS straps where an unmirrored one has them.
+set die_x1 [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set m9_centre [expr {fmod($die_x1 / 2, $m9_strap_pitch / 2) - $core_x0}]
+while {$m9_centre < $m9_strap_width / 2} { set m9_centre [expr {$m9_centre + $m9_strap_pitch / 2}] }
+puts [format "pdn: first M9 strap centre %.3f um from the die's west edge, pitch %.2f um" [expr {$core_x0 + $m9_centre}] $m9_strap_pitch]
+add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset $m9_centre \
     -spacing [expr {$m9_strap_pitch / 2 - $m9_strap_width}]
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -11,9 +11,14 @@ set macro_masters {fakeram_256x128 fakeram7_256x256}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
 # floorplan
+# Die and core, fixed at the RTL freeze (plan, Floorplan): the cells and macros of that synthesis fill 60% of the
+# core at placement start, 1.6:1. Each side of the die is 0.032 um past a multiple of 0.256 um, so the reserved M6
+# and M7 tracks fall on the same tracks in every legal orientation (integration notes, Placement).
+set die_size {326.944 206.368}
+set core_box {2.160 2.160 324.702 204.120}
 set utilisation 0.60
+set utilisation_band {0.56 0.64}
 set aspect 1.6
-set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
 set pin_track_offset 0.012

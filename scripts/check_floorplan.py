@@ -246,6 +246,20 @@ def pins_face(lef, master, orient):
 
 def check_die(report, settings, layout, start, lef):
     x0, y0, x1, y1 = core_box(layout)
+    die = [float(value) for value in settings["die_size"].split()]
+    core = [float(value) for value in settings["core_box"].split()]
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip(layout.die, [0.0, 0.0] + die)),
+                 f"die {layout.die[2]:.3f} x {layout.die[3]:.3f} um, fixed at {die[0]:.3f} x {die[1]:.3f} um")
+    report.check(all(abs(a - b) < 0.0005 for a, b in zip((x0, y0, x1, y1), core)),
+                 f"core box ({x0:.3f} {y0:.3f}) to ({x1:.3f} {y1:.3f}) um, fixed at ({core[0]:.3f} {core[1]:.3f}) to "
+                 f"({core[2]:.3f} {core[3]:.3f}) um")
+    # A side 2 x offset past a whole number of reserved steps puts the reserved tracks on themselves when mirrored.
+    offset = number(settings, "reserved_offset")
+    step = number(settings, "reserved_pitch") * number(settings, "reserved_every")
+    for side, size in (("width", layout.die[2] - layout.die[0]), ("height", layout.die[3] - layout.die[1])):
+        residue = round((size - 2 * offset) * 1000) % round(step * 1000)
+        report.check(residue == 0, f"die {side} {size:.3f} um is 2 x {offset:g} um past a multiple of {step:g} um"
+                     + ("" if residue == 0 else f" (off by {residue / 1000:.3f} um)"))
     aspect = (x1 - x0) / (y1 - y0)
     target = number(settings, "aspect")
     report.check(abs(aspect / target - 1) <= 0.03, f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f} (target {target})")
@@ -256,10 +270,10 @@ def check_die(report, settings, layout, start, lef):
     for master, location, _ in start.components.values():
         width, height = lef.size[master]
         area += width * height
-    core = (x1 - x0) * (y1 - y0)
-    utilisation = area / core
-    target = number(settings, "utilisation")
-    report.check(abs(utilisation - target) <= 0.015, f"utilisation at placement start {100 * utilisation:.1f}% (target {100 * target:.0f}%)")
+    utilisation = area / ((x1 - x0) * (y1 - y0))
+    low, high = (float(value) for value in settings["utilisation_band"].split())
+    report.check(low <= utilisation <= high, f"utilisation at placement start {100 * utilisation:.1f}% "
+                 f"(band {100 * low:.0f}% to {100 * high:.0f}%)")
 
 
 def check_macros(report, settings, layout, lef):
