@@ -24,7 +24,7 @@ ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 
-.PHONY: picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -177,7 +177,8 @@ check-floorplan: $(PLACE)/rxe.odb
 
 # the same targets on the routed layout, with its reserved tracks and clock trunk runs, and the DFM report
 check-dfm: $(FINAL)/rxe.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/dfm.txt $(FINAL)/rxe.def
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/dfm.txt \
+	  --trunks $(FINAL)/trunks.csv $(FINAL)/rxe.def
 
 # A signal wire along a reserved M6 track must fail the DFM report.
 check-dfm-bad: $(FINAL)/rxe.odb
@@ -194,6 +195,13 @@ check-dfm-pads-bad: $(FINAL)/rxe.odb
 	  $(FINAL)/wide_pads.def > $(FINAL)/wide_pads_check.txt
 	grep -E '^FAIL M6: 0 signal and [1-9][0-9]* supply shapes wider' $(FINAL)/wide_pads_dfm.txt
 	grep -E '^FAIL M7: 0 signal and [1-9][0-9]* supply shapes wider' $(FINAL)/wide_pads_dfm.txt
+
+# A clock net that feeds clock gates and no register, given a 30 um M3 run, must fail the DFM report's trunk rule.
+check-dfm-trunk-bad: $(FINAL)/rxe.odb
+	$(PYTHON) tests/dfm/gate_net_low_run.py $(FINAL)/rxe.def $(FINAL)/low_trunk.def
+	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $(FINAL)/low_trunk_dfm.txt \
+	  $(FINAL)/low_trunk.def > $(FINAL)/low_trunk_check.txt
+	grep -E '^FAIL [0-9]+ clock trunk nets, 1 with a run of over' $(FINAL)/low_trunk_dfm.txt
 
 # A macro turned so that its pins face away from its channel must fail the check.
 check-floorplan-bad: $(PLACE)/rxe.odb

@@ -52,6 +52,10 @@ foreach net [$block getNets] {
 
 # repair
 remove_fillers
+# The clock trunk keeps to M6 and M7 where the round routes its nets again.
+set trunk_nets [clock_trunk_nets]
+puts "eco: [llength $trunk_nets] clock trunk nets"
+hook trunk_layers
 global_route -start_incremental
 # The shift paths get hold repair as in routing, so scan_en is left free here.
 unset_case_analysis [get_ports scan_en]

@@ -144,6 +144,26 @@ proc clock_figures {sinks corner} {
     list $latest [expr {$latest - $earliest}] $early_min
 }
 
+# Clock trunk nets as the specification has them: every clock net between the root and the cluster drivers, that is
+# every clock net that drives no register or macro clock pin directly. A net into clock gates, or into gates and
+# buffers together, is one too.
+proc clock_trunk_nets {} {
+    set trunks {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set loads 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            incr loads
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} { incr sinks }
+        }
+        if {$loads && !$sinks} { lappend trunks [$net getName] }
+    }
+    return $trunks
+}
+
 # Removes the cells that drive a net nobody reads any more, and so on up their inputs
 proc remove_dead_drivers {net} {
     if {[llength [$net getBTerms]] > 0} return

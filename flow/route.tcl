@@ -13,15 +13,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 unset_case_analysis [get_ports scan_en]
 
-# The trunk, every clock net that feeds only clock buffers, keeps to M6 and M7, so that no run of it lies lower.
-set trunk_nets {}
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
-    if {[llength $loads] && [llength [lmap inst $loads { expr {[single_input [$inst getMaster]] ? [continue] : $inst} }]] == 0} {
-        lappend trunk_nets [$net getName]
-    }
-}
+# The trunk, every clock net that drives no register or macro clock pin, keeps to M6 and M7, so that no run of it
+# lies lower. That takes in the nets into the clock gates.
+set trunk_nets [clock_trunk_nets]
 puts "route: [llength $trunk_nets] clock trunk nets"
 hook trunk_layers
 
