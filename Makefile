@@ -24,7 +24,7 @@ ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 
-.PHONY: picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: model-compare distribution bad-inputs picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -128,36 +128,77 @@ $(FINAL)/rxe.odb: $(FINAL)/inputs.sum
 $(FINAL)/rxe.gds: $(FINAL)/rxe.odb flow/gds.py
 	DEF=$(FINAL)/rxe.def GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
 
-# views for the chip, each corner's timing model in a session of its own
+# views for the chip, from the final build, each mode's and corner's timing model in a session of its own
 HANDOFF := $(BUILD)/handoff
 CORNERS := SS TT FF
+MODES := func shift
 
-handoff: $(addprefix $(HANDOFF)/rxe,.gds .def .v .lef .sdc $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
-  doc/pin_order.csv
+handoff: $(addprefix $(HANDOFF)/rxe,.odb .gds .def .v .lef $(foreach mode,$(MODES),_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef _shift_$(corner).lib)) $(HANDOFF)/rxe_dfm.txt \
+  doc/pin_order.csv runs/dfm.txt doc/model_compare.rst
 
-$(HANDOFF)/rxe.gds $(HANDOFF)/rxe.def $(HANDOFF)/rxe.v: $(HANDOFF)/rxe.%: $(FINAL)/rxe.%
+$(HANDOFF)/rxe.odb $(HANDOFF)/rxe.gds $(HANDOFF)/rxe.def $(HANDOFF)/rxe.v: $(HANDOFF)/rxe.%: $(FINAL)/rxe.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/rxe.lef: $(FINAL)/rxe.odb flow/abstract.tcl $(SDC) $(FLOW_COMMON)
+$(HANDOFF)/rxe.lef: $(FINAL)/rxe.odb flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$< SDC=constraints/rxe_func.sdc $(call lay_out,flow/abstract.tcl) \
+	STAGE_DIR=$(@D) INPUT_DB=$< $(call lay_out,flow/abstract.tcl) \
 	  > $(@D)/abstract_log.txt 2>&1 || { tail -40 $(@D)/abstract_log.txt; exit 1; }
 	@grep '^abstract:' $(@D)/abstract_log.txt
 
-$(HANDOFF)/rxe.sdc: $(HANDOFF)/rxe.lef ;
+$(HANDOFF)/rxe_%.sdc: $(FINAL)/rxe.odb constraints/rxe_%.sdc constraints/rxe_common.sdc flow/port_constraints.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$< SDC=constraints/rxe_$*.sdc MODE=$* $(call lay_out,flow/port_constraints.tcl) \
+	  > $(@D)/ports_$*_log.txt 2>&1 || { tail -40 $(@D)/ports_$*_log.txt; exit 1; }
+	@grep '^ports:' $(@D)/ports_$*_log.txt
 
-$(HANDOFF)/rxe_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe.sdc flow/timing_views.tcl $(FLOW_COMMON)
-	STAGE_DIR=$(@D) INPUT_DB=$< SDC=$(HANDOFF)/rxe.sdc CORNER=$* $(call lay_out,flow/timing_views.tcl) \
-	  > $(@D)/views_$*_log.txt 2>&1 || { tail -40 $(@D)/views_$*_log.txt; exit 1; }
-	@grep '^views:' $(@D)/views_$*_log.txt
+# $(call timing_view,MODE,CORNER) writes one timing model
+define timing_view
+STAGE_DIR=$(@D) INPUT_DB=$(FINAL)/rxe.odb SDC=$(HANDOFF)/rxe_$(1).sdc MODE=$(1) CORNER=$(2) $(call lay_out,flow/timing_views.tcl) \
+  > $(@D)/views_$(1)_$(2)_log.txt 2>&1 || { tail -40 $(@D)/views_$(1)_$(2)_log.txt; exit 1; }
+@grep '^views:' $(@D)/views_$(1)_$(2)_log.txt
+endef
+
+$(HANDOFF)/rxe_shift_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe_shift.sdc flow/timing_views.tcl $(FLOW_COMMON)
+	$(call timing_view,shift,$*)
+
+$(HANDOFF)/rxe_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe_func.sdc flow/timing_views.tcl $(FLOW_COMMON)
+	$(call timing_view,func,$*)
 
 $(HANDOFF)/rxe_%.spef: $(HANDOFF)/rxe_%.lib ;
 
+# the DFM report of the routed layout, for the chip and in the run records
+$(HANDOFF)/rxe_dfm.txt: $(FINAL)/rxe.odb scripts/check_floorplan.py flow/settings.tcl
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def --dfm $@ \
+	  --trunks $(HANDOFF)/rxe_trunks.csv $(FINAL)/rxe.def > $(HANDOFF)/check_floorplan.txt || { tail -5 $(HANDOFF)/check_floorplan.txt; exit 1; }
+
+runs/dfm.txt: $(HANDOFF)/rxe_dfm.txt
+	cp $< $@
+
 # The pin order is committed for the neighbours, and rewritten only when it changes.
-doc/pin_order.csv: $(PLACE)/rxe.odb scripts/pin_order.py
-	$(PYTHON) scripts/pin_order.py $(PLACE)/rxe.def > $@.new
+doc/pin_order.csv: $(FINAL)/rxe.odb scripts/pin_order.py
+	$(PYTHON) scripts/pin_order.py $(FINAL)/rxe.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
+# the timing models against flat timing of the same layout on the port paths, for the integration notes
+model-compare: doc/model_compare.rst
+
+doc/model_compare.rst: $(addprefix $(HANDOFF)/rxe,.v _SS.lib _FF.lib _SS.spef _FF.spef) scripts/model_compare.py
+	@mkdir -p $(BUILD)/compare
+	$(PYTHON) scripts/model_compare.py --handoff $(HANDOFF) --corners SS FF --out $(BUILD)/compare/ports.csv \
+	  --summary $@ --work $(BUILD)/compare/work > $(BUILD)/compare/summary.txt || { cat $(BUILD)/compare/summary.txt; exit 1; }
+	@cat $(BUILD)/compare/summary.txt
+
+# the key and block distribution of the routed layout: places, distances and slack at SS and FF
+distribution: $(HANDOFF)/rxe.def $(HANDOFF)/rxe_SS.spef $(HANDOFF)/rxe_FF.spef scripts/distribution.py scripts/distribution_slack.tcl
+	@mkdir -p $(BUILD)/distribution
+	$(PYTHON) scripts/distribution.py $(HANDOFF)/rxe.def > $(BUILD)/distribution/places.txt || { cat $(BUILD)/distribution/places.txt; exit 1; }
+	@cat $(BUILD)/distribution/places.txt
+	for corner in SS FF; do CORNER=$$corner HANDOFF=$(HANDOFF) sta -no_init -exit scripts/distribution_slack.tcl \
+	  > $(BUILD)/distribution/slack_$$corner.log 2>&1 || { tail -5 $(BUILD)/distribution/slack_$$corner.log; exit 1; }; \
+	  grep '^distribution:' $(BUILD)/distribution/slack_$$corner.log; done
 
 # picture of the placed layout
 picture: runs/rxe_placed.png
@@ -207,6 +248,10 @@ check-dfm-trunk-bad: $(FINAL)/rxe.odb
 check-floorplan-bad: $(PLACE)/rxe.odb
 	$(PYTHON) tests/floorplan/turn_macro.py $(PLACE)/rxe.def $(PLACE)/turned.def
 	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(PLACE)/turned.def
+
+# every own check's planted bad input, each of which must fail its check
+bad-inputs: check-floorplan-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow-bad checks-bad
+	@echo "bad-inputs: every own check failed on its planted bad input"
 
 # CI gate on the route and final reports
 check-flow: $(FINAL)/rxe.odb

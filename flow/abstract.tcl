@@ -1,33 +1,10 @@
-# LEF abstract and port constraints of the routed rxe, for the chip
+# LEF abstract of the routed rxe, for the chip
 
 source [file join [file dirname [info script]] kit.tcl]
 read_libraries
 
 read_db $::env(INPUT_DB)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-# port constraints
-# The ports' driving cells come from the slow library, and a timing model would count them into every arc, so the
-# chip's constraints leave them out and give only clocks, budgets, loads and modes.
-write_sdc -digits 3 $::env(STAGE_DIR)/written.sdc
-set source [open $::env(STAGE_DIR)/written.sdc]
-set target [open $::env(STAGE_DIR)/rxe.sdc w]
-set dropped 0
-while {[gets $source line] >= 0} {
-    if {[string match set_driving_cell* $line]} { incr dropped; continue }
-    if {[regexp {^# (generated-by|libraries):} $line]} continue
-    puts $target $line
-}
-close $source
-close $target
-file delete $::env(STAGE_DIR)/written.sdc
-puts "abstract: $dropped driving cells left out of the port constraints"
-
-# abstract
 # The writer merges each layer's shapes into blocks, which would cover the reserved tracks on M6 and M7 too. No
 # block wire lies on them, so each M6 and M7 obstruction loses a band of the layer's width plus twice its spacing
 # around every reserved track, and the chip's router can use them at minimum spacing.

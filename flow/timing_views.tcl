@@ -1,7 +1,10 @@
-# Timing model and parasitics of the routed rxe at one corner, in a session with that corner's libraries alone
+# Timing model of the routed rxe in one mode at one corner, in a session with that corner's libraries alone, and in
+# the functional mode the corner's parasitics
 
 source [file join [file dirname [info script]] kit.tcl]
 set corner $::env(CORNER)
+set mode $::env(MODE)
+set name [expr {$mode eq "func" ? "rxe_$corner" : "rxe_${mode}_$corner"}]
 read_libraries [list $corner]
 
 read_db $::env(INPUT_DB)
@@ -11,11 +14,13 @@ set_propagated_clock [all_clocks]
 
 # ASAP7 has one set of extraction rules, so the three corners' parasitics are the same.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(STAGE_DIR)/rxe_$corner.spef
-read_spef $::env(STAGE_DIR)/rxe_$corner.spef
+if {$mode eq "func"} {
+    write_spef $::env(STAGE_DIR)/rxe_$corner.spef
+    read_spef $::env(STAGE_DIR)/rxe_$corner.spef
+}
 
 # The chip applies its own variation to the block's arcs, so the model is written without our derates.
 unset_timing_derate
-write_timing_model -library_name rxe_$corner $::env(STAGE_DIR)/rxe_$corner.lib
-puts [format "views: %s model and parasitics written, setup worst %.1f ps, hold worst %.1f ps" $corner \
+write_timing_model -library_name $name $::env(STAGE_DIR)/$name.lib
+puts [format "views: %s mode %s model written, setup worst %.1f ps, hold worst %.1f ps" $mode $corner \
     [worst_slack -max] [worst_slack -min]]
