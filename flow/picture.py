@@ -1,4 +1,4 @@
-"""Picture of a placed layout from its DEF, cells coloured by unit, drawn with KLayout.
+"""Picture of a placed layout from its DEF, cells coloured by unit, with a key of the colours, drawn with KLayout.
 
 DEF=... IMAGE=... klayout -zz -r flow/picture.py
 """
@@ -68,10 +68,20 @@ def main():
         if master.startswith("fakeram"):
             top.shapes(macro_layer).insert(box)
             continue
-        if master.startswith("TAPCELL"):
+        if master.startswith(("TAPCELL", "FILLER")):
             continue
         unit = next(unit for unit, pattern, _ in UNITS if re.search(pattern, name.lstrip("\\")))
         top.shapes(layers[unit]).insert(box)
+
+    # colour key east of the die: a square and the unit's name for each unit, then the SRAMs
+    text_layer = layout.layer(102, 0)
+    key_x = die[2] + 8.0
+    step = 14.0
+    entries = [(layers[name], name) for name, _, _ in UNITS] + [(macro_layer, "SRAMs")]
+    for row, (layer, name) in enumerate(entries):
+        y = die[3] - 12.0 - row * step
+        top.shapes(layer).insert(pya.DBox(key_x, y, key_x + 8.0, y + 8.0))
+        top.shapes(text_layer).insert(pya.DText(name, pya.DTrans(key_x + 12.0, y + 1.0)))
 
     view = pya.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -91,9 +101,17 @@ def main():
         props.frame_color = 0x202020
         props.dither_pattern = 0 if solid else 1
         view.insert_layer(view.end_layers(), props)
+    props = pya.LayerPropertiesNode()
+    props.source = "102/0"
+    props.frame_color = props.fill_color = 0x000000
+    view.insert_layer(view.end_layers(), props)
+    view.set_config("text-visible", "true")
+    view.set_config("default-text-size", "8")
+    view.set_config("text-font", "0")
+    view.set_config("text-lazy-rendering", "false")
     view.max_hier()
-    view.zoom_box(pya.DBox(*die).enlarged(2, 2))
-    view.save_image(os.environ["IMAGE"], 1280, 820)
+    view.zoom_box(pya.DBox(die[0] - 2, die[1] - 2, die[2] + 110, die[3] + 2))
+    view.save_image(os.environ["IMAGE"], 1500, 820)
 
 
 main()
