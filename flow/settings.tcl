@@ -82,4 +82,4 @@ set slew_margin 10
 set fill_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # ECO
-set eco_hold_margin 5
+set eco_hold_margin 15
