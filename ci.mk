@@ -28,9 +28,12 @@ ci-equivalence: ci-flow
 
 # The whole sign-off: every result rebuilt to GDS and the hand-off views, the
 # sign-off command's run, and the project's own checks of the routed layout.
+SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: gds handoff
-	$(SIGNOFF) run signoff/rxe.toml
+	$(SIGNOFF) run signoff/rxe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-dfm check-flow checks
 
 # Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
@@ -51,3 +54,10 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@grep -q '^BENCH PASS' $(UNIT_OUT)/$*/run.log && ! grep -q 'BENCH FAIL' $(UNIT_OUT)/$*/run.log \
 	  || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
 	@echo "unit: $* passed"
+
+# Release: the whole sign-off with the release bars (nothing may be open), the project's own checks, and each own
+# check seen failing on its planted bad input, all on the same build.
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+	$(MAKE) bad-inputs
