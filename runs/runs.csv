@@ -16,3 +16,14 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06_eco,82f615c,eco,28.7,,16.2,,0,,hold margin 5 ps; 124 hold buffers (121 BUFx2 and 3 BUFx4 RVT) and 33 cells resized; 61 nets routed again
 06_eco,82f615c,final,28.7,,16.2,,,,hold at SS 40.9 ps; check-flow and check-dfm pass
 07_signoff,6423847,signoff,36.2,0,14.3,,0,18373,SIGNOFF PASS: 28 checks passed; hold at FF; IR drop 0.85%; power 163.8 mW
+08_fixed_outline,28d5fc6,final,28.7,,16.2,,0,,freeze layout rebuilt: die 326.862 x 206.280 um; old rule 249 trunk nets; new rule 271 with 22 into clock gates and an 18.7 um run below M6
+08_fixed_outline,b9c051d,floorplan,,,,,,,die 326.944 x 206.368 um fixed; 59.8% at placement start; M9 straps symmetric (VSS 4.752 + 10.24k um)
+08_fixed_outline,b9c051d,place,-45.0,-10856,,,,,fixed outline moved pins and straps; engines' half rounds 45 ps short at placement
+08_fixed_outline,b9c051d,cts,-22.9,-152,16.9,,,,core_clk at SS insertion 330.2 ps skew 26.7 ps
+08_fixed_outline,b9c051d,route,25.0,0,9.3,,0,,336 clock trunk nets on M6 and M7
+08_fixed_outline,b9c051d,final,25.0,,9.3,,,,no ECO round (hold over 5 ps); insertion 319.3 ps skew 36.7 ps at SS; DFM 0 of 6 failed; longest trunk run below M6 0.3 um
+09_clock_trunks,28d5fc6+f4cb2cf,route,13.2,0,5.0,,0,,new trunk rule on the freeze outline (separate work tree): 271 trunk nets
+09_clock_trunks,28d5fc6+f4cb2cf,final,13.2,,15.4,,,,158 hold buffers in the ECO round; insertion 309.0 ps skew 37.9 ps at SS; longest trunk run below M6 0.3 um
+10_signoff_record,b9c051d,signoff,33.0,0,5.9,,0,18526,SIGNOFF PASS with --record: 28 passed; hold at FF from scan_in[3]; power 163.5 mW; die 67470.8 um2
+10_signoff_record,9fcc79c,eco,25.0,,19.2,,0,,ECO hold margin 15 ps: 2426 hold buffers (2425 BUFx2 and 1 BUFx4 RVT) and 1010 resized; 1946 nets routed again
+10_signoff_record,9fcc79c,signoff,33.0,0,17.8,,0,18732,SIGNOFF PASS with --record: 28 passed; hold at FF; IR drop 0.83%; power 163.7 mW; 3051 s at -j 8
