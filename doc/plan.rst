@@ -183,9 +183,10 @@ N      AES-256 (blocks)   AES-128 (blocks)   AES-256 ciphertext at 1.35 GHz
 =====  =================  =================  ================================
 
 N is the top-level parameter ``ENGINES`` (3 to 7). It is set after the first
-synthesis to bring the synthesized cell count nearest 80,000, and the
-floorplan is drawn for that N with the engines in two columns of ceil(N/2)
-and floor(N/2).
+synthesis to bring the synthesized cell count nearest 80,000. The RTL feeds
+the engines from two column stages of ceil(N/2) and floor(N/2) engines (three
+and two for N = 5); where the engines lie on the die is the placer's choice
+(see Floorplan).
 
 Clocks, resets and modes
 ------------------------
@@ -232,6 +233,13 @@ register feeds the macro directly and the read data goes straight into a
 register. That leaves 740 - 22 - 240 = 478 ps for the read data's wire and
 the register's setup, and about 400 ps for the address path into the macro.
 
+Hold is repaired to 15 ps at FF in the ECO stage on the routed database, in
+both modes. The sign-off run reads the block's worst hold about 3.4 ps below
+the flow's own extraction (9.3 ps in the flow against 5.9 ps at sign-off on
+the layout of commit b9c051d), and a block timed flat inside the chip loses a
+few more picoseconds of hold than timed alone, so the block keeps that margin
+itself.
+
 The tightest logic stages are one half round with its part of the inversion,
 the realigner's merge and byte select, the 128-bit CRC step and the context
 forwarding compare. Long paths are cut in the RTL until the placed design
@@ -256,17 +264,30 @@ Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF.
 Floorplan
 ---------
 
-The die is a rectangle 1.6 times as wide as it is tall, sized so that the
-standard cells and macros fill 60% of the core at placement start. The plan's
-estimate was 80,000 cells of about 0.14 um2 each (11,200 um2) and
-22,440 um2 of macros (twelve 16.72 x 84 um and two 33.25 x 84 um), which
-gives a core of 56,000 um2, about 300 um by 187 um. The floorplan script
-computes the size from the synthesized area. With five engines synthesis gives
-93,352 cells, 16,230 um2 after the scan swap, so the core is 322.5 um by
-202.0 um (aspect 1.597) and the cells and macros fill 59.8% of it at
-placement start (first synthesis record in ``runs/``).
+The outline is fixed at the RTL freeze, so that a resynthesis moves neither
+the die nor a pin nor the LEF that the chip has placed. The die is
+326.944 x 206.368 um (67,470.8 um2) and the core the box from (2.160, 2.160)
+to (324.702, 204.120) um, 322.542 x 201.960 um (5,973 sites by 748 rows).
+Both are fixed figures of the flow's settings, derived as follows:
 
-The macros are 84 um tall, so two rows of them leave a band of about 19 um,
+* The plan's estimate was 80,000 cells of about 0.14 um2 each (11,200 um2)
+  and 22,440 um2 of macros (twelve 16.72 x 84 um and two 33.25 x 84 um),
+  which gives a core of 56,000 um2 at 60%. The frozen RTL with five engines
+  synthesizes to 93,352 cells, 16,230 um2 after the scan swap, and with the
+  macros and taps they fill 60% of a core of 322.5 x 202.0 um (aspect 1.597,
+  the core that the freeze layout was drawn on).
+* The core's south and north edges put the macros' pins on the M4 tracks, and
+  its width and height are whole sites and rows.
+* Each side of the die is 0.032 um past a multiple of 0.256 um, which keeps
+  the reserved M6 and M7 tracks on themselves in every legal orientation (see
+  the integration notes), with margins of 2.16 um on the west and south sides
+  and 2.24 um on the east and north sides.
+
+The floorplan stage checks each of these rules and prints the utilisation at
+placement start, and it stops when that leaves the band of 56% to 64%. The
+fixed outline is 59.8% at placement start with the frozen netlist.
+
+The macros are 84 um tall, so two rows of them leave a band of about 34 um,
 and no stack of them can repeat across the height. They sit in two rows in the
 west half, flush with the south and north core edges. Each row holds three
 back-to-back pairs of 256x128 macros, whose pins face 5 um channels, and at
@@ -275,14 +296,54 @@ row is then about 154 um long. The south row holds banks 0 and 1 of each
 context group and the tweak-key macro, and the north row banks 2 and 3 and
 the data-key macro.
 
-The logic fills the east part at full height in data-flow order from west to
-east: intake and context controller against the memory rows, the realigner,
-the dispatch between the two key macros, the N engines in two columns, and
-then retire, PI checker and writer against the east edge. The band between
-the rows holds the SRAM read registers and bank muxes, and at its west end the
-link boundary registers right behind the link pins. About 1,200 context
-signals and 274 link signals cross the rows on M6, against about 1,970 free
-M6 tracks over the rows (2 x 84 um / 0.064 um x 3/4).
+The logic fills the east part at full height, placed by the timing-driven
+placer without regions. As built (the routed layout of the sign-off record,
+``runs/10_signoff_record.rst``), it lies in data-flow order: the intake and
+the realigner along the band between the macro rows and east of it, the
+register port and the AHB-Lite slave next to the data-key macro, the engine
+array's dispatch, key stages and in-order queue in the middle of the north
+half, the PI checker and the writer against the east edge in the north, and
+the five engines as one cluster filling the south-east quarter, with the
+engine array's column stages between them. The plan had put the engines in
+two columns, one a column stage. A region for each column made placement
+worse (-6 to -47.7 ps of setup slack, ``runs/04_engine_columns.rst``), so the
+engines are left where the placer puts them. The band holds the SRAM read
+registers and bank muxes, and at its west end the link boundary registers
+right behind the link pins. About 1,200 context signals and 274 link signals
+cross the rows on M6, against about 1,970 free M6 tracks over the rows
+(2 x 84 um / 0.064 um x 3/4).
+
+The key and block distribution has three register stages between the key
+macros and the engines. Each macro's read data enters the fan-out stage
+(``send_key``, ``send_block``, 384 flip-flops), which picks the data key or the
+tweak key. That stage feeds two column stages (``g_column[0]`` for engines 0
+to 2, ``g_column[1]`` for engines 3 and 4, 384 flip-flops each), and each
+column stage feeds its engines' input registers. Measured on the routed
+layout of the sign-off record by ``make distribution``
+(``scripts/distribution.py``: median cell positions, Manhattan distance) and
+timed by ``scripts/distribution_slack.tcl`` in OpenSTA in the functional mode
+with the block's constraints on the hand-off parasitics (the sign-off run's
+own reports list only the five worst paths of each group, and none of these
+is among them):
+
+===========================  ===============  ================  ==================
+Hop                          Distance         Worst setup, SS   Worst hold, FF
+===========================  ===============  ================  ==================
+Key macros to fan-out stage  28 and 118 um    +157.9 ps         +191.2 ps
+Fan-out to column stages     46 and 60 um     +394.2 ps         +24.4 ps
+Column stages to engines     21 to 88 um      +62.6 ps          +21.6 ps
+===========================  ===============  ================  ==================
+
+The macros' pins are on their east edges at x = 155.7 um, at y = 44.2 um
+(tweak key, south row) and 162.1 um (data key, north row); the fan-out
+stage's median is at (169.5, 57.9) um, the column stages' at (226.4, 54.7)
+and (209.4, 52.2) um, and the engines' at x = 202 to 297 um, y = 25 to 88 um.
+The worst of the three hops is the last, whose 62.6 ps of setup slack at SS
+is still over twice the design's worst (26.9 ps in the same session). The
+longest wire, 118 um from the data-key macro in the north row down to the
+fan-out stage beside the tweak-key macro, starts at a macro's output and has
+157.9 ps to spare; the column stages sit inside the engine cluster, so each
+engine's input is at most 88 um from its column stage.
 
 Link pins are on the west edge, placement and status pins on the east edge,
 AHB-Lite pins on the north edge above the AHB logic, and scan pins on the
@@ -298,7 +359,10 @@ um, is kept empty for the chip's routing of the other port over the block,
 with routing blockages from the floorplan on. The power grid is M1 and M2
 rails, M5 straps across logic and macros (which also meet the macros' M4
 rails), and M8 and M9 straps. The M5 to M8 via stacks use only M6 and M7
-tracks that are not reserved. The block's supply pins are its M9 straps.
+tracks that are not reserved. The block's supply pins are its M9 straps,
+1.6 um wide on a 10.24 um pitch for each net, placed symmetric about the die's
+vertical centre line so that a mirrored copy has each net's straps where an
+unmirrored one has them.
 
 Static IR drop must stay within 3% of the supply on each rail. The macros are
 taken at 3 mW per 256x128 and 5 mW per 256x256 (46 mW in all, estimates).
@@ -309,7 +373,10 @@ Clock tree
 ``core_clk`` enters at the southwest corner. Its trunk runs north over the
 south macro row on M7 to the band, east along the band on M6 with LVT or SLVT
 buffers, and then as a balanced tree on M6 and M7 down to the cluster drivers.
-Only the cluster drivers' nets use M1 to M5, and no trunk net runs more than
+The trunk is every clock net from the root to the cluster drivers, that is
+every clock net that drives no register or macro clock pin directly, whether
+it feeds buffers, clock gates or both. Only the cluster drivers' nets, which
+drive registers and macros, use M1 to M5, and no trunk net runs more than
 10 um below M6. The insertion delay from the pin must stay within 380 ps and
 the skew within 60 ps. The SRAM clock pins are hung on the register tree after
 it is built, so that the tree builder does not put them on a macro tree of
@@ -323,11 +390,13 @@ up to an SLVT ``ICGx4`` before it builds the tree, and builds the tree from
 SLVT buffers. Each SRAM gets an SLVT ``BUFx12f`` of its own, tapped from the
 leaf level where its arrival meets the registers' median. We take the
 insertion delay as the latest late arrival (with the 5% variation in) and the
-skew as the spread of the late arrivals. The routed tree gives 308.7 ps and
-37.1 ps at SS, and 205.4 ps and 23.1 ps at FF (clock tree record in
-``runs/``). Measured from the earliest early arrival to the latest late one,
-the spread is 76 ps, because the variation alone separates a pin's early and
-late arrivals by about 10% of its insertion delay.
+skew as the spread of the late arrivals. The routed tree of the fixed outline
+gives 319.3 ps and 36.7 ps at SS, and 215.6 ps and 26.8 ps at FF, with 336
+trunk nets held to M6 and M7, 38 of them into clock gates, and no trunk run
+longer than 0.3 um below M6 (clock trunk record, ``runs/09_clock_trunks.rst``).
+Measured from the earliest early arrival (242.8 ps) to the latest late one,
+the spread is 76.5 ps, because the variation alone separates a pin's early
+and late arrivals by about 10% of its insertion delay.
 
 Design for manufacturing
 ------------------------
@@ -338,11 +407,13 @@ scripts, and only tighten it:
 * one site of placement padding on each side of every cell master with five
   or more signal pins, which also binds the cells that repair adds;
 * the reserved M6 and M7 tracks;
-* clock trunks on M6 and M7.
+* clock trunks on M6 and M7, every clock net that drives no register or macro
+  clock pin directly.
 
 The DFM report is written from the routed database and shows that no block
 wire or via is on a reserved track, that every listed cell is still padded
-after repair, and that no clock trunk run below M6 is longer than 10 um.
+after repair, and that no clock trunk net, by the rule above, has a run below
+M6 longer than 10 um.
 
 Test
 ----
@@ -367,8 +438,9 @@ Risks
 -----
 
 * The key and block fan-out from the dispatch to N engines spread across the
-  east part. The distribution is pipelined with a register stage near each
-  column of engines.
+  east part. The distribution is pipelined with a fan-out stage next to the
+  key macros and a register stage for each column of engines; as built, its
+  worst hop has 62.6 ps of setup slack at SS (see Floorplan).
 * The realigner's 128-bit merge and select in front of the engines.
 * The clock crossing from the corner within 380 ps on M6 and M7, with a
   quarter of their tracks reserved.
