@@ -160,7 +160,8 @@ STAGE_DIR=$(@D) INPUT_DB=$(FINAL)/rxe.odb SDC=$(HANDOFF)/rxe_$(1).sdc MODE=$(1) 
 @grep '^views:' $(@D)/views_$(1)_$(2)_log.txt
 endef
 
-$(HANDOFF)/rxe_shift_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe_shift.sdc flow/timing_views.tcl $(FLOW_COMMON)
+# The shift session reads the parasitics that the functional session of the same corner wrote.
+$(HANDOFF)/rxe_shift_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe_shift.sdc $(HANDOFF)/rxe_%.lib flow/timing_views.tcl $(FLOW_COMMON)
 	$(call timing_view,shift,$*)
 
 $(HANDOFF)/rxe_%.lib: $(FINAL)/rxe.odb $(HANDOFF)/rxe_func.sdc flow/timing_views.tcl $(FLOW_COMMON)
