@@ -297,21 +297,22 @@ context group and the tweak-key macro, and the north row banks 2 and 3 and
 the data-key macro.
 
 The logic fills the east part at full height, placed by the timing-driven
-placer without regions. As built (the routed layout of the sign-off record,
-``runs/10_signoff_record.rst``), it lies in data-flow order: the intake and
+placer without regions. As built (the routed layout of commit 9fcc79c,
+``runs/10_signoff_record.rst``, which the clean-checkout build reproduces,
+``runs/11_clean_checkout.rst``), it lies in data-flow order: the intake and
 the realigner along the band between the macro rows and east of it, the
 register port and the AHB-Lite slave next to the data-key macro, the engine
-array's dispatch, key stages and in-order queue in the middle of the north
-half, the PI checker and the writer against the east edge in the north, and
-the five engines as one cluster filling the south-east quarter, with the
-engine array's column stages between them. The plan had put the engines in
-two columns, one a column stage. A region for each column made placement
-worse (-6 to -47.7 ps of setup slack, ``runs/04_engine_columns.rst``), so the
-engines are left where the placer puts them. The band holds the SRAM read
-registers and bank muxes, and at its west end the link boundary registers
-right behind the link pins. About 1,200 context signals and 274 link signals
-cross the rows on M6, against about 1,970 free M6 tracks over the rows
-(2 x 84 um / 0.064 um x 3/4).
+array's dispatch and in-order queue in the middle of the north half and its
+fan-out stage beside the tweak-key macro, the PI checker and the writer
+against the east edge in the north, and the five engines as one cluster
+filling the south-east quarter, with the engine array's column stages between
+them. The plan had put the engines in two columns, one for each column stage.
+A region for each column made placement worse (-6 to -47.7 ps of setup slack,
+``runs/04_engine_columns.rst``), so the engines are left where the placer puts
+them. The band holds the SRAM read registers and bank muxes, and at its west
+end the link boundary registers right behind the link pins. About 1,200
+context signals and 274 link signals cross the rows on M6, against about 1,970
+free M6 tracks over the rows (2 x 84 um / 0.064 um x 3/4).
 
 The key and block distribution has three register stages between the key
 macros and the engines. Each macro's read data enters the fan-out stage
