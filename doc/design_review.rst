@@ -100,8 +100,10 @@ First review
      - The sizing rule picks seven engines from the plan's own estimates, but
        the floorplan was drawn for six.
      - major
-     - N is the value nearest 80,000 cells at first synthesis, and the
-       floorplan is drawn for that N in two engine columns.
+     - N is set at first synthesis: five, the fewest engines that carry the
+       AES-256 throughput (four come nearest 80,000 cells but fall short).
+       The floorplan is drawn for that N; as built the engines form one
+       cluster fed by two column stages (plan, Floorplan).
      - first synthesis run record (``runs/``)
 
 Second review

@@ -27,3 +27,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 10_signoff_record,b9c051d,signoff,33.0,0,5.9,,0,18526,SIGNOFF PASS with --record: 28 passed; hold at FF from scan_in[3]; power 163.5 mW; die 67470.8 um2
 10_signoff_record,9fcc79c,eco,25.0,,19.2,,0,,ECO hold margin 15 ps: 2426 hold buffers (2425 BUFx2 and 1 BUFx4 RVT) and 1010 resized; 1946 nets routed again
 10_signoff_record,9fcc79c,signoff,33.0,0,17.8,,0,18732,SIGNOFF PASS with --record: 28 passed; hold at FF; IR drop 0.83%; power 163.7 mW; 3051 s at -j 8
+11_clean_checkout,7bfdcfe,signoff,33.0,0,17.8,,0,18732,make signoff on a clean checkout: SIGNOFF PASS 29 passed with record and goals; own checks pass; 60 min 53 s; same DEF as 9fcc79c
+11_clean_checkout,7bfdcfe,equivalence,,,,,,,make equivalence on the clean-checkout build: final netlist equals the RTL (32 s)
+12_drc_draws,9fcc79c,drc,,,,,0,,drc alone with seeds 101 to 104: 0 violations each; 139 windows each; 339 of 693 windows with the default draw
