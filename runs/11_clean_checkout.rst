@@ -78,36 +78,36 @@ The run's summary lines, with the notes left out but for the DRC draw:
 Against the freeze layout's sign-off
 ------------------------------------
 
-=============================  ========================  ==========================
-Figure                         Freeze layout, 6423847    Clean checkout, 7bfdcfe
+=============================  ===========================  ==========================
+Figure                         Freeze layout, 6423847       Clean checkout, 7bfdcfe
                                (``runs/07_signoff.rst``)
-=============================  ========================  ==========================
-How it was built               stage by stage in a       one ``make signoff`` from a
-                               working tree              clean checkout
-Verdict                        PASS, 28 checks           PASS, 29 checks (with
-                                                         ``record``)
-Die                            326.862 x 206.280 um      326.944 x 206.368 um
-Die area                       67,425.1 um2              67,470.8 um2 (goal 67,500)
-Setup slack, SS                +36.2 ps                  +33.0 ps
-Hold slack, FF                 +14.3 ps                  +17.8 ps
-``core_clk`` skew (sign-off)   36.0 ps                   35.5 ps
-Insertion delay, SS            308.7 ps                  319.3 ps
+=============================  ===========================  ==========================
+How it was built               stage by stage in a          one ``make signoff`` from a
+                               working tree                 clean checkout
+Verdict                        PASS, 28 checks              PASS, 29 checks (with
+                                                            ``record``)
+Die                            326.862 x 206.280 um         326.944 x 206.368 um
+Die area                       67,425.1 um2                 67,470.8 um2 (goal 67,500)
+Setup slack, SS                +36.2 ps                     +33.0 ps
+Hold slack, FF                 +14.3 ps                     +17.8 ps
+``core_clk`` skew (sign-off)   36.0 ps                      35.5 ps
+Insertion delay, SS            308.7 ps                     319.3 ps
 (``check-clock``)
-Skew, SS (``check-clock``)     37.1 ps                   36.7 ps
-Clock trunk nets held to M6    249 (buffer-fed only)     336 (every net without a
-and M7                                                   register or macro pin)
-Longest trunk run below M6     18.7 um (a gate-feeding   0.3 um
+Skew, SS (``check-clock``)     37.1 ps                      36.7 ps
+Clock trunk nets held to M6    249 (buffer-fed only)        336 (every net without a
+and M7                                                      register or macro pin)
+Longest trunk run below M6     18.7 um (a gate-feeding      0.3 um
                                net, not counted then)
-IR drop                        0.85% (6.0 mV)            0.83% (5.8 mV)
-Power, TT workload             163.8 mW                  163.7 mW
-Placed cells                   116,142                   120,382
-Placed cell area               18,373 um2                18,732 um2
-SLVT share                     20.1%                     16.4%
-Signal wire                    1.094 m                   1.107 m
-DRC and router violations      0 and 0                   0 and 0
-Coverage, lines and branches   99.9%, 98.9%              99.9%, 98.9%
-Mutants caught                 29/30, 19/20              29/30, 19/20
-=============================  ========================  ==========================
+IR drop                        0.85% (6.0 mV)               0.83% (5.8 mV)
+Power, TT workload             163.8 mW                     163.7 mW
+Placed cells                   116,142                      120,382
+Placed cell area               18,373 um2                   18,732 um2
+SLVT share                     20.1%                        16.4%
+Signal wire                    1.094 m                      1.107 m
+DRC and router violations      0 and 0                      0 and 0
+Coverage, lines and branches   99.9%, 98.9%                 99.9%, 98.9%
+Mutants caught                 29/30, 19/20                 29/30, 19/20
+=============================  ===========================  ==========================
 
 Nothing failed, so no class needed burning down and ``signoff/pending``
 stays empty.

@@ -30,3 +30,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11_clean_checkout,7bfdcfe,signoff,33.0,0,17.8,,0,18732,make signoff on a clean checkout: SIGNOFF PASS 29 passed with record and goals; own checks pass; 60 min 53 s; same DEF as 9fcc79c
 11_clean_checkout,7bfdcfe,equivalence,,,,,,,make equivalence on the clean-checkout build: final netlist equals the RTL (32 s)
 12_drc_draws,9fcc79c,drc,,,,,0,,drc alone with seeds 101 to 104: 0 violations each; 139 windows each; 339 of 693 windows with the default draw
+13_release,09c284b,release,33.0,0,17.8,,0,18732,make release on the clean clone moved to 09c284b: SIGNOFF PASS with --release (29 passed; nothing open); own checks pass; every bad input fails its check; 66 min 17 s
