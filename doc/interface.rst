@@ -5,8 +5,9 @@ Wivenhoe-RXE takes the frames of one Fibre Channel port from the link layer,
 decrypts their XTS-AES ciphertext, checks the T10 protection information (PI)
 of every 520-byte sector and writes the plaintext into host memory through the
 DMA block. This document gives what can be seen at the ports and registers of
-the level ``rxe``. It is the reference for the testbench and for the
-neighbouring blocks. How the engine does it is in the plan.
+the level ``rxe``, as of revision 2 (release 1.1). It is the reference for
+the testbench and for the neighbouring blocks. How the engine does it is in the
+plan.
 
 All core-side ports are sampled and driven on the rising edge of ``core_clk``
 (740 ps). The AHB-Lite ports use ``fab_clk`` (2.0 ns), which is asynchronous
@@ -185,7 +186,7 @@ registers below take no wait states, except a write to ``COMMAND``.
 ======  ===========  =====  ============  ==================================================================
 Offset  Name         Type   Reset         Contents
 ======  ===========  =====  ============  ==================================================================
-0x000   ``ID``       RO     see right     bits 31:8 0x525845, bits 7:4 the number of AES engines, bits 3:0 1
+0x000   ``ID``       RO     see right     bits 31:8 0x525845, bits 7:4 the number of AES engines, bits 3:0 the revision, 2
 0x004   ``STATUS``   RO     0             bit 0 ``READY``: the core side is out of reset and its context records are cleared
 0x008   ``COMMAND``  WO     \-            a write starts a command (bits 3:0 the operation, bits 25:16 the index); reads return 0
 0x010   ``RDATA0``   RO     none          result of the last read command, bits 31:0
@@ -218,8 +219,28 @@ Op    Name                 Index       Action
 2     ``WRITE_DATA_KEY``   key slot    last round keys of data key K1: AES-256 round keys 13 and 14 (13 in ``WDATA0`` to ``WDATA3``), AES-128 round key 10 in ``WDATA0`` to ``WDATA3``
 3     ``WRITE_CONTEXT``    exchange    context record of the exchange from ``WDATA0`` to ``WDATA3``
 4     ``READ_CONTEXT``     exchange    context record of the exchange into ``RDATA0`` to ``RDATA3``
-5     ``READ_COUNTERS``    ignored     ``RDATA0`` the number of dropped frames (32 bits, wraps), ``RDATA1`` bits 9:0 the exchange of the last dropped frame, ``RDATA2`` and ``RDATA3`` zero
+5     ``READ_COUNTERS``    ignored     ``RDATA0`` to ``RDATA3`` the counters below
 ====  ===================  ==========  ==================================================================
+
+``READ_COUNTERS`` returns four words.
+
+==========  ==============================================================================================
+Word        Contents
+==========  ==============================================================================================
+``RDATA0``  the number of dropped frames
+``RDATA1``  bits 9:0 the exchange of the last dropped frame, bits 31:10 zero
+``RDATA2``  the number of status words accepted with any of ``sts_err[2:0]`` set (PI errors)
+``RDATA3``  the number of status words accepted with ``sts_err[3]`` set (address-rule errors)
+==========  ==============================================================================================
+
+Each count is 32 bits wide and wraps from 0xFFFFFFFF to 0. A status word with
+both kinds of error adds one to each of ``RDATA2`` and ``RDATA3``, and a
+status word with several of bits 0 to 2 set adds one to ``RDATA2``. A status
+word counts when it is accepted (``sts_valid`` and ``sts_ready`` high), not
+when it is offered, so a status held by ``sts_ready`` low counts once. A
+sector whose application tag is 0xFFFF has bits 0 to 2 clear and so adds
+nothing to ``RDATA2``. The counts are cleared by the core reset and kept
+through a fabric reset, see `Resets`_.
 
 The key slot is bits 23:16 of the index field. The round keys are those of the
 FIPS 197 key expansion (section 5.2), so firmware expands K1 once when it
@@ -276,6 +297,13 @@ Requests that meet
   served in arrival order. The order of their internal record updates is free,
   and every field ends with its last update.
 * A status word and the placement of its sector, see `Status stream`_.
+* A ``READ_COUNTERS`` and status words with errors. The core side takes the
+  command at an edge that the ports do not show, so the outcome is given as a
+  window. Take the rising ``fab_clk`` edge at which the ``COMMAND`` write's
+  address phase is sampled, so that its data phase starts there, and the edge
+  at which that write ends with OKAY. Every counted status word accepted
+  before the first edge is in the result, none accepted after the second is,
+  and one accepted between the two may or may not be.
 
 Resets
 ------
@@ -292,8 +320,8 @@ ports straight through.
 
 While the core side is in reset, ``link_ready``, ``dma_valid`` and
 ``sts_valid`` are low, so no transfer happens on those streams. Every frame,
-block and status in flight is dropped, and the dropped-frame counter is
-cleared. Keys stay in their memory, but after the reset the engine writes
+block and status in flight is dropped, and the dropped-frame, PI-error and
+address-rule error counters are cleared. Keys stay in their memory, but after the reset the engine writes
 zero into every context record, with ``link_ready`` low (256 cycles), so
 frames of exchanges that were set up before the reset are dropped and counted
 until firmware sets them up again. ``STATUS.READY`` reads
@@ -318,7 +346,18 @@ reset as usual. On a bus whose ``ahb_hready`` is the slave's own
 ``ahb_hreadyout``, a flag that powers up set holds the bus until the fabric
 reset ends, and is then cleared by an ERROR response that no transfer waits
 for. A command that the core side had already taken is completed whole on the
-core side. The core keeps moving traffic through a fabric reset.
+core side. The core keeps moving traffic through a fabric reset, and the
+counters of ``READ_COUNTERS`` keep counting and keep their values.
 
 A command is never half done: a key or context word is written whole or not
 at all, whichever reset comes.
+
+Revisions
+---------
+
+========  =======  ====================================================================================
+Revision  Release  Change
+========  =======  ====================================================================================
+1         1.0      first release: ``ID`` bits 3:0 read 1, and ``READ_COUNTERS`` returns zero in ``RDATA2`` and ``RDATA3``
+2         1.1      ``READ_COUNTERS`` returns the PI-error and address-rule error counts in ``RDATA2`` and ``RDATA3``, and ``ID`` bits 3:0 read 2. Ports, timing and the other registers are unchanged
+========  =======  ====================================================================================
