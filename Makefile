@@ -276,5 +276,6 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/equivalence.mk
+include eco/eco1.mk
 include ci.mk
 include scripts/checks.mk
