@@ -7,6 +7,9 @@ EQCHECK ?= eqcheck
 # $(call synthesize,FILE_LIST,SDC,OUTPUT_FOLDER,PARAMETERS)
 synthesize = $(GATESYN) tools/synth.tcl rxe $(1) $(2) $(3) "$(4)"
 
+# $(call synthesize_module,TOP,FILE_LIST,SDC,OUTPUT_FOLDER) for a module alone, such as an ECO's added logic
+synthesize_module = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) ""
+
 # the hooks that layout stages source, as inputs of those stages
 TOOL_HOOKS := $(wildcard tools/hooks/*.tcl)
 
