@@ -17,3 +17,50 @@ $(ECO1)/source.done: $(ECO1)/source.sum
 	cp -r rtl tb $(ECO1)/
 	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
 	touch $@
+
+# the patched RTL synthesized whole, which sign-off's equivalence and the register names of the new flops come from
+$(ECO1)/synth/inputs.sum: $(ECO1)/source.done FORCE
+	$(call digest,$(ECO1_DESIGN) $(ECO1_RTL) $(SDC) tools/synth.tcl)
+
+$(ECO1)/synth/rxe.v: $(ECO1)/synth/inputs.sum
+	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO1_DESIGN)"))["files"]))' > $(@D)/files.f
+	$(call synthesize,$(@D)/files.f,constraints/rxe_func.sdc,$(@D),) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/log.txt || true
+
+# the added logic alone, as cells for the ECO stage
+$(ECO1)/logic/inputs.sum: FORCE
+	$(call digest,eco/rxe_eco1_logic.sv eco/rxe_eco1_logic.sdc tools/synth.tcl)
+
+$(ECO1)/logic/rxe_eco1_logic.v: $(ECO1)/logic/inputs.sum
+	echo eco/rxe_eco1_logic.sv > $(@D)/files.f
+	$(call synthesize_module,rxe_eco1_logic,$(@D)/files.f,eco/rxe_eco1_logic.sdc,$(@D)) > $(@D)/log.txt 2>&1 \
+	  || { tail -40 $(@D)/log.txt; exit 1; }
+
+# the ECO stage on the 1.0 final database, then the final views and GDS as for 1.0
+ECO1_STAGE := $(ECO1)/eco
+ECO1_FINAL := $(ECO1)/final
+
+$(ECO1)/logic/cells.tcl: $(ECO1)/logic/rxe_eco1_logic.v $(ECO1)/synth/rxe.v eco/logic_cells.py scripts/netlist.py
+	$(PYTHON) eco/logic_cells.py $(ECO1)/logic/rxe_eco1_logic.v $(ECO1)/synth/rxe.v > $@
+
+$(ECO1_STAGE)/inputs.sum: $(FINAL)/rxe.odb $(ECO1)/logic/cells.tcl FORCE
+	$(call digest,$(FINAL)/rxe.odb $(ECO1)/logic/cells.tcl $(SDC) eco/eco1.tcl $(FLOW_COMMON))
+
+$(ECO1_STAGE)/rxe.odb: $(ECO1_STAGE)/inputs.sum
+	STAGE_DIR=$(@D) INPUT_DB=$(FINAL)/rxe.odb LOGIC_CELLS=$(ECO1)/logic/cells.tcl SDC=constraints/rxe_func.sdc \
+	  $(call lay_out,eco/eco1.tcl) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
+	@grep -h '^eco1:' $(@D)/log.txt
+
+$(ECO1_FINAL)/inputs.sum: $(ECO1_STAGE)/rxe.odb FORCE
+	$(call digest,$(ECO1_STAGE)/rxe.odb $(SDC) flow/final.tcl $(FLOW_COMMON))
+
+$(ECO1_FINAL)/rxe.odb: private INPUT_DB = $(ECO1_STAGE)/rxe.odb
+$(ECO1_FINAL)/rxe.odb: $(ECO1_FINAL)/inputs.sum
+	$(call run_stage,flow/final.tcl)
+
+$(ECO1_FINAL)/rxe.gds: $(ECO1_FINAL)/rxe.odb flow/gds.py
+	DEF=$(ECO1_FINAL)/rxe.def GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
+
+.PHONY: eco1 eco1-gds
+eco1: $(ECO1_STAGE)/rxe.odb
+eco1-gds: $(ECO1_FINAL)/rxe.gds
