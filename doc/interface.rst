@@ -302,8 +302,14 @@ Requests that meet
   window. Take the rising ``fab_clk`` edge at which the ``COMMAND`` write's
   address phase is sampled, so that its data phase starts there, and the edge
   at which that write ends with OKAY. Every counted status word accepted
-  before the first edge is in the result, none accepted after the second is,
-  and one accepted between the two may or may not be.
+  after the last core reset and before the first edge is in the result, none
+  accepted after the second is, and one accepted between the two may or may
+  not be. A dropped frame is counted when the engine takes the frame's first
+  word from its four-word link queue, which can be well after that word was
+  accepted when the frames ahead are held up. A frame whose first word is
+  accepted after the second edge is therefore never in ``RDATA0``, and a
+  frame dropped earlier is in it once the link has been idle long enough for
+  the queue to drain. ``RDATA1`` names the last frame that ``RDATA0`` counts.
 
 Resets
 ------

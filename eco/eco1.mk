@@ -64,3 +64,32 @@ $(ECO1_FINAL)/rxe.gds: $(ECO1_FINAL)/rxe.odb flow/gds.py
 .PHONY: eco1 eco1-gds
 eco1: $(ECO1_STAGE)/rxe.odb
 eco1-gds: $(ECO1_FINAL)/rxe.gds
+
+# the project's own checks on the ECO layout, as on 1.0 but with the ECO stage in place of routing
+ECO1_CHECK_VARS := FINAL=$(ECO1_FINAL) ROUTE=$(ECO1_STAGE) CHECKS=$(ECO1)/checks SCAN_RECORD=$(ECO1_STAGE)/log.txt
+ECO1_KEEP := -o $(ECO1_FINAL)/rxe.odb -o $(ECO1_FINAL)/inputs.sum
+
+.PHONY: eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks eco1-bad-inputs
+eco1-check-floorplan: $(ECO1_FINAL)/rxe.odb
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(ECO1_FINAL)/rxe.def
+
+eco1-check-dfm: $(ECO1_FINAL)/rxe.odb
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) check-dfm
+
+eco1-check-flow: $(ECO1_FINAL)/rxe.odb
+	$(PYTHON) scripts/check_flow.py --route $(ECO1_STAGE) --final $(ECO1_FINAL) --stage eco1 --level rxe_eco1
+
+eco1-checks: $(ECO1_FINAL)/rxe.odb
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) checks
+
+# every own check's planted bad input on the ECO layout
+eco1-bad-inputs: $(ECO1_FINAL)/rxe.odb
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) PLACE=$(ECO1_FINAL) BUILD=$(ECO1) \
+	  check-floorplan-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad checks-bad
+
+# the ECO netlist proved equal to the patched RTL
+.PHONY: eco1-equivalence
+$(ECO1_FINAL)/rxe.v: $(ECO1_FINAL)/rxe.odb ;
+
+eco1-equivalence: $(ECO1_FINAL)/rxe.v $(ECO1)/synth/rxe.v
+	$(MAKE) --no-print-directory BUILD=$(ECO1) RTL="$(ECO1_RTL)" -o $(ECO1_FINAL)/rxe.v -o $(ECO1)/synth/rxe.v equivalence

@@ -475,6 +475,25 @@ foreach inst $new_cells {
 }
 close $file
 puts [format "eco1: after, setup worst %.1f ps at SS, hold worst %.1f ps at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
+puts [format "eco1: setup worst %.1f ps, total %.1f ps; hold worst %.1f ps" [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
+
+# chain lengths as stitched now, traced from each scan output to its scan input
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set net [[$block findBTerm scan_out\[$chain\]] getNet]
+    set length 0
+    while {![llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { set bterm } else continue }]]} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} { error "eco1: chain $chain ends in an undriven net" }
+        if {[[$driver getMaster] isSequential]} {
+            incr length
+            set net [[$driver findITerm SI] getNet]
+        } else {
+            set net [[lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
+        }
+    }
+    puts "scan: chain $chain on [expr {$chain in $fabric_chains ? "fab_clk" : "core_clk"}], $length flops"
+}
 foreach corner {SS FF} {
     report_checks -path_delay max -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/setup_$corner.txt
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/hold_$corner.txt

@@ -28,12 +28,12 @@ def find(pattern, text, path):
     return found
 
 
-def pending_items(path):
+def pending_items(path, level):
     items = {}
     if not os.path.exists(path):
         return items
     for line in open(path):
-        match = re.match(r"^rxe:flow:(\S+)\s+(.*)$", line.strip())
+        match = re.match(rf"^{level}:flow:(\S+)\s+(.*)$", line.strip())
         if match:
             items[match.group(1)] = match.group(2)
     return items
@@ -82,8 +82,10 @@ def slack(kind):
     def check(route, final):
         figures = []
         route_log = os.path.join(route, "log.txt")
-        for setup, hold in find(r"^route: setup worst ([-\d.]+) ps, total [-\d.]+ ps; hold worst ([-\d.]+) ps", read(route_log), route_log)[-1:]:
-            figures.append(("route", float(setup if kind == "setup" else hold)))
+        stage = STAGE[0]
+        pattern = rf"^{stage}: setup worst ([-\d.]+) ps, total [-\d.]+ ps; hold worst ([-\d.]+) ps"
+        for setup, hold in find(pattern, read(route_log), route_log)[-1:]:
+            figures.append((stage, float(setup if kind == "setup" else hold)))
         final_log = os.path.join(final, "log.txt")
         for corner, setup, hold in find(r"^final: (\w+) setup worst ([-\d.]+) ps, hold worst ([-\d.]+) ps", read(final_log), final_log):
             figures.append((f"final {corner}", float(setup if kind == "setup" else hold)))
@@ -91,6 +93,9 @@ def slack(kind):
         return worst >= 0, f"{kind} worst " + ", ".join(f"{value:.1f} ps ({where})" for where, value in figures)
     return check
 
+
+# the label of the routing stage's slack line, "route" for the flow and "eco1" for the ECO stage
+STAGE = ["route"]
 
 CHECKS = [("unconstrained", unconstrained), ("sdc", sdc), ("macros", macros), ("supply", supply),
           ("unrouted", unrouted), ("drc", drc), ("setup", slack("setup")), ("hold", slack("hold"))]
@@ -101,9 +106,12 @@ def main():
     parser.add_argument("--route", required=True, help="route stage folder")
     parser.add_argument("--final", required=True, help="final stage folder")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="route", help="label of the routing stage's slack line")
+    parser.add_argument("--level", default="rxe", help="level whose flow rows of the pending list apply")
     arguments = parser.parse_args()
+    STAGE[0] = arguments.stage
 
-    pending = pending_items(arguments.pending)
+    pending = pending_items(arguments.pending, arguments.level)
     failed = 0
     for item, check in CHECKS:
         try:
@@ -122,7 +130,7 @@ def main():
             failed += 1
     for item in pending:
         if item not in dict(CHECKS):
-            print(f"FAIL pending row rxe:flow:{item} names no item of this gate")
+            print(f"FAIL pending row {arguments.level}:flow:{item} names no item of this gate")
             failed += 1
     print(f"check-flow: {'pass' if not failed else f'FAIL, {failed} items'}")
     return 1 if failed else 0
