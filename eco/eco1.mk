@@ -93,3 +93,22 @@ $(ECO1_FINAL)/rxe.v: $(ECO1_FINAL)/rxe.odb ;
 
 eco1-equivalence: $(ECO1_FINAL)/rxe.v $(ECO1)/synth/rxe.v
 	$(MAKE) --no-print-directory BUILD=$(ECO1) RTL="$(ECO1_RTL)" -o $(ECO1_FINAL)/rxe.v -o $(ECO1)/synth/rxe.v equivalence
+
+# views for the chip from the ECO layout, as for 1.0
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_VIEWS := $(addprefix $(ECO1_HANDOFF)/rxe,.odb .gds .def .v .lef $(foreach mode,$(MODES),_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef _shift_$(corner).lib)) $(ECO1_HANDOFF)/rxe_dfm.txt
+
+.PHONY: eco1-handoff
+eco1-handoff: $(ECO1_FINAL)/rxe.gds $(ECO1_HANDOFF)/pin_order.csv
+	$(MAKE) --no-print-directory BUILD=$(ECO1) SCAN=$(SCAN) $(ECO1_KEEP) $(ECO1_VIEWS)
+
+# The pins stay as in 1.0, so the pin order must equal the committed one.
+$(ECO1_HANDOFF)/pin_order.csv: $(ECO1_FINAL)/rxe.odb scripts/pin_order.py doc/pin_order.csv
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(ECO1_FINAL)/rxe.def > $@
+	cmp $@ doc/pin_order.csv
+
+# the ECO layout's picture, with the added cells in black
+runs/rxe_eco1_placed.png: $(ECO1_FINAL)/rxe.odb flow/picture.py
+	DEF=$(ECO1_FINAL)/rxe.def IMAGE=$@ MARKED=$(ECO1_STAGE)/added.txt $(KLAYOUT) -zz -r flow/picture.py

@@ -454,6 +454,11 @@ foreach inst [$block getInsts] {
 }
 set repaired 0
 dict for {master number} $repair { incr repaired $number }
+set file [open $::env(STAGE_DIR)/added.txt w]
+foreach inst [$block getInsts] {
+    if {![dict exists $cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} { puts $file [$inst getName] }
+}
+close $file
 puts "eco1: $repaired repair cells added ([lsort -stride 2 $repair]), $swapped threshold-voltage swaps"
 puts "eco1: 1.0 cells moved, removed or resized: [llength $moved]"
 puts "eco1: wires of [llength $rewired] nets routed again, $violations router violations"

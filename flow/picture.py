@@ -1,6 +1,8 @@
 """Picture of a placed layout from its DEF, cells coloured by unit, with a key of the colours, drawn with KLayout.
 
-DEF=... IMAGE=... klayout -zz -r flow/picture.py
+DEF=... IMAGE=... [MARKED=names.txt] klayout -zz -r flow/picture.py
+
+MARKED names cells, one a line, that are drawn in black over the units, such as the cells that an ECO added.
 """
 
 import os
@@ -47,12 +49,17 @@ def main():
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    marked = set()
+    if os.environ.get("MARKED"):
+        with open(os.environ["MARKED"]) as names:
+            marked = {line.strip() for line in names if line.strip()}
 
     layout = pya.Layout()
     layout.dbu = 0.001
     top = layout.create_cell("rxe")
     layers = {name: layout.layer(index + 1, 0) for index, (name, _, _) in enumerate(UNITS)}
     macro_layer = layout.layer(100, 0)
+    marked_layer = layout.layer(103, 0)
     die_layer = layout.layer(101, 0)
     top.shapes(die_layer).insert(pya.DBox(*die))
 
@@ -70,6 +77,9 @@ def main():
             continue
         if master.startswith(("TAPCELL", "FILLER")):
             continue
+        if name in marked:
+            top.shapes(marked_layer).insert(box.enlarged(0.5, 0.5))
+            continue
         unit = next(unit for unit, pattern, _ in UNITS if re.search(pattern, name.lstrip("\\")))
         top.shapes(layers[unit]).insert(box)
 
@@ -78,6 +88,8 @@ def main():
     key_x = die[2] + 8.0
     step = 14.0
     entries = [(layers[name], name) for name, _, _ in UNITS] + [(macro_layer, "SRAMs")]
+    if marked:
+        entries.append((marked_layer, "added by ECO"))
     for row, (layer, name) in enumerate(entries):
         y = die[3] - 12.0 - row * step
         top.shapes(layer).insert(pya.DBox(key_x, y, key_x + 8.0, y + 8.0))
@@ -101,6 +113,11 @@ def main():
         props.frame_color = 0x202020
         props.dither_pattern = 0 if solid else 1
         view.insert_layer(view.end_layers(), props)
+    props = pya.LayerPropertiesNode()
+    props.source = "103/0"
+    props.fill_color = props.frame_color = 0x000000
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
     props = pya.LayerPropertiesNode()
     props.source = "102/0"
     props.frame_color = props.fill_color = 0x000000
