@@ -284,8 +284,12 @@ Both are fixed figures of the flow's settings, derived as follows:
   and 2.24 um on the east and north sides.
 
 The floorplan stage checks each of these rules and prints the utilisation at
-placement start, and it stops when that leaves the band of 56% to 64%. The
-fixed outline is 59.8% at placement start with the frozen netlist.
+placement start, and it stops when that leaves the band of 56% to 64%. It
+prints 60.0% for the frozen netlist, because it counts the taps by an estimate
+(414.4 um2) before they are placed. ``check-floorplan`` reads the scan stage's
+DEF, which holds the 9,152 placed taps (266.9 um2), and prints 59.8%. Both
+count the cells after the scan swap and the macros, and 59.8% is the figure
+of the layout.
 
 The macros are 84 um tall, so two rows of them leave a band of about 34 um,
 and no stack of them can repeat across the height. They sit in two rows in the
@@ -455,3 +459,107 @@ The RTL is frozen at commit ee36421, with line and branch coverage of the
 testbench above 90% and the mutant bars met. A later change of the RTL needs
 a reason from a report, a review or a failing test, and is listed here with
 it.
+
+ECO 1: error counters (release 1.1)
+-----------------------------------
+
+The chip has placed the outline, pins and LEF of release 1.0 twice, so the
+first change after 1.0 is made as an ECO on the 1.0 routed database and not by
+a new layout. ``rtl/``, ``tb/`` and the flow scripts stay as released, and
+``make`` still rebuilds the 1.0 database and signs it off. The RTL and bench
+changes are the patches ``eco/rtl.patch`` and ``eco/tb.patch``, which ``make``
+applies to copies under ``build/rxe_eco1/``. The ECO level is ``rxe_eco1``,
+signed off by ``signoff/rxe_eco1.toml``.
+
+Firmware wants PI error statistics per port. Revision 2 of the interface
+specification gives them in ``RDATA2`` and ``RDATA3`` of ``READ_COUNTERS``,
+and ``ID`` bits 3:0 read 2. The RTL change is small:
+
+=========================  ==============  ===================================================================
+Register or gate           Unit            Function
+=========================  ==============  ===================================================================
+``pi_error_seen``          ``rxe_place``   a status word accepted with any of ``sts_err[2:0]`` set
+``addr_error_seen``        ``rxe_place``   a status word accepted with ``sts_err[3]`` set
+``pi_error_count``         ``rxe_regs``    32-bit count of ``pi_error_seen``, cleared by the core reset
+``addr_error_count``       ``rxe_regs``    32-bit count of ``addr_error_seen``, cleared by the core reset
+``cmd_rdata[127:64]``      ``rxe_regs``    loads the two counts where 1.0 loads zero for ``READ_COUNTERS``
+``ahb_hrdata[1:0]``        ``rxe_ahb``     reads 2 in place of 1 for ``ID``
+=========================  ==============  ===================================================================
+
+The result registers stay on ``core_clk`` and load all 128 bits at one edge,
+so the result still crosses to the fabric side as the same qualified word.
+The event registers add one cycle between an accepted status and its count,
+which the window of the specification allows for: the core side takes a
+command at least three core cycles after the ``COMMAND`` write's data phase
+starts.
+
+Deriving the netlist change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so we write the difference by hand as a
+module, ``eco/rxe_eco1_logic.sv``, whose inputs are 1.0 nets and whose outputs
+replace the nets on 1.0 D pins. It holds the two event registers, the
+counters, and the new terms of the result and ``ID``:
+
+* result bit 64 + i gets ``old_D | (taken & count[i])``, where ``taken`` is
+  ``READ_COUNTERS`` taken in the idle state, decoded from the state, request,
+  ready and operation registers. In 1.0 the old D is zero exactly then, so no
+  1.0 gate is removed.
+* ``ID`` bit 0 gets ``old_D & ~id_word`` and bit 1 ``old_D | id_word``, with
+  ``id_word`` decoded from ``ahb_haddr[11:2]``. Bit 0 goes from 1 to 0, so it
+  needs a mask and not only an added term.
+* the counters' reset is the core reset as ``rxe_regs`` sees it, rebuilt from
+  the synchroniser's second stage, ``scan_mode`` and the port.
+
+Synthesis maps the module alone, for 450 ps in place of 740 ps, because the
+wire from the event registers at the status port to the counters takes part of
+the cycle that it cannot see (at 740 ps the carry chain came out 15 gates deep
+and missed by 148.6 ps in layout). A script renames each register to its name
+in the synthesis of the whole patched RTL, so that the equivalence checks pair
+them, and the ECO stage connects every port of the module to its 1.0 net by
+query: a register's QN, the net inside a port buffer, or the net on a D pin.
+Taking ``sts_*`` and ``ahb_haddr`` inside their port buffers leaves each
+port's load, antenna area and Liberty pin as in 1.0. We chose this over
+copying the changed registers' fan-in cones from a full resynthesis, whose
+result multiplexer differs from 1.0's gate by gate and would have replaced
+128 working cones with new ones. The equivalence check proves the ECO netlist
+equal to the patched RTL.
+
+Layout
+~~~~~~
+
+``eco/eco1.tcl`` reads the 1.0 final database and works in two rounds:
+
+#. It records every 1.0 cell with its master, place and orientation, and the
+   pins of every net, and reads the 1.0 setup and hold slack at every pin
+   whose net gains a load and at every D pin that gets a new driver.
+#. It adds the module's cells, the flops as their scan twins, and connects
+   them. Every added cell starts at the result registers and moves to the
+   mean of its nets' centres until the places settle, with the 1.0 pins fixed
+   and the event registers held beside the gates at the status port.
+#. Every 1.0 cell is locked, and the padding rule is set by master for every
+   cell before the added cells are legalised into free sites, so no added
+   cell takes a 1.0 cell's padding site.
+#. Each new flop goes on the nearest ungated ``core_clk`` leaf, at most six a
+   leaf, so it loads in every cycle and no ``fab_clk`` or gated leaf is used.
+   Leaves that gain sinks already drive registers, so no trunk net changes its
+   class.
+#. The two event registers join one core chain and the counters two others,
+   32 each, in front of a 1.0 scan flop near them, in nearest-first order. An
+   even number a chain keeps every chain's inversion.
+#. Round 1 routes the changed nets incrementally, with the trunk rule and the
+   reserved tracks held. Round 2 extracts, then repairs with new buffers only:
+   every 1.0 cell is dont-touch, and so is every 1.0 net but those the ECO
+   changed and the data nets of the flops on the leaves that gained sinks.
+   It routes again and puts the fill back where the new cells left room.
+#. It reads the slack at the same pins again and stops with an error if a 1.0
+   cell moved, went, or changed other than by a threshold-voltage swap, or if
+   the router left a violation.
+
+The final views, GDS and checks then run on the ECO database as on 1.0.
+
+The estimate was 66 flops, two 32-bit incrementers and 64 result gates, about
+450 to 500 cells with scan and hold repair. The ECO's own goals in
+``signoff/rxe_eco1.toml`` allow 600 added cells, 0.5% of the 120,382 placed
+cells and a fifth above the estimate for hold repair on the tapped nets, and
+no moved or removed cell.
