@@ -27,13 +27,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--folder", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages", help="synthesis stages as hints; none for a netlist that a hand patch changed")
     parser.add_argument("libraries", nargs="+")
     options = parser.parse_args()
 
     inputs = os.path.join(options.folder, "in")
     strip_scan_outputs(options.netlist, os.path.join(inputs, "net.v"))
-    shutil.copytree(options.stages, os.path.join(inputs, "stages"))
+    if options.stages:
+        shutil.copytree(options.stages, os.path.join(inputs, "stages"))
+    hints = "['in/stages']" if options.stages else "[]"
     libraries = ", ".join(f"'{os.path.realpath(path)}'" for path in options.libraries)
     job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -47,7 +49,7 @@ coarse_cells: true
 clock: ['core_clk', 'fab_clk']
 control_rule: off
 constants: {{scan_en: 0, scan_mode: 0}}
-hints: ['in/stages']
+hints: {hints}
 threads: 4
 budget_wall_s: 1800
 """
