@@ -28,6 +28,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--stages", help="synthesis stages as hints; none for a netlist that a hand patch changed")
+    parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("libraries", nargs="+")
     options = parser.parse_args()
 
@@ -51,7 +52,7 @@ control_rule: off
 constants: {{scan_en: 0, scan_mode: 0}}
 hints: {hints}
 threads: 4
-budget_wall_s: 1800
+budget_wall_s: {options.budget}
 """
     open(os.path.join(options.folder, "job.yaml"), "w").write(job)
 
