@@ -1,14 +1,15 @@
 # Checks of every landing: sign-off's function group, the unit testbenches, the flow at full size
 # through routing with its own checks, sign-off's early run on the placed
-# design, and the equivalence of the last netlist with the RTL
+# design, and the equivalence of the last netlist with the RTL, then the same
+# for the ECO level from its stage on the 1.0 database
 
 CI_OUT = $(BUILD)/ci
 CI_CORES ?= 8
 
-.PHONY: ci ci-function ci-unit ci-flow ci-early ci-equivalence
+.PHONY: ci ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence
 
-ci: ci-function ci-unit ci-flow ci-early ci-equivalence
-	@echo "ci: 5 passed, 0 failed"
+ci: ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence
+	@echo "ci: 8 passed, 0 failed"
 
 ci-function:
 	$(SIGNOFF) run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/function
@@ -26,8 +27,19 @@ ci-early: ci-flow
 ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
-# The whole sign-off: every result rebuilt to GDS and the hand-off views, the
-# sign-off command's run, and the project's own checks of the routed layout.
+ci-eco1-function:
+	$(MAKE) eco1-source eco1-unit
+	$(SIGNOFF) run signoff/rxe_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/eco1-function
+
+ci-eco1-flow: ci-flow
+	$(MAKE) eco1-gds
+	$(MAKE) eco1-check-flow
+
+ci-eco1-equivalence: ci-eco1-flow
+	$(MAKE) eco1-equivalence
+
+# The whole sign-off of both levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
+# run, and the project's own checks of each routed layout, 1.0 first and then the ECO on its database.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -35,6 +47,9 @@ SIGNOFF_FLAGS ?=
 signoff: gds handoff
 	$(SIGNOFF) run signoff/rxe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-dfm check-flow checks
+	$(MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
+	$(SIGNOFF) run signoff/rxe_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
 
 # Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
 UNIT_OUT = $(BUILD)/unit
@@ -60,4 +75,4 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) bad-inputs
+	$(MAKE) bad-inputs eco1-bad-inputs

@@ -87,12 +87,15 @@ eco1-bad-inputs: $(ECO1_FINAL)/rxe.odb
 	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) PLACE=$(ECO1_FINAL) BUILD=$(ECO1) \
 	  check-floorplan-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad checks-bad
 
-# the ECO netlist proved equal to the patched RTL
+# The ECO netlist is proved equal to the patched RTL without synthesis hints, since the patched synthesis names
+# the changed units' gates otherwise than the 1.0 gates that the ECO netlist keeps, and with a longer budget, under
+# which the search takes another course and ends (see tools/README.rst).
 .PHONY: eco1-equivalence
 $(ECO1_FINAL)/rxe.v: $(ECO1_FINAL)/rxe.odb ;
 
 eco1-equivalence: $(ECO1_FINAL)/rxe.v $(ECO1)/synth/rxe.v
-	$(MAKE) --no-print-directory BUILD=$(ECO1) RTL="$(ECO1_RTL)" -o $(ECO1_FINAL)/rxe.v -o $(ECO1)/synth/rxe.v equivalence
+	$(MAKE) --no-print-directory BUILD=$(ECO1) RTL="$(ECO1_RTL)" EQ_STAGES= EQ_BUDGET=3000 -o $(ECO1_FINAL)/rxe.v -o $(ECO1)/synth/rxe.v \
+	  equivalence
 
 # views for the chip from the ECO layout, as for 1.0
 ECO1_HANDOFF := $(ECO1)/handoff

@@ -119,6 +119,12 @@ dict for {port place} $outputs {
 }
 set before {}
 dict for {what pin} $watched { dict set before $what [pin_slack $pin] }
+# every register's D pin too, for the leaves that will gain sinks
+set register_before {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [$inst findITerm D] eq "NULL"} continue
+    dict set register_before [$inst getName] [pin_slack [get_pins [$inst getName]/D]]
+}
 puts [format "eco1: before, setup worst %.1f ps at SS, hold worst %.1f ps at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
 
 # added cells, flops as their scan twins
@@ -477,6 +483,19 @@ foreach inst $new_cells {
     if {[lsearch -exact $flops $inst] < 0} continue
     lassign [pin_slack [get_pins [$inst getName]/D]] setup_after hold_after
     puts $file [format "D pin of %s,,%.1f,,%.1f" [$inst getName] $setup_after $hold_after]
+}
+dict for {leaf entry} $used {
+    set worst {1e9 1e9 1e9 1e9}
+    set count 0
+    foreach iterm [[$block findNet $leaf] getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || ![dict exists $register_before $name]} continue
+        lassign [dict get $register_before $name] setup_before hold_before
+        lassign [pin_slack [get_pins $name/D]] setup_after hold_after
+        set worst [lmap value $worst next [list $setup_before $setup_after $hold_before $hold_after] { expr {min($value, $next)} }]
+        incr count
+    }
+    puts $file [format "D pins of the %d 1.0 registers on %s,%.1f,%.1f,%.1f,%.1f" $count $leaf {*}$worst]
 }
 close $file
 puts [format "eco1: after, setup worst %.1f ps at SS, hold worst %.1f ps at FF" [worst_slack -max -corner SS] [worst_slack -min -corner FF]]
