@@ -64,3 +64,17 @@ reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alo
 start = "build/rxe/final/rxe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is an ECO on the 1.0 routed database, whose outline, pins and LEF the chip has placed"
+
+# The ECO's own targets: the plan's estimate of 450 to 500 added cells, with room for hold repair on the tapped
+# nets, and not one 1.0 cell moved or removed.
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
