@@ -115,3 +115,7 @@ $(ECO1_HANDOFF)/pin_order.csv: $(ECO1_FINAL)/rxe.odb scripts/pin_order.py doc/pi
 # the ECO layout's picture, with the added cells in black
 runs/rxe_eco1_placed.png: $(ECO1_FINAL)/rxe.odb flow/picture.py
 	DEF=$(ECO1_FINAL)/rxe.def IMAGE=$@ MARKED=$(ECO1_STAGE)/added.txt $(KLAYOUT) -zz -r flow/picture.py
+
+# the ECO layout's DFM report in the run records
+runs/dfm_eco1.txt: $(ECO1_HANDOFF)/rxe_dfm.txt
+	cp $< $@

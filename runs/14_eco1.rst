@@ -1,0 +1,123 @@
+ECO 1 on the 1.0 routed database
+================================
+
+ECO 1 adds the PI-error and address-rule error counters and the revision 2
+``ID`` to release 1.0 without a new layout. ``eco/eco1.tcl`` reads the 1.0
+final database, which the frozen scripts rebuild (DEF identical to release
+1.0), adds the logic of ``eco/rxe_eco1_logic.sv`` synthesized alone, and
+routes it incrementally (the plan, section "ECO 1", gives the steps). It took
+three layout runs, all on the same 1.0 database.
+
+First run: added cells piled in the die centre
+----------------------------------------------
+
+The first places were the mean of the 1.0 pins on a cell's nets, and cells
+with none took the mean of their added neighbours. The counters have no 1.0
+pin of their own, and the reset gate was drawn to the reset ports by the
+``scan_mode`` net and its hundreds of loads, so the counters settled between
+the status port, the reset and the result registers, around (160, 105) um.
+Legalisation packed them there, and the router left 1,594 violations after
+five rounds (``an obstruction takes the tracks`` at (157 to 164, 102 to
+109) um). The repair round, with only the 1.0 cells held, also put 2,861 hold
+buffers on 1.0 shift paths that it had left between 0 and 15 ps in 1.0, and
+setup was -317.9 ps.
+
+Fix: every added cell starts at the result registers and moves to the mean of
+its nets' centres, one point a net, and the event registers leave their
+outputs out of their own mean, so they stay at the status port. Every 1.0 net
+is dont-touch in the repair round, except the nets that the ECO changed and
+the data nets of the registers on the leaves that gained sinks.
+
+Second run: the counters' carry chain
+-------------------------------------
+
+Routing was clean (0 violations in both rounds) and the repair added 99
+buffers, but setup missed by 148.6 ps at SS on ``addr_error_count[31]``::
+
+  u_place.addr_error_seen$_SDFF_PP0_/QN   187.5 ps   (14.8 fF of wire to the counters)
+  eco1__457_/Y  NOR2x1                    133.1 ps
+  ... 16 further gates of the increment ...
+  u_regs.addr_error_count[31]$_DFFE_PP_/D  arrival 1121.5 ps, required 972.9 ps
+
+Synthesis had mapped the module alone for 740 ps and merged the event into a
+ripple carry that met the clock by 3 ps, without the wire from the status port
+to the counters. Fix: the module is synthesized for 450 ps, with the reason in
+``eco/rxe_eco1_logic.sdc``.
+
+Third run: closed
+-----------------
+
+==============================================  =================================
+Figure                                          ECO stage, then the final stage
+==============================================  =================================
+1.0 cells in the database                       129,548 (fill aside)
+added logic cells                               390, 66 of them scan flops
+added repair cells                              97 (92 BUFx2, 5 BUFx4), all hold
+1.0 cells moved, removed or resized             0 (no threshold-voltage swap)
+nets routed again (stage's count)               700
+router violations                               0
+setup worst, SS                                 +25.0 ps (1.0: +25.0 ps, same path)
+hold worst, FF                                  +19.2 ps (1.0: +19.2 ps)
+core_clk insertion and skew, SS                 319.4 ps, 36.6 ps (1.0: 319.3, 36.7)
+==============================================  =================================
+
+The added logic cells by kind: 66 SDFHx1, 107 inverters, 78 AO32 and AO33,
+39 OA211, 86 AND, OR, NAND and NOR gates of two to five inputs, 7 AO21, and 7
+AOI211, OA21 and OA331 (the ``eco1:`` lines of the stage's log). After round 1
+five endpoints missed hold, the worst by 10.0 ps at FF, and the repair round
+brought every path on the nets it could buffer to at least 15 ps.
+
+Slack before and after at the pins whose load or driver the ECO changed, from
+the stage's ``slack.csv`` (each the worst of the SS and FF corners, extracted
+wires, functional mode):
+
+=============================================================  =====  ===============  ==============
+Pins                                                           Count  Setup, ps        Hold, ps
+=============================================================  =====  ===============  ==============
+result registers ``cmd_rdata[127:64]``, D                      64     184.9 -> 69.4    25.8 -> 37.9
+read-data registers ``ahb_hrdata[1:0]``, D                     2      197.9 -> 173.2   41.7 -> 41.0
+status port nets, inside the port buffers                      6      123.0 -> 67.2    23.7 -> 33.9
+``ahb_haddr[11:2]``, inside the port buffers                   10     155.0 -> 158.5   23.3 -> 23.6
+state, request, ready, ``cmd_op`` and reset register outputs   10     106.8 -> 31.8    20.9 -> 24.0
+1.0 registers on the 16 leaves that gained sinks, D            16     82.9 -> 55.1     22.4 -> 28.5
+new counter registers, D                                       64     41.8             39.8
+new event registers, D                                         2      143.8            34.8
+=============================================================  =====  ===============  ==============
+
+The new flops sit on 16 ungated ``core_clk`` leaves, at most six a leaf. The
+scan chains as traced after the stage (and by ``check-scan`` on the netlist):
+
+=====  ===========  =====  =====  ==============================================
+Chain  Clock        1.0    1.1    Added
+=====  ===========  =====  =====  ==============================================
+4      ``core_clk``  1494   1526   32 counter flops, ahead of an intake flop
+5      ``core_clk``  1493   1525   32 counter flops, ahead of an intake flop
+14     ``core_clk``  1494   1496   the 2 event flops, ahead of a writer flop
+=====  ===========  =====  =====  ==============================================
+
+Every other chain keeps its 1.0 length, and every chain its inversion. The
+ECO's DFM report (``runs/dfm_eco1.txt``) passes all six items, among them
+49,318 padded cells with their free sites and 336 trunk nets with no run over
+10 um below M6, the longest 0.3 um, as in 1.0.
+
+.. image:: rxe_eco1_placed.png
+   :width: 100%
+
+Checks on this layout
+---------------------
+
+* ``make eco1-equivalence``: the ECO netlist equals the patched RTL (eqcheck,
+  without synthesis hints and with a 3,000 s budget, 50 s in all). With the
+  patched synthesis' stages as hints it gave no answer in 14 minutes, and
+  without hints at the 1.0 budget of 1,800 s none in 12 minutes.
+* ``eco1-check-floorplan``, ``eco1-check-dfm``, ``eco1-check-flow`` and
+  ``eco1-checks`` (scan shift of all 16 chains, X after reset, SLVT 16.3%,
+  clock insertion 319.4 ps and skew 36.6 ps at SS) pass.
+* Sign-off's ``frozen`` check with ports, pins, pin order, outline and
+  placement kept: 5 of 5 items passed, cells added 487, removed 0, resized 0,
+  moved 0, nets rerouted 810 (sign-off counts every net whose wires differ,
+  the stage only those it took up).
+
+Fill cells are taken out before the added cells are placed and put back by
+the same fill step, whose cell names follow from their row and site. The
+``frozen`` check found no 1.0 cell removed, so it needs no ``except``.
