@@ -78,8 +78,7 @@
       "+test=min_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
       "+test=carry +seed=9",
       "+test=midsector +seed=10",
-      "+test=registers +seed=11",
-      "+test=counters +seed=12"
+      "+test=registers +seed=11"
     ]
   },
   "spec": "doc/interface.rst",
