@@ -119,3 +119,17 @@ runs/rxe_eco1_placed.png: $(ECO1_FINAL)/rxe.odb flow/picture.py
 # the ECO layout's DFM report in the run records
 runs/dfm_eco1.txt: $(ECO1_HANDOFF)/rxe_dfm.txt
 	cp $< $@
+
+# unit testbench of the counters from a forced start value, on the patched RTL: the 32-bit wrap
+ECO1_UNIT_RTL := $(addprefix $(ECO1)/rtl/,rxe_reset_sync.sv rxe_sync.sv rxe_clock_gate.sv rxe_ahb.sv rxe_regs.sv)
+
+.PHONY: eco1-unit
+eco1-unit: $(ECO1)/source.done
+	@mkdir -p $(ECO1)/unit
+	verilator --binary --timing -j 4 -Wno-fatal --top-module rxe_regs_counters_tb -Mdir $(ECO1)/unit \
+	  $(ECO1_UNIT_RTL) models/ICGx1_ASAP7_75t_R.v eco/unit/rxe_regs_counters_tb.sv > $(ECO1)/unit/build.log 2>&1 \
+	  || { tail -20 $(ECO1)/unit/build.log; exit 1; }
+	$(ECO1)/unit/Vrxe_regs_counters_tb > $(ECO1)/unit/run.log 2>&1 || { tail -10 $(ECO1)/unit/run.log; echo "unit: rxe_regs_counters_tb failed"; exit 1; }
+	@grep -q '^BENCH PASS' $(ECO1)/unit/run.log && ! grep -q 'BENCH FAIL' $(ECO1)/unit/run.log \
+	  || { tail -10 $(ECO1)/unit/run.log; echo "unit: rxe_regs_counters_tb failed"; exit 1; }
+	@echo "unit: rxe_regs_counters_tb passed"
