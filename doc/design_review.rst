@@ -259,3 +259,124 @@ specification were reviewed again in the same way.
      - A frame that completes no item and adds to carried bytes is checked
        against the carried bytes' end address, and reported with bit 3.
      - bench ``carry``
+
+Review of ECO 1
+---------------
+
+ECO 1 adds the error counters and the revision 2 ``ID`` as an ECO on the 1.0
+routed database. Its plan was reviewed against the requirements and the 1.0
+documents and RTL (E1 to E5). A second reviewer, given only the requirements,
+the plan's ECO section and the change to the interface specification, worked
+ordinary traffic, limits, errors and resets, and the ECO rules through it (F1
+to F6). The counter tests of the bench run inside the ``registers`` run:
+``error_counts``, ``address_counts``, ``status_stalls``, ``counter_window``
+and ``counter_resets``. Gate simulation is sign-off's run of every bench run
+on the ECO netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The nearest leaf to the status pins is a gated clock enabled only on a
+       buffer load, so an errored status accepted with no new one arriving is
+       missed, or a captured one is counted in every cycle. Leaves beside the
+       register port include ``fab_clk`` ones.
+     - high
+     - Every new flop is on an ungated ``core_clk`` leaf, found by tracing
+       from the ``core_clk`` port through buffers and inverters only.
+     - ``make eco1-equivalence``; sign-off equiv, rtl, crossings and gate
+       simulation; ``status_stalls`` (held and back-to-back errored
+       statuses)
+   * - E2
+     - The 1.0 ECO stage resizes and legalises cells, so a padded 1.0 flop
+       upsized in place moves or loses its padding. The new result gates add
+       a stage to the ``READ_CONTEXT`` result path, and new sinks move the
+       arrival on their leaves.
+     - medium
+     - 1.0 cells locked and dont-touch, 1.0 nets held but those changed;
+       repair by new buffers only; slack read before and after at every
+       changed pin and on every leaf that gained sinks; the stage stops when
+       a 1.0 cell moved.
+     - ``eco1:`` lines of the stage (0 moved, removed or resized); sign-off
+       frozen (placement kept); the ECO's DFM report; sign-off slack at SS and
+       FF; the run record's slack table
+   * - E3
+     - 64 counter flops join the chain that holds the register port, so the
+       chip's 1.0 patterns miscompare, and an odd number can flip a chain's
+       inversion.
+     - medium
+     - Two events into chain 14 and 32 counters each into chains 4 and 5;
+       the chain table is issued again with 1.1.
+     - ``eco1-checks`` scan shift of all 16 chains; the chain table of the
+       integration notes from that build
+   * - E4
+     - The core side takes a command two or three core edges after the fabric
+       side asks, which the ports do not show, so a one-edge rule for a
+       status meeting ``READ_COUNTERS`` fails at random.
+     - low
+     - The specification gives a window between the ``COMMAND`` write's
+       address phase and its OKAY.
+     - ``counter_window``, which checks both bounds
+   * - E5
+     - A four-pin result gate is legalised into the free site beside its 1.0
+       result flop, whose padding is then gone.
+     - low
+     - The padding rule is set by master for every cell before the added
+       cells are legalised, with the 1.0 cells locked.
+     - the ECO's DFM report: 49,318 padded cells, none without its free sites
+   * - F1
+     - The plan's logic covered only the counters, so ``ID`` would still read
+       revision 1, and bit 0 must go from 1 to 0, which an added OR term
+       cannot do.
+     - major
+     - ``ID`` bit 0 is masked by a new AND with the decode of address 0, and
+       bit 1 gains an OR term, both in front of the read-data registers.
+     - ``registers`` and ``fab_reset`` (``ID`` reads revision 2);
+       ``make eco1-equivalence``
+   * - F2
+     - The plan reissued only the timing models, netlist, parasitics and chain
+       table, so a chip that kept the 1.0 GDS and DFM report would fail LVS
+       on the added cells.
+     - major
+     - The 1.1 hand-off reissues the routed database, DEF, GDS, netlist,
+       parasitics, models, LEF, port constraints, DFM report, pin order and
+       chain table.
+     - ``make eco1-handoff``; sign-off drc and lvs on the ECO's GDS
+   * - F3
+     - If the event gates took ``sts_ready`` or the status outputs from the
+       port nets, the pins' capacitance and antenna areas would change, and
+       the 1.0 LEF and Liberty would be wrong.
+     - minor
+     - Every new tap is inside its port buffer, so no port net gains a load.
+     - ``make eco1-compare``: the 1.1 LEF's pins and outline equal 1.0's, and
+       the models' pin capacitances are compared
+   * - F4
+     - The window said every status accepted before the command counts, while
+       a core reset in between clears the counters.
+     - minor
+     - The window counts from the end of the last core reset.
+     - ``counter_resets``
+   * - F5
+     - The result gives no window for ``RDATA0`` and ``RDATA1``, nor the
+       word at which a dropped frame counts.
+     - minor
+     - A dropped frame counts when the engine takes its first word from the
+       link queue. A frame whose first word is accepted after the OKAY is
+       never counted, an earlier one once the queue has drained, and
+       ``RDATA1`` names the last frame counted.
+     - ``core_reset`` reads the count after the link is idle; the bound for
+       a frame whose first word waits in the queue during the command is not
+       tested
+   * - F6
+     - The wrap from 0xFFFFFFFF cannot be reached from the ports in a
+       simulation of any length.
+     - minor
+     - A unit testbench forces the counters to 0xFFFFFFFE and counts through
+       the wrap.
+     - ``make eco1-unit``
