@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compares the block's timing models with flat timing of the same routed layout, port by port.
 
-model_compare.py --handoff DIR --corners SS FF --out FILE.csv [--summary FILE.rst]
+model_compare.py --handoff DIR --corners SS FF [--modes func shift] --out FILE.csv [--summary FILE.rst]
 
 For each corner, one OpenSTA session reads the extracted netlist with the corner's cell libraries and the corner's
 SPEF (flat), and one reads the block's timing model of that corner inside a wrapper with the same ports (model). Both
@@ -11,9 +11,13 @@ and every output loaded with 4 fF at zero output delay. From each port's worst p
 setup and hold requirement at the port (period minus setup slack, and minus hold slack) and the output's latest and
 earliest clock-to-output time, and from the flat session the clock's latency at the registers that the port paths
 reach. Any session that fails, or any port that one session times and the other not, fails the comparison.
+
+The shift mode is compared in the same way with the shift-mode models, scan_en and scan_mode high, the periods of the
+hand-off's shift-mode constraints, and the scan ports timed as well.
 """
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import re
@@ -27,6 +31,22 @@ VTS = ("L", "R", "SL")
 MACROS = ("fakeram_256x128", "fakeram7_256x256")
 PERIODS = {"core_clk": 740.0, "fab_clk": 2000.0}
 CLOCK_OF = (("ahb_", "fab_clk"), ("fab_rst_n", "fab_clk"), ("", "core_clk"))
+SCAN_PORTS_OF_FAB_CLK = ("scan_in[15]", "scan_out[15]")
+SESSIONS_AT_ONCE = 2
+
+# The kit's clock gates (ICGx) lose their rising CLK to GCLK arc in OpenSTA when SE is held high by case analysis, and
+# scan_en drives their SE pins as well as the scan flip-flops'. The flat shift session therefore holds scan_en high at
+# the flip-flops alone, which leaves the gates passing the clock as they do in the chip's shift mode.
+FLAT_SHIFT_CASE = """set_case_analysis 1 [get_ports scan_mode]
+set scan_enables {}
+foreach pin [get_pins */SE] {
+    if {![string match ICG* [get_property [$pin instance] ref_name]]} { lappend scan_enables $pin }
+}
+if {![llength $scan_enables]} { error "no scan flip-flop enables" }
+set_case_analysis 1 $scan_enables
+puts "model_compare: scan_en held high at [llength $scan_enables] flip-flops"
+"""
+
 TRANSITION_PS = 20.0
 LOAD_FF = 4.0
 
@@ -34,15 +54,19 @@ LOAD_FF = 4.0
 # models have no hold arc on them; the flat timing here still shows one.
 NO_HOLD_ARC = {"core_rst_n", "fab_rst_n"}
 
-# interface groups of the summary, by port name
+# interface groups of the summary, by port name and kind
 GROUPS = (
-    ("link inputs", r"^link_(?!ready)"),
-    ("link_ready", r"^link_ready$"),
-    ("DMA and status ready inputs", r"^(dma|sts)_ready$"),
-    ("DMA and status outputs", r"^(dma|sts)_"),
-    ("AHB-Lite inputs", r"^ahb_h(sel|addr|trans|write|size|ready$|wdata)"),
-    ("AHB-Lite outputs", r"^ahb_h(readyout|resp|rdata)"),
-    ("resets", r"_rst_n$"),
+    ("link inputs", r"^link_(?!ready)", "input"),
+    ("link_ready", r"^link_ready$", "output"),
+    ("DMA and status ready inputs", r"^(dma|sts)_ready$", "input"),
+    ("DMA and status outputs", r"^(dma|sts)_", "output"),
+    ("AHB-Lite inputs", r"^ahb_h(sel|addr|trans|write|size|ready$|wdata)", "input"),
+    ("AHB-Lite outputs", r"^ahb_h(readyout|resp|rdata)", "output"),
+    ("resets", r"_rst_n$", "input"),
+)
+SCAN_GROUPS = (
+    ("scan inputs", r"^scan_in", "input"),
+    ("scan outputs", r"^scan_out", "output"),
 )
 
 
@@ -94,21 +118,40 @@ def wrapper(ports):
     return "\n".join(lines) + "\n"
 
 
-def session_script(libraries, netlist, top, spef, result):
+def shift_periods(sdc):
+    """the clock periods of the hand-off's shift-mode constraints"""
+    periods = dict(re.findall(r"create_clock -name (\w+) -period ([\d.]+)", open(sdc).read()))
+    if set(periods) != set(PERIODS):
+        raise SystemExit(f"model_compare: clocks {sorted(periods)} in {sdc}, not {sorted(PERIODS)}")
+    return {clock: float(period) for clock, period in periods.items()}
+
+
+def session_script(libraries, netlist, top, spef, result, shift=False, periods=PERIODS):
     reads = "\n".join(f"read_liberty {path}" for path in libraries)
     spef_line = f"read_spef {spef}" if spef else ""
     delays = []
+    if shift:
+        delays.append(f'    if {{$name in {{{" ".join(SCAN_PORTS_OF_FAB_CLK)}}}}} {{ return fab_clk }}')
     for prefix, clock in CLOCK_OF:
         delays.append(f'    if {{[string match "{prefix}*" $name]}} {{ return {clock} }}')
+
+    case_analysis = FLAT_SHIFT_CASE if shift and spef else f"set_case_analysis {int(shift)} [get_ports {{scan_en scan_mode}}]"
+
+    # The scan ports are timed in the shift mode only.
+    skipped_inputs = "$name in {core_clk fab_clk scan_en scan_mode}"
+    skipped_outputs = ""
+    if not shift:
+        skipped_inputs += " || [string match scan_in* $name]"
+        skipped_outputs = "    if {[string match scan_out* $name]} continue\n"
     return f"""{reads}
 read_verilog {netlist}
 link_design {top}
 {spef_line}
-create_clock -name core_clk -period {PERIODS['core_clk']} [get_ports core_clk]
-create_clock -name fab_clk -period {PERIODS['fab_clk']} [get_ports fab_clk]
+create_clock -name core_clk -period {periods['core_clk']} [get_ports core_clk]
+create_clock -name fab_clk -period {periods['fab_clk']} [get_ports fab_clk]
 set_clock_groups -asynchronous -group core_clk -group fab_clk
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports {{scan_en scan_mode}}]
+{case_analysis}
 set_input_transition {TRANSITION_PS} [all_inputs]
 set_load {LOAD_FF} [all_outputs]
 
@@ -118,15 +161,14 @@ proc clock_of {{name}} {{
 set data_inputs {{}}
 foreach port [all_inputs] {{
     set name [get_full_name $port]
-    if {{$name in {{core_clk fab_clk scan_en scan_mode}} || [string match scan_in* $name]}} continue
+    if {{{skipped_inputs}}} continue
     set_input_delay 0 -clock [clock_of $name] $port
     lappend data_inputs $port
 }}
 set data_outputs {{}}
 foreach port [all_outputs] {{
     set name [get_full_name $port]
-    if {{[string match scan_out* $name]}} continue
-    set_output_delay 0 -clock [clock_of $name] $port
+{skipped_outputs}    set_output_delay 0 -clock [clock_of $name] $port
     lappend data_outputs $port
 }}
 
@@ -137,13 +179,23 @@ proc worst {{kind end args}} {{
     set path [lindex $ends 0]
     list [get_property $path slack] [get_full_name [get_property $path $end]]
 }}
+# A clock pin without a rising arrival (INF, as behind a clock gate whose SE is held high) is left out and counted.
+proc midway {{pin}} {{
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {{![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e9 || abs($late) > 1e9}} {{
+        return ""
+    }}
+    expr {{($late + $early) / 2}}
+}}
 # the clock's arrival at the clock pin of the register that holds a pin, midway between its rising-edge
-# arrivals of the early and late analysis
+# arrivals of the early and late analysis; none where a path ends at a port, as shift-mode reset paths can
 proc clock_latency {{pin_name}} {{
-    set inst [[get_pins $pin_name] instance]
-    foreach candidate [get_pins -of_objects $inst] {{
+    set pin [get_pins -quiet $pin_name]
+    if {{![llength $pin]}} {{ return "" }}
+    foreach candidate [get_pins -of_objects [$pin instance]] {{
         if {{[get_property $candidate direction] ne "input" || ![sta::is_clock $candidate]}} continue
-        return [expr {{([get_property $candidate arrival_max_rise] + [get_property $candidate arrival_min_rise]) / 2}}]
+        return [midway $candidate]
     }}
     return ""
 }}
@@ -151,7 +203,7 @@ proc clock_latency {{pin_name}} {{
 set out [open {result} w]
 foreach port $data_inputs {{
     set name [get_full_name $port]
-    set period [expr {{[clock_of $name] eq "core_clk" ? {PERIODS['core_clk']} : {PERIODS['fab_clk']}}}]
+    set period [expr {{[clock_of $name] eq "core_clk" ? {periods['core_clk']} : {periods['fab_clk']}}}]
     set setup [worst max endpoint -from $port]
     set hold [worst min endpoint -from $port]
     set setup_value [expr {{[llength $setup] ? $period - [lindex $setup 0] : "NA"}}]
@@ -161,7 +213,7 @@ foreach port $data_inputs {{
 }}
 foreach port $data_outputs {{
     set name [get_full_name $port]
-    set period [expr {{[clock_of $name] eq "core_clk" ? {PERIODS['core_clk']} : {PERIODS['fab_clk']}}}]
+    set period [expr {{[clock_of $name] eq "core_clk" ? {periods['core_clk']} : {periods['fab_clk']}}}]
     set late [worst max startpoint -to $port]
     set early [worst min startpoint -to $port]
     set late_value [expr {{[llength $late] ? $period - [lindex $late 0] : "NA"}}]
@@ -175,16 +227,22 @@ foreach clock {{core_clk fab_clk}} {{
     set high -1e9
     set sum 0.0
     set count 0
+    set skipped 0
     foreach pin [all_registers -clock $clock -clock_pins] {{
         set early [get_property $pin arrival_min_rise]
         set late [get_property $pin arrival_max_rise]
         if {{$early eq "" || $late eq ""}} continue
+        if {{[midway $pin] eq ""}} {{
+            incr skipped
+            continue
+        }}
         set low [expr {{min($low, $early)}}]
         set high [expr {{max($high, $late)}}]
         set sum [expr {{$sum + ($early + $late) / 2}}]
         incr count
     }}
     if {{$count}} {{ puts $out "$clock,clock,$low,$high,[expr {{$sum / $count}}]" }}
+    if {{$skipped}} {{ puts "model_compare: $skipped clock pins of $clock without a finite arrival left out" }}
 }}
 close $out
 puts "model_compare: session done"
@@ -224,15 +282,45 @@ def number(text):
     return None if text in ("", "NA") else float(text)
 
 
+def tag(mode, corner):
+    return corner if mode == "func" else f"{mode}_{corner}"
+
+
+def run_session(session):
+    script, log = session
+    with open(log, "w") as stream:
+        return subprocess.run(["sta", "-no_init", "-exit", script], stdout=stream, stderr=subprocess.STDOUT).returncode
+
+
+def write_tables(stream, lines, clocks):
+    rule = "======  ============================  ======  =====  ============================  ============================  ==========\n"
+    stream.write(rule)
+    stream.write("Corner  Ports                         Kind    Count  Setup or latest output,       Hold or earliest output,      Mean clock\n")
+    stream.write("                                                     flat / model / most apart     flat / model / most apart     at regs\n")
+    stream.write(rule)
+    for corner, title, kind, count, first, second, mean in lines:
+        stream.write(f"{corner:<6}  {title:<28}  {kind:<6}  {count:<5}  {' / '.join(first):<28}  {' / '.join(second):<28}  {mean}\n")
+    stream.write(rule)
+    stream.write("\n======  ========  ==========================  ==========================  ==========\n")
+    stream.write("Corner  Clock     Earliest, flat / model      Latest, flat / model        Mean, flat\n")
+    stream.write("======  ========  ==========================  ==========================  ==========\n")
+    for corner, clock, low, model_low, high, model_high, mean in clocks:
+        stream.write(f"{corner:<6}  {clock:<8}  {f'{low:.1f} / {model_low:.1f}':<26}  {f'{high:.1f} / {model_high:.1f}':<26}  {mean:.1f}\n")
+    stream.write("======  ========  ==========================  ==========================  ==========\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
+    parser.add_argument("--modes", nargs="+", choices=("func", "shift"), default=["func"])
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary")
     parser.add_argument("--work")
     arguments = parser.parse_args()
 
+    # A functional comparison alone keeps the released file names, CSV columns and summary.
+    only_func = arguments.modes == ["func"]
     handoff = os.path.abspath(arguments.handoff)
     netlist = f"{handoff}/rxe.v"
     work = arguments.work or tempfile.mkdtemp(prefix="model_compare_")
@@ -240,78 +328,96 @@ def main():
     with open(f"{work}/rxe_wrap.v", "w") as stream:
         stream.write(wrapper(module_ports(netlist)))
 
-    jobs = []
-    for corner in arguments.corners:
-        for view in ("flat", "model"):
-            result = f"{work}/{view}_{corner}.csv"
-            if view == "flat":
-                text = session_script(cell_libraries(corner), netlist, "rxe", f"{handoff}/rxe_{corner}.spef", result)
-            else:
-                text = session_script([f"{handoff}/rxe_{corner}.lib"], f"{work}/rxe_wrap.v", "rxe_wrap", None, result)
-            script = f"{work}/{view}_{corner}.tcl"
-            with open(script, "w") as stream:
-                stream.write(text)
-            log = open(f"{work}/{view}_{corner}.log", "w")
-            jobs.append((view, corner, result, subprocess.Popen(["sta", "-no_init", "-exit", script], stdout=log,
-                                                                stderr=subprocess.STDOUT), f"{work}/{view}_{corner}.log"))
-    for view, corner, result, process, log in jobs:
-        status = process.wait()
-        if status != 0 or "model_compare: session done" not in open(log).read() or not os.path.exists(result):
-            raise SystemExit(f"model_compare: the {view} session at {corner} failed (status {status}), see {log}")
+    sessions = []
+    for mode in arguments.modes:
+        shift = mode == "shift"
+        periods = shift_periods(f"{handoff}/rxe_shift.sdc") if shift else PERIODS
+        for corner in arguments.corners:
+            for view in ("flat", "model"):
+                stem = f"{work}/{view}_{tag(mode, corner)}"
+                if os.path.exists(f"{stem}.csv"):
+                    os.remove(f"{stem}.csv")
+                if view == "flat":
+                    text = session_script(cell_libraries(corner), netlist, "rxe", f"{handoff}/rxe_{corner}.spef",
+                                          f"{stem}.csv", shift, periods)
+                else:
+                    text = session_script([f"{handoff}/rxe_{tag(mode, corner)}.lib"], f"{work}/rxe_wrap.v", "rxe_wrap",
+                                          None, f"{stem}.csv", shift, periods)
+                with open(f"{stem}.tcl", "w") as stream:
+                    stream.write(text)
+                sessions.append((view, corner if only_func else f"{mode} {corner}", stem))
+
+    # Every flat session holds the whole netlist and its parasitics, so two run at a time, on one thread each.
+    with concurrent.futures.ThreadPoolExecutor(SESSIONS_AT_ONCE) as pool:
+        statuses = list(pool.map(run_session, [(f"{stem}.tcl", f"{stem}.log") for _, _, stem in sessions]))
+    for (view, label, stem), status in zip(sessions, statuses):
+        log = f"{stem}.log"
+        if status != 0 or "model_compare: session done" not in open(log).read() or not os.path.exists(f"{stem}.csv"):
+            raise SystemExit(f"model_compare: the {view} session at {label} failed (status {status}), see {log}")
+        for line in open(log):
+            if "without a finite arrival" in line:
+                print(f"NOTE {label} {view}: {line.split(':', 1)[1].strip()}")
 
     rows = []
     problems = []
     summary = []
     clocks = []
-    for corner in arguments.corners:
-        flat = read_result(f"{work}/flat_{corner}.csv")
-        model = read_result(f"{work}/model_{corner}.csv")
-        for clock in PERIODS:
-            if clock not in flat:
-                problems.append(f"{corner}: no clock latency of {clock} in the flat session")
-                continue
-            _, low, high, mean = flat.pop(clock)
-            model.pop(clock, None)
-            model_low, model_high = model_clock_paths(f"{handoff}/rxe_{corner}.lib", clock)
-            clocks.append((corner, clock, float(low), model_low, float(high), model_high, float(mean)))
-            print(f"model_compare: {corner} {clock} latency at the registers and macros: earliest flat {float(low):.1f} "
-                  f"model {model_low:.1f}, latest flat {float(high):.1f} model {model_high:.1f}, mean flat {float(mean):.1f} ps")
-        if set(flat) != set(model):
-            problems.append(f"{corner}: ports timed in one view only: {sorted(set(flat) ^ set(model))[:5]}")
-        for name in sorted(set(flat) & set(model)):
-            kind, flat_a, flat_b, latency = flat[name]
-            _, model_a, model_b, _ = model[name]
-            values = [number(value) for value in (flat_a, model_a, flat_b, model_b)]
-            if kind == "clock":
-                continue
-            if (values[0] is None) != (values[1] is None):
-                problems.append(f"{corner}: {name} is timed in one view only")
-            if (values[2] is None) != (values[3] is None):
-                if name in NO_HOLD_ARC and values[3] is None:
-                    print(f"NOTE {corner}: {name} has no hold arc in the model, as its constraints remove the check")
-                else:
-                    problems.append(f"{corner}: {name} is timed in one view only")
-            rows.append([corner, name, kind, flat_a, model_a, flat_b, model_b, latency])
-        for title, pattern in GROUPS:
-            members = [row for row in rows if row[0] == corner and re.search(pattern, row[1])]
-            if not members:
-                problems.append(f"{corner}: no port in the group {title}")
-                continue
-            kind = members[0][2]
-            pairs_a = [(number(row[3]), number(row[4])) for row in members]
-            pairs_b = [(number(row[5]), number(row[6])) for row in members]
-            latencies = [number(row[7]) for row in members if number(row[7]) is not None]
-            summary.append((corner, title, kind, len(members), pairs_a, pairs_b, latencies))
+    for mode in arguments.modes:
+        groups = GROUPS if mode == "func" else GROUPS + SCAN_GROUPS
+        for corner in arguments.corners:
+            label = corner if only_func else f"{mode} {corner}"
+            flat = read_result(f"{work}/flat_{tag(mode, corner)}.csv")
+            model = read_result(f"{work}/model_{tag(mode, corner)}.csv")
+            for clock in PERIODS:
+                if clock not in flat:
+                    problems.append(f"{label}: no clock latency of {clock} in the flat session")
+                    continue
+                _, low, high, mean = flat.pop(clock)
+                model.pop(clock, None)
+                model_low, model_high = model_clock_paths(f"{handoff}/rxe_{tag(mode, corner)}.lib", clock)
+                clocks.append((mode, corner, clock, float(low), model_low, float(high), model_high, float(mean)))
+                print(f"model_compare: {label} {clock} latency at the registers and macros: earliest flat {float(low):.1f} "
+                      f"model {model_low:.1f}, latest flat {float(high):.1f} model {model_high:.1f}, mean flat {float(mean):.1f} ps")
+            if set(flat) != set(model):
+                problems.append(f"{label}: ports timed in one view only: {sorted(set(flat) ^ set(model))[:5]}")
+            for name in sorted(set(flat) & set(model)):
+                kind, flat_a, flat_b, latency = flat[name]
+                _, model_a, model_b, _ = model[name]
+                values = [number(value) for value in (flat_a, model_a, flat_b, model_b)]
+                if kind == "clock":
+                    continue
+                if (values[0] is None) != (values[1] is None):
+                    problems.append(f"{label}: {name} is timed in one view only")
+                if (values[2] is None) != (values[3] is None):
+                    if name in NO_HOLD_ARC and values[3] is None:
+                        print(f"NOTE {label}: {name} has no hold arc in the model, as its constraints remove the check")
+                    else:
+                        problems.append(f"{label}: {name} is timed in one view only")
+                rows.append([mode, corner, name, kind, flat_a, model_a, flat_b, model_b, latency])
+            # The functional table keeps its released grouping, in which the DMA and status outputs also count
+            # the two ready inputs (301 ports, not 299). The shift table groups by kind as well.
+            for title, pattern, group_kind in groups:
+                members = [row for row in rows if row[:2] == [mode, corner] and re.search(pattern, row[2])
+                           and (mode == "func" or row[3] == group_kind)]
+                if not members:
+                    problems.append(f"{label}: no port in the group {title}")
+                    continue
+                kind = members[0][3]
+                pairs_a = [(number(row[4]), number(row[5])) for row in members]
+                pairs_b = [(number(row[6]), number(row[7])) for row in members]
+                latencies = [number(row[8]) for row in members if number(row[8]) is not None]
+                summary.append((mode, corner, title, kind, len(members), pairs_a, pairs_b, latencies))
 
     with open(arguments.out, "w", newline="") as stream:
         stream.write("# generated by scripts/model_compare.py: flat timing against the timing model, ps\n")
         writer = csv.writer(stream)
-        writer.writerow(["corner", "port", "kind", "flat_setup_or_late", "model_setup_or_late", "flat_hold_or_early",
-                         "model_hold_or_early", "flat_register_clock_arrival"])
-        writer.writerows(rows)
+        header = ["corner", "port", "kind", "flat_setup_or_late", "model_setup_or_late", "flat_hold_or_early",
+                  "model_hold_or_early", "flat_register_clock_arrival"]
+        writer.writerow(header if only_func else ["mode"] + header)
+        writer.writerows(row[1:] if only_func else row for row in rows)
 
     lines = []
-    for corner, title, kind, count, pairs_a, pairs_b, latencies in summary:
+    for mode, corner, title, kind, count, pairs_a, pairs_b, latencies in summary:
         def worst(pairs, pick):
             flat_values = [value for value, _ in pairs if value is not None]
             model_values = [value for _, value in pairs if value is not None]
@@ -321,8 +427,8 @@ def main():
         first = worst(pairs_a, max)
         second = worst(pairs_b, max if kind == "input" else min)
         mean = f"{sum(latencies) / len(latencies):.1f}" if latencies else "-"
-        lines.append((corner, title, kind, count, first, second, mean))
-        print(f"model_compare: {corner} {title}: {kind} {count} ports; "
+        lines.append((mode, corner, title, kind, count, first, second, mean))
+        print(f"model_compare: {corner if only_func else f'{mode} {corner}'} {title}: {kind} {count} ports; "
               f"{'setup' if kind == 'input' else 'late clock-to-output'} flat {first[0]} model {first[1]} (largest difference {first[2]}); "
               f"{'hold' if kind == 'input' else 'early clock-to-output'} flat {second[0]} model {second[1]} (largest difference {second[2]}); "
               f"mean clock arrival at their registers {mean}")
@@ -331,20 +437,13 @@ def main():
             stream.write(".. generated by scripts/model_compare.py from the hand-off views; times in ps. Setup and hold are\n"
                          "   the requirements at an input port, and an output's latest and earliest clock-to-output times\n"
                          "   count from the clock's edge at its port. Most apart is the largest difference of one port.\n\n")
-            rule = "======  ============================  ======  =====  ============================  ============================  ==========\n"
-            stream.write(rule)
-            stream.write("Corner  Ports                         Kind    Count  Setup or latest output,       Hold or earliest output,      Mean clock\n")
-            stream.write("                                                     flat / model / most apart     flat / model / most apart     at regs\n")
-            stream.write(rule)
-            for corner, title, kind, count, first, second, mean in lines:
-                stream.write(f"{corner:<6}  {title:<28}  {kind:<6}  {count:<5}  {' / '.join(first):<28}  {' / '.join(second):<28}  {mean}\n")
-            stream.write(rule)
-            stream.write("\n======  ========  ==========================  ==========================  ==========\n")
-            stream.write("Corner  Clock     Earliest, flat / model      Latest, flat / model        Mean, flat\n")
-            stream.write("======  ========  ==========================  ==========================  ==========\n")
-            for corner, clock, low, model_low, high, model_high, mean in clocks:
-                stream.write(f"{corner:<6}  {clock:<8}  {f'{low:.1f} / {model_low:.1f}':<26}  {f'{high:.1f} / {model_high:.1f}':<26}  {mean:.1f}\n")
-            stream.write("======  ========  ==========================  ==========================  ==========\n")
+            for mode in arguments.modes:
+                # A rubric, not a section title, so that the file can be included under any heading.
+                if not only_func:
+                    title = "Functional mode" if mode == "func" else "Shift mode (scan_en and scan_mode high)"
+                    stream.write(f"{'' if mode == arguments.modes[0] else chr(10)}.. rubric:: {title}\n\n")
+                write_tables(stream, [line[1:] for line in lines if line[0] == mode],
+                             [clock[1:] for clock in clocks if clock[0] == mode])
     for problem in problems:
         print(f"FAIL {problem}")
     return 1 if problems else 0
