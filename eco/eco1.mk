@@ -84,8 +84,9 @@ eco1-checks: $(ECO1_FINAL)/rxe.odb
 
 # every own check's planted bad input on the ECO layout
 eco1-bad-inputs: $(ECO1_FINAL)/rxe.odb
-	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) PLACE=$(ECO1_FINAL) BUILD=$(ECO1) \
+	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) PLACE=$(ECO1_FINAL) BUILD=$(ECO1) SCAN=$(SCAN) \
 	  check-floorplan-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad checks-bad
+	$(MAKE) --no-print-directory eco1-lef-compare-bad
 
 # The ECO netlist is proved equal to the patched RTL without synthesis hints, since the patched synthesis names
 # the changed units' gates otherwise than the 1.0 gates that the ECO netlist keeps, and with a longer budget, under
@@ -133,3 +134,35 @@ eco1-unit: $(ECO1)/source.done
 	@grep -q '^BENCH PASS' $(ECO1)/unit/run.log && ! grep -q 'BENCH FAIL' $(ECO1)/unit/run.log \
 	  || { tail -10 $(ECO1)/unit/run.log; echo "unit: rxe_regs_counters_tb failed"; exit 1; }
 	@echo "unit: rxe_regs_counters_tb passed"
+
+# 1.1 against 1.0 for the chip: the LEF's pins and outline must be equal, and the timing models' differences are
+# listed; and the 1.1 models against flat timing of the 1.1 layout in both modes
+ECO1_COMPARE := $(ECO1)/compare
+ECO1_LIBS := $(foreach corner,$(CORNERS),rxe_$(corner).lib rxe_shift_$(corner).lib)
+
+.PHONY: eco1-compare eco1-lef-compare-bad
+eco1-compare: eco1-handoff handoff
+	@mkdir -p $(ECO1_COMPARE)
+	$(PYTHON) scripts/lef_compare.py $(HANDOFF)/rxe.lef $(ECO1_HANDOFF)/rxe.lef > $(ECO1_COMPARE)/lef.txt \
+	  || { cat $(ECO1_COMPARE)/lef.txt; exit 1; }
+	@tail -1 $(ECO1_COMPARE)/lef.txt
+	for lib in $(ECO1_LIBS); do echo "== $$lib"; $(PYTHON) scripts/liberty_compare.py $(HANDOFF)/$$lib $(ECO1_HANDOFF)/$$lib \
+	  --rows 8 || exit 1; done > $(ECO1_COMPARE)/liberty.txt || { cat $(ECO1_COMPARE)/liberty.txt; exit 1; }
+	@grep '^liberty_compare' $(ECO1_COMPARE)/liberty.txt
+	$(MAKE) --no-print-directory doc/model_compare_eco1.rst
+
+doc/model_compare_eco1.rst: $(addprefix $(ECO1_HANDOFF)/rxe,.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib _SS.spef _FF.spef) \
+  scripts/model_compare.py
+	@mkdir -p $(ECO1_COMPARE)
+	$(PYTHON) scripts/model_compare.py --handoff $(ECO1_HANDOFF) --corners SS FF --modes func shift \
+	  --out $(ECO1_COMPARE)/ports.csv --summary $@ --work $(ECO1_COMPARE)/work > $(ECO1_COMPARE)/summary.txt \
+	  || { cat $(ECO1_COMPARE)/summary.txt; exit 1; }
+	@cat $(ECO1_COMPARE)/summary.txt
+
+# One pin moved by a track in a copy of the 1.1 LEF must fail the comparison.
+eco1-lef-compare-bad:
+	@mkdir -p $(ECO1_COMPARE)
+	$(PYTHON) tests/handoff/move_pin.py $(ECO1_HANDOFF)/rxe.lef $(ECO1_COMPARE)/moved_pin.lef
+	! $(PYTHON) scripts/lef_compare.py $(HANDOFF)/rxe.lef $(ECO1_COMPARE)/moved_pin.lef > $(ECO1_COMPARE)/moved_pin.txt
+	grep -q 'lef_compare: FAIL' $(ECO1_COMPARE)/moved_pin.txt
+	@echo "eco1-lef-compare-bad: pass, the comparison failed on the moved pin"

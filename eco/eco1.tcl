@@ -17,6 +17,10 @@ source $::env(LOGIC_CELLS)
 # ECO settings
 set leaf_sinks_added 6
 set counter_chains 2
+set tap_buffer BUFx4_ASAP7_75t_R
+# The added paths get 20 ps of setup margin, because the event registers' long wire to the counters is the one
+# path here that the flow's estimate of a repaired buffer can miss.
+set eco_setup_margin 20
 
 # 1.0 cells and the pins of every net
 set cells {}
@@ -35,6 +39,10 @@ foreach net [$block getNets] {
 puts "eco1: [dict size $cells] cells in the 1.0 database"
 
 # 1.0 nets that the added logic reads
+proc place_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc instance {name} {
     set inst [$::block findInst $name]
     if {$inst eq "NULL"} { error "eco1: no 1.0 cell $name" }
@@ -134,7 +142,36 @@ puts "eco1: [llength $trunk_nets] clock trunk nets"
 hook trunk_layers
 global_route -start_incremental
 
+# Every 1.0 register output and port net that the added logic reads from afar gets a buffer of its own beside
+# its driver, so that the 1.0 net gains one short load and its ports and paths keep their 1.0 timing. The address
+# bits are read beside their port buffers, and the D nets by the gate that takes their pin.
 set added {}
+set taps {}
+dict for {port net} $inputs {
+    if {[regexp {^(result_next|id_next|word)} $port]} continue
+    set name eco1_tap_[string map {[ _ ] {}} $port]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $tap_buffer] $name]
+    [$inst findITerm A] connect $net
+    set tapped [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm Y] connect $tapped
+    dict set inputs $port $tapped
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+        set box [[lindex $bterms 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lassign [place_of [$iterm getInst]] x y }
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend taps $inst
+    dict incr added $tap_buffer
+}
+puts "eco1: [llength $taps] tap buffers"
+
 set flops {}
 foreach cell $logic_cells {
     lassign $cell name master connections
@@ -158,17 +195,13 @@ foreach cell $logic_cells {
 dict for {port place} $outputs {
     set iterm [[instance [lindex $place 0]] findITerm [lindex $place 1]]
     $iterm disconnect
-    $iterm connect [$block findNet $port]
+    $iterm connect [$block findNet [dict get $logic_output_nets $port]]
 }
-puts "eco1: [llength $logic_cells] cells added ([lsort -stride 2 $added]), [llength $flops] of them scan flops"
+puts "eco1: [llength $logic_cells] logic cells and [llength $taps] tap buffers added ([lsort -stride 2 $added]), [llength $flops] of them scan flops"
 
 # First places: every added cell starts at the result registers and moves, round by round, to the mean of its nets'
 # centres, where the 1.0 pins stay put. The event registers and the gates in front of them belong at the status
 # port, so the event registers' outputs to the counters are left out of their mean.
-proc place_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
 set new_cells [lmap cell $logic_cells { $block findInst [lindex $cell 0] }]
 set anchor_x 0
 set anchor_y 0
@@ -421,7 +454,7 @@ set_dont_touch [get_nets $held]
 puts "eco1: round 2 may buffer [dict size $free] nets, [llength $held] held"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 pad_crowded_masters
 detailed_placement
@@ -456,7 +489,7 @@ dict for {name was} $cells {
 set repair {}
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {[lsearch -exact $new_cells $inst] < 0} { dict incr repair [[$inst getMaster] getName] }
+    if {[lsearch -exact $new_cells $inst] < 0 && [lsearch -exact $taps $inst] < 0} { dict incr repair [[$inst getMaster] getName] }
 }
 set repaired 0
 dict for {master number} $repair { incr repaired $number }
