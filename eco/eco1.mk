@@ -67,7 +67,9 @@ eco1-gds: $(ECO1_FINAL)/rxe.gds
 
 # the project's own checks on the ECO layout, as on 1.0 but with the ECO stage in place of routing
 ECO1_CHECK_VARS := FINAL=$(ECO1_FINAL) ROUTE=$(ECO1_STAGE) CHECKS=$(ECO1)/checks SCAN_RECORD=$(ECO1_STAGE)/log.txt
-ECO1_KEEP := -o $(ECO1_FINAL)/rxe.odb -o $(ECO1_FINAL)/inputs.sum
+# The sub-makes see the ECO's final database through the 1.0 rules, which must not remake it: its digest is held,
+# so the database stands as built and everything made from it follows its date.
+ECO1_KEEP := -o $(ECO1_FINAL)/inputs.sum
 
 .PHONY: eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks eco1-bad-inputs
 eco1-check-floorplan: $(ECO1_FINAL)/rxe.odb

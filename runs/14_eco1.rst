@@ -6,7 +6,7 @@ ECO 1 adds the PI-error and address-rule error counters and the revision 2
 final database, which the frozen scripts rebuild (DEF identical to release
 1.0), adds the logic of ``eco/rxe_eco1_logic.sv`` synthesized alone, and
 routes it incrementally (the plan, section "ECO 1", gives the steps). It took
-three layout runs, all on the same 1.0 database.
+five layout runs, all on the same 1.0 database.
 
 First run: added cells piled in the die centre
 ----------------------------------------------
@@ -44,7 +44,42 @@ ripple carry that met the clock by 3 ps, without the wire from the status port
 to the counters. Fix: the module is synthesized for 450 ps, with the reason in
 ``eco/rxe_eco1_logic.sdc``.
 
-Third run: closed
+Third run: setup closed, but the ports moved
+---------------------------------------------
+
+With the logic synthesized for 450 ps the stage closed at +25.0 ps setup and
++19.2 ps hold, as 1.0, with 487 cells added. The comparison of its hand-off
+models with 1.0's (``scripts/liberty_compare.py``) then showed what the
+paths inside did not: ``sts_valid`` clock-to-output +82 ps at SS,
+``link_ready`` and ``dma_valid`` +72 and +71 ps, and ``scan_mode`` pin
+capacitance 8.0 to 27.9 fF. The counters' reset read the QN of the core reset
+synchroniser's second stage, which feeds the reset tree and so the gating of
+every handshake output, and ``scan_mode`` straight at its port, and both
+gained a long wire to the counters.
+
+Fix: a tap buffer beside the driver of each of the 17 register and port nets
+that the added logic reads from afar (beside the pin for a port), so each 1.0
+net gains one short load. The added paths get 20 ps of setup margin in the
+repair round, since the event registers' wire to the counters came out at
++15.1 ps without it.
+
+Fourth run: names
+-----------------
+
+The fourth layout closed, but a sign-off run of its logic, timing and layout
+groups (``build/so_eco1_part``, stopped once the cause was known) failed
+``parasitics`` on 185 nets at every corner (``no or partial parasitics``:
+``clknet_leaf_62_core_clk`` and the other leaves that gained sinks, among
+others) and could not run ``power``: ``net
+u_regs.addr_error_count\[26\]$_DFFE_PP_ not found``. The database holds the
+1.0 register names with their brackets escaped (``u_regs.cmd_rdata\[64\]``),
+while the added registers were made with plain brackets, which the DEF and
+SPEF readers take for bus bits. ``eco/logic_cells.py`` now escapes them as the
+database writes the 1.0 names, and gives the output nets names without
+brackets. The same run passed structure, placement, crossings, equiv, frozen,
+grid, rtl, macros, electrical, slack and corners.
+
+Fifth run: closed
 -----------------
 
 ==============================================  =================================
@@ -52,11 +87,12 @@ Figure                                          ECO stage, then the final stage
 ==============================================  =================================
 1.0 cells in the database                       129,548 (fill aside)
 added logic cells                               390, 66 of them scan flops
-added repair cells                              97 (92 BUFx2, 5 BUFx4), all hold
+added tap buffers                               17 BUFx4
+added repair cells                              89 (83 BUFx2, 6 BUFx4), all hold
 1.0 cells moved, removed or resized             0 (no threshold-voltage swap)
 nets routed again (stage's count)               700
 router violations                               0
-setup worst, SS                                 +25.0 ps (1.0: +25.0 ps, same path)
+setup worst, SS                                 +23.2 ps (1.0: +25.0 ps)
 hold worst, FF                                  +19.2 ps (1.0: +19.2 ps)
 core_clk insertion and skew, SS                 319.4 ps, 36.6 ps (1.0: 319.3, 36.7)
 ==============================================  =================================
@@ -64,8 +100,10 @@ core_clk insertion and skew, SS                 319.4 ps, 36.6 ps (1.0: 319.3, 3
 The added logic cells by kind: 66 SDFHx1, 107 inverters, 78 AO32 and AO33,
 39 OA211, 86 AND, OR, NAND and NOR gates of two to five inputs, 7 AO21, and 7
 AOI211, OA21 and OA331 (the ``eco1:`` lines of the stage's log). After round 1
-five endpoints missed hold, the worst by 10.0 ps at FF, and the repair round
-brought every path on the nets it could buffer to at least 15 ps.
+the worst setup was +15.4 ps and five endpoints held less than 15 ps, the
+worst +5.9 ps at FF. The repair round brought every path on the nets that it
+could buffer to at least 20 ps of setup and 15 ps of hold. The worst setup,
++23.2 ps at SS, is now a counter's, the 1.0 worst (+25.0 ps) being unchanged.
 
 Slack before and after at the pins whose load or driver the ECO changed, from
 the stage's ``slack.csv`` (each the worst of the SS and FF corners, extracted
@@ -74,17 +112,17 @@ wires, functional mode):
 =============================================================  =====  ===============  ==============
 Pins                                                           Count  Setup, ps        Hold, ps
 =============================================================  =====  ===============  ==============
-result registers ``cmd_rdata[127:64]``, D                      64     184.9 -> 69.4    25.8 -> 37.9
-read-data registers ``ahb_hrdata[1:0]``, D                     2      197.9 -> 173.2   41.7 -> 41.0
-status port nets, inside the port buffers                      6      123.0 -> 67.2    23.7 -> 33.9
-``ahb_haddr[11:2]``, inside the port buffers                   10     155.0 -> 158.5   23.3 -> 23.6
-state, request, ready, ``cmd_op`` and reset register outputs   10     106.8 -> 31.8    20.9 -> 24.0
-1.0 registers on the 16 leaves that gained sinks, D            16     82.9 -> 55.1     22.4 -> 28.5
-new counter registers, D                                       64     41.8             39.8
-new event registers, D                                         2      143.8            34.8
+result registers ``cmd_rdata[127:64]``, D                      64     184.9 -> 72.6    25.8 -> 37.5
+read-data registers ``ahb_hrdata[1:0]``, D                     2      197.9 -> 173.4   41.7 -> 40.3
+status port nets, inside the port buffers                      6      123.0 -> 87.3    23.7 -> 34.3
+``ahb_haddr[11:2]``, inside the port buffers                   10     155.0 -> 158.7   23.3 -> 23.6
+state, request, ready, ``cmd_op`` and reset register outputs   10     106.8 -> 72.6    20.9 -> 22.3
+1.0 registers on the 15 leaves that gained sinks, D            15     82.9 -> 80.4     22.4 -> 29.0
+new counter registers, D                                       64     23.2             39.8
+new event registers, D                                         2      158.0            35.5
 =============================================================  =====  ===============  ==============
 
-The new flops sit on 16 ungated ``core_clk`` leaves, at most six a leaf. The
+The new flops sit on 15 ungated ``core_clk`` leaves, at most six a leaf. The
 scan chains as traced after the stage (and by ``check-scan`` on the netlist):
 
 =====  ===========  =====  =====  ==============================================
