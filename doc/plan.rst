@@ -534,9 +534,12 @@ Layout
    pins of every net, and reads the 1.0 setup and hold slack at every pin
    whose net gains a load and at every D pin that gets a new driver.
 #. It adds the module's cells, the flops as their scan twins, and connects
-   them. Every added cell starts at the result registers and moves to the
-   mean of its nets' centres until the places settle, with the 1.0 pins fixed
-   and the event registers held beside the gates at the status port.
+   them. Each 1.0 register or port net that the module reads from afar first
+   gets a tap buffer beside its driver, so that the 1.0 net gains one short
+   load and the ports keep their 1.0 timing. Every added cell starts at the
+   result registers and moves to the mean of its nets' centres until the
+   places settle, with the 1.0 pins fixed and the event registers held
+   beside the gates at the status port.
 #. Every 1.0 cell is locked, and the padding rule is set by master for every
    cell before the added cells are legalised into free sites, so no added
    cell takes a 1.0 cell's padding site.
@@ -548,10 +551,11 @@ Layout
    32 each, in front of a 1.0 scan flop near them, in nearest-first order. An
    even number a chain keeps every chain's inversion.
 #. Round 1 routes the changed nets incrementally, with the trunk rule and the
-   reserved tracks held. Round 2 extracts, then repairs with new buffers only:
-   every 1.0 cell is dont-touch, and so is every 1.0 net but those the ECO
-   changed and the data nets of the flops on the leaves that gained sinks.
-   It routes again and puts the fill back where the new cells left room.
+   reserved tracks held. Round 2 extracts, then repairs with new buffers only,
+   to 20 ps of setup and 15 ps of hold: every 1.0 cell is dont-touch, and so
+   is every 1.0 net but those the ECO changed and the data nets of the flops
+   on the leaves that gained sinks. It routes again and puts the fill back
+   where the new cells left room.
 #. It reads the slack at the same pins again and stops with an error if a 1.0
    cell moved, went, or changed other than by a threshold-voltage swap, or if
    the router left a violation.
@@ -562,4 +566,6 @@ The estimate was 66 flops, two 32-bit incrementers and 64 result gates, about
 450 to 500 cells with scan and hold repair. The ECO's own goals in
 ``signoff/rxe_eco1.toml`` allow 600 added cells, 0.5% of the 120,382 placed
 cells and a fifth above the estimate for hold repair on the tapped nets, and
-no moved or removed cell.
+no moved or removed cell. As built, the ECO added 496 cells: 390 of the
+module (66 of them scan flops), 17 tap buffers and 89 hold buffers, and moved,
+removed or resized no 1.0 cell (``runs/14_eco1.rst``).
