@@ -1,20 +1,66 @@
 """Which of the die's 693 DRC windows (33 columns by 21 rows) each sign-off run's drc check read, and how many all of
 them read together, from the window GDS files that each run leaves in its drc folder.
 
-$PYTHON_EXE scripts/drc_windows.py RUN_DRC_FOLDER...
-A window is placed by the centre of its shapes. Writes windows.txt into each folder. Exits 1 if a folder holds no
-window or a window has no shape to place it by.
+$PYTHON_EXE scripts/drc_windows.py [--def LAYOUT.def] RUN_DRC_FOLDER...
+A window is placed by the centre of its shapes. Writes windows.txt into each folder, and prints how many windows each
+run adds to those of the runs before it. With --def, also lists every window that no run read, with what the layout
+holds there. Exits 1 if a folder holds no window or a window has no shape to place it by.
 """
 
 import glob
+import os
+import re
 import sys
 
 import klayout.db as db
 
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+
+
+def contents(path):
+    """Per window: standard cells (fill and taps aside) and the share of its area under SRAMs."""
+    sizes = {}
+    for lef in glob.glob(f"{PLATFORM}/lef/fakeram*.lef"):
+        master = None
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    cells = {}
+    sram = {}
+    for match in re.finditer(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", body):
+        master, x, y, orient = match.group(1), int(match.group(2)) / units, int(match.group(3)) / units, match.group(4)
+        if master in sizes:
+            width, height = sizes[master]
+            if orient in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            for column in range(NX):
+                for row in range(NY):
+                    x0, y0 = column * W / NX, row * H / NY
+                    dx = min(x + width, x0 + W / NX) - max(x, x0)
+                    dy = min(y + height, y0 + H / NY) - max(y, y0)
+                    if dx > 0 and dy > 0:
+                        sram[(column, row)] = sram.get((column, row), 0) + dx * dy / (W / NX * H / NY)
+        elif not master.startswith(("FILLER", "TAPCELL")):
+            key = (min(int(x / (W / NX)), NX - 1), min(int(y / (H / NY)), NY - 1))
+            cells[key] = cells.get(key, 0) + 1
+    return cells, sram
+
+
 W, H, NX, NY = 326.944, 206.368, 33, 21
+arguments = sys.argv[1:]
+layout_def = None
+if arguments[:1] == ["--def"]:
+    layout_def = arguments[1]
+    arguments = arguments[2:]
 union = set()
 failed = False
-for folder in sys.argv[1:]:
+for folder in arguments:
     cells = set()
     paths = glob.glob(folder + "/window*.gds")
     for path in paths:
@@ -44,7 +90,23 @@ for folder in sys.argv[1:]:
     with open(folder + "/windows.txt", "w") as stream:
         for column, row in sorted(cells):
             stream.write(f"{column} {row}\n")
+    new = len(cells - union)
     union |= cells
-    print(f"drc_windows: {folder}: {len(paths)} window files, {len(cells)} distinct windows")
-print(f"drc_windows: {len(union)} of {NX * NY} windows read by the {len(sys.argv) - 1} runs together")
+    print(f"drc_windows: {folder}: {len(paths)} window files, {len(cells)} distinct windows, {new} new, {len(union)} so far")
+print(f"drc_windows: {len(union)} of {NX * NY} windows read by the {len(arguments)} runs together")
+if layout_def:
+    cells, sram = contents(layout_def)
+    unread = [(column, row) for row in range(NY) for column in range(NX) if (column, row) not in union]
+    kinds = {"under SRAMs (half or more)": 0, "standard cells": 0, "no cell": 0}
+    for column, row in unread:
+        share = sram.get((column, row), 0)
+        count = cells.get((column, row), 0)
+        kind = "under SRAMs (half or more)" if share >= 0.5 else ("standard cells" if count else "no cell")
+        kinds[kind] += 1
+        print(f"unread {column:2d} {row:2d}  x {column * W / NX:6.1f} to {(column + 1) * W / NX:6.1f} um, "
+              f"y {row * H / NY:6.1f} to {(row + 1) * H / NY:6.1f} um  {count:4d} cells, {100 * share:3.0f}% SRAM  {kind}")
+    print("drc_windows: unread windows " + ", ".join(f"{number} {kind}" for kind, number in kinds.items()))
+    for row in reversed(range(NY)):
+        print("map " + "".join("#" if (column, row) in union else ("S" if sram.get((column, row), 0) >= 0.5 else
+                                 ("." if cells.get((column, row), 0) else " ")) for column in range(NX)))
 sys.exit(1 if failed else 0)
