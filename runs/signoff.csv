@@ -14,3 +14,18 @@ rxe,setup_slack_ns,0.033033
 rxe,synth_cells,93352
 rxe,timed_endpoints,96659
 rxe,wire_length_um,1.10678e+06
+rxe_eco1,bench_cycles,23772
+rxe_eco1,bench_payload_gbps,59.58
+rxe_eco1,cell_area_um2,18792.7
+rxe_eco1,core_area_um2,65140.6
+rxe_eco1,die_area_um2,67470.8
+rxe_eco1,excepted_endpoints,4538
+rxe_eco1,exceptions,7
+rxe_eco1,hold_slack_ns,0.017768
+rxe_eco1,max_delays_ns,4.74
+rxe_eco1,period_ns,0.74
+rxe_eco1,power_mw,163.881
+rxe_eco1,setup_slack_ns,0.032263
+rxe_eco1,synth_cells,93847
+rxe_eco1,timed_endpoints,96924
+rxe_eco1,wire_length_um,1.11305e+06
