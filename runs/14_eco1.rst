@@ -144,17 +144,40 @@ ECO's DFM report (``runs/dfm_eco1.txt``) passes all six items, among them
 Checks on this layout
 ---------------------
 
-* ``make eco1-equivalence``: the ECO netlist equals the patched RTL (eqcheck,
-  without synthesis hints and with a 3,000 s budget, 50 s in all). With the
-  patched synthesis' stages as hints it gave no answer in 14 minutes, and
-  without hints at the 1.0 budget of 1,800 s none in 12 minutes.
+* ``make eco1-equivalence``: the ECO netlist equals the patched RTL (eqcheck
+  without synthesis hints and with a 3,000 s budget, 47 s). With the patched
+  synthesis' stages as hints it gave no answer in 14 minutes, and without
+  hints at the 1.0 budget of 1,800 s none in 12 minutes, on the third run's
+  netlist; at 3,000 s the same netlist was proved in 40 to 47 s three times.
 * ``eco1-check-floorplan``, ``eco1-check-dfm``, ``eco1-check-flow`` and
   ``eco1-checks`` (scan shift of all 16 chains, X after reset, SLVT 16.3%,
-  clock insertion 319.4 ps and skew 36.6 ps at SS) pass.
-* Sign-off's ``frozen`` check with ports, pins, pin order, outline and
-  placement kept: 5 of 5 items passed, cells added 487, removed 0, resized 0,
-  moved 0, nets rerouted 810 (sign-off counts every net whose wires differ,
-  the stage only those it took up).
+  clock insertion 319.4 ps and skew 36.6 ps at SS) pass, and every own check
+  failed on its planted bad input (``make eco1-bad-inputs``), the moved-pin
+  LEF among them.
+* ``make eco1-compare``: the 1.1 LEF's 701 pins and the outline equal 1.0's,
+  and the timing models' changes against 1.0 are those of the integration
+  notes (the largest, the hold requirement of ``ahb_haddr[9:6]``, +74.4 ps
+  at SS and still negative).
+* ``signoff run signoff/rxe_eco1.toml -j 8 --record`` on this build: SIGNOFF
+  PASS, 29 checks passed (antenna, rebuilt, levels, faults and record not
+  applicable, the last since it wrote the first ``rxe_eco1`` rows of
+  ``runs/signoff.csv``), 46 minutes.
+
+.. code-block:: text
+
+    PASS  frozen       5 of 5 items passed, 518 s       ports, pins, pin_order, outline, placement: 0 changes
+    PASS  gatesim      24 of 24 items passed, 1086 s
+    PASS  slack        36 of 36 items passed, 1413 s    setup/func/SS 0.032263 ns,
+                                                        u_place.addr_error_seen$_SDFF_PP0_/QN to u_regs.addr_error_count[24]$_DFFE_PP_/D
+    PASS  drc          3 of 3 items passed, 1867 s
+    PASS  goals        5 of 5 items passed, 0 s         cells_added 496 (at most 600), cells_moved 0, cells_removed 0
+    SIGNOFF PASS rxe_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off counted 496 cells added, none removed, resized or moved, and 783
+nets routed again (every net whose wires differ from 1.0's; the stage counts
+700, the nets that it took up). Setup is +32.3 ps at SS, on a counter, and hold
++17.8 ps at FF, as in 1.0; power 163.9 mW at TT (1.0: 163.7 mW), IR drop
+0.83%, 120,878 placed cells.
 
 Fill cells are taken out before the added cells are placed and put back by
 the same fill step, whose cell names follow from their row and site. The
