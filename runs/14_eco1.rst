@@ -44,43 +44,50 @@ ripple carry that met the clock by 3 ps, without the wire from the status port
 to the counters. Fix: the module is synthesized for 450 ps, with the reason in
 ``eco/rxe_eco1_logic.sdc``.
 
-Third run: setup closed, but the ports moved
----------------------------------------------
+Third run: setup closed, but the ports moved and the names broke
+----------------------------------------------------------------
 
 With the logic synthesized for 450 ps the stage closed at +25.0 ps setup and
-+19.2 ps hold, as 1.0, with 487 cells added. The comparison of its hand-off
-models with 1.0's (``scripts/liberty_compare.py``) then showed what the
-paths inside did not: ``sts_valid`` clock-to-output +82 ps at SS,
-``link_ready`` and ``dma_valid`` +72 and +71 ps, and ``scan_mode`` pin
-capacitance 8.0 to 27.9 fF. The counters' reset read the QN of the core reset
-synchroniser's second stage, which feeds the reset tree and so the gating of
-every handshake output, and ``scan_mode`` straight at its port, and both
-gained a long wire to the counters.
++19.2 ps hold, as 1.0, with 487 cells added. Two readings of this layout then
+failed.
 
-Fix: a tap buffer beside the driver of each of the 17 register and port nets
-that the added logic reads from afar (beside the pin for a port), so each 1.0
-net gains one short load. The added paths get 20 ps of setup margin in the
-repair round, since the event registers' wire to the counters came out at
-+15.1 ps without it.
+The comparison of its hand-off models with 1.0's
+(``scripts/liberty_compare.py``) showed what the paths inside did not:
+``sts_valid`` clock-to-output +82 ps at SS, ``link_ready`` and ``dma_valid``
++72 and +71 ps, and ``scan_mode`` pin capacitance 8.0 to 27.9 fF. The
+counters' reset read the QN of the core reset synchroniser's second stage,
+which feeds the reset tree and so the gating of every handshake output, and
+``scan_mode`` straight at its port, and both gained a long wire to the
+counters.
 
-Fourth run: names
------------------
+A sign-off run of the logic, timing and layout groups (``build/so_eco1_part``,
+stopped once the cause was known) failed ``parasitics`` on 185 nets at every
+corner (``no or partial parasitics``: ``clknet_leaf_62_core_clk`` and the
+other leaves that gained sinks, among others) and could not run ``power``:
+``net u_regs.addr_error_count\[26\]$_DFFE_PP_ not found``. The database holds
+the 1.0 register names with their brackets escaped
+(``u_regs.cmd_rdata\[64\]``), while the added registers were made with plain
+brackets, which the DEF and SPEF readers take for bus bits. The same run
+passed structure, placement, crossings, equiv, frozen, grid, rtl, macros,
+electrical, slack and corners.
 
-The fourth layout closed, but a sign-off run of its logic, timing and layout
-groups (``build/so_eco1_part``, stopped once the cause was known) failed
-``parasitics`` on 185 nets at every corner (``no or partial parasitics``:
-``clknet_leaf_62_core_clk`` and the other leaves that gained sinks, among
-others) and could not run ``power``: ``net
-u_regs.addr_error_count\[26\]$_DFFE_PP_ not found``. The database holds the
-1.0 register names with their brackets escaped (``u_regs.cmd_rdata\[64\]``),
-while the added registers were made with plain brackets, which the DEF and
-SPEF readers take for bus bits. ``eco/logic_cells.py`` now escapes them as the
-database writes the 1.0 names, and gives the output nets names without
-brackets. The same run passed structure, placement, crossings, equiv, frozen,
-grid, rtl, macros, electrical, slack and corners.
+Fourth run: tap buffers
+-----------------------
+
+A tap buffer now sits beside the driver of each of the 17 register and port
+nets that the added logic reads from afar (beside the pin for a port), so each
+1.0 net gains one short load. The event registers' wire to the counters then
+came out at +15.1 ps, so the repair round gives the added paths 20 ps of setup
+margin, which brought the layout to +23.2 ps. The models' largest change
+against 1.0 fell to the ``ahb_haddr`` hold requirements of the integration
+notes, and ``scan_mode`` to +0.65 fF.
 
 Fifth run: closed
 -----------------
+
+``eco/logic_cells.py`` now escapes the added registers' brackets as the
+database writes the 1.0 names, and gives the output nets names without
+brackets. The layout is the fourth run's, cell for cell.
 
 ==============================================  =================================
 Figure                                          ECO stage, then the final stage

@@ -33,7 +33,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13_release,09c284b,release,33.0,0,17.8,,0,18732,make release on the clean clone moved to 09c284b: SIGNOFF PASS with --release (29 passed; nothing open); own checks pass; every bad input fails its check; 66 min 17 s
 14_eco1,6d83d81,eco1,-317.9,,14.8,,1594,,first ECO run: added cells piled in the die centre; 2861 hold buffers on 1.0 shift paths; stopped on router violations
 14_eco1,2163351,eco1,-148.6,,19.2,,0,,second: places from the result registers and held 1.0 nets; the counters' carry chain 15 gates deep from the event registers
-14_eco1,2163351,eco1,25.0,0,19.2,,0,,third: logic synthesized for 450 ps; closed with 487 cells added; the models then showed sts_valid +82 ps and scan_mode +19.9 fF against 1.0
-14_eco1,1e46d93,signoff-part,,,,,,,fourth: tap buffers; parasitics failed on 185 nets and power could not run (added registers named with plain brackets)
+14_eco1,2163351,eco1,25.0,0,19.2,,0,,third: logic synthesized for 450 ps; closed with 487 cells added; the models showed sts_valid +82 ps and scan_mode +19.9 fF against 1.0
+14_eco1,217043c,signoff-part,25.0,,,,,,third run's layout: parasitics failed on 185 nets and power could not run (added registers named with plain brackets)
+14_eco1,1e46d93,eco1,23.2,0,19.2,,0,,fourth: 17 tap buffers and 20 ps setup margin on the added paths
 14_eco1,1e46d93,eco1,23.2,0,19.2,,0,18793,fifth: names escaped; 496 cells added (390 logic; 17 taps; 89 hold); 0 moved; equivalence proved; own checks pass
 14_eco1,a7b1da1,signoff,32.3,0,17.8,,0,18793,signoff run signoff/rxe_eco1.toml --record: SIGNOFF PASS 29 passed; cells added 496 moved 0 removed 0; nets rerouted 783; power 163.9 mW
