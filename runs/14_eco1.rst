@@ -132,13 +132,13 @@ new event registers, D                                         2      158.0     
 The new flops sit on 15 ungated ``core_clk`` leaves, at most six a leaf. The
 scan chains as traced after the stage (and by ``check-scan`` on the netlist):
 
-=====  ===========  =====  =====  ==============================================
-Chain  Clock        1.0    1.1    Added
-=====  ===========  =====  =====  ==============================================
+=====  ============  =====  =====  ==============================================
+Chain  Clock         1.0    1.1    Added
+=====  ============  =====  =====  ==============================================
 4      ``core_clk``  1494   1526   32 counter flops, ahead of an intake flop
 5      ``core_clk``  1493   1525   32 counter flops, ahead of an intake flop
 14     ``core_clk``  1494   1496   the 2 event flops, ahead of a writer flop
-=====  ===========  =====  =====  ==============================================
+=====  ============  =====  =====  ==============================================
 
 Every other chain keeps its 1.0 length, and every chain its inversion. The
 ECO's DFM report (``runs/dfm_eco1.txt``) passes all six items, among them

@@ -38,3 +38,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14_eco1,1e46d93,eco1,23.2,0,19.2,,0,,fourth: 17 tap buffers and 20 ps setup margin on the added paths
 14_eco1,1e46d93,eco1,23.2,0,19.2,,0,18793,fifth: names escaped; 496 cells added (390 logic; 17 taps; 89 hold); 0 moved; equivalence proved; own checks pass
 14_eco1,a7b1da1,signoff,32.3,0,17.8,,0,18793,signoff run signoff/rxe_eco1.toml --record: SIGNOFF PASS 29 passed; cells added 496 moved 0 removed 0; nets rerouted 783; power 163.9 mW
+15_release_1_1,a7b1da1,release,32.3,0,17.8,,0,18793,make release on a fresh clone: SIGNOFF PASS with --release at rxe (29 passed) and rxe_eco1 (30 passed; record 17/17); own checks pass on both layouts; every bad input fails its check; 123 min 25 s
+16_drc_eco1,a7b1da1,drc,,,,,0,,drc alone on the 1.1 layout with seeds 201 to 209: 0 violations each; with the default draw 429 of 693 windows read; the last draws still added 9 to 17 windows
