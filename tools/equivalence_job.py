@@ -7,11 +7,11 @@ import shutil
 import sys
 
 
-def strip_scan_outputs(source, target):
+def strip_scan_outputs(source, target, top):
     text = open(source).read()
-    header = re.search(r"module\s+rxe\s*\((.*?)\);", text, re.S)
+    header = re.search(rf"module\s+{top}\s*\((.*?)\);", text, re.S)
     if not header:
-        sys.exit(f"equivalence: no module rxe in {source}")
+        sys.exit(f"equivalence: no module {top} in {source}")
     ports = [port.strip() for port in header.group(1).split(",") if port.strip()]
     kept = [port for port in ports if not re.fullmatch(r"\\?scan_out(\[\d+\])?", port)]
     if len(kept) == len(ports):
@@ -27,13 +27,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--folder", required=True)
+    parser.add_argument("--top", default="rxe")
     parser.add_argument("--stages", help="synthesis stages as hints; none for a netlist that a hand patch changed")
     parser.add_argument("--budget", type=int, default=1800, help="wall-clock budget in seconds")
     parser.add_argument("libraries", nargs="+")
     options = parser.parse_args()
 
     inputs = os.path.join(options.folder, "in")
-    strip_scan_outputs(options.netlist, os.path.join(inputs, "net.v"))
+    strip_scan_outputs(options.netlist, os.path.join(inputs, "net.v"), options.top)
     if options.stages:
         shutil.copytree(options.stages, os.path.join(inputs, "stages"))
     hints = "['in/stages']" if options.stages else "[]"
@@ -41,8 +42,8 @@ def main():
     job = f"""input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
   - ['in/net.v', 'in/ref.v.boxes']
-verilog_design1_top: 'rxe'
-verilog_design2_top: 'rxe'
+verilog_design1_top: '{options.top}'
+verilog_design2_top: '{options.top}'
 liberty_files: [{libraries}]
 mode: replace
 golden_x: free

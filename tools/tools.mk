@@ -4,8 +4,8 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 
-# $(call synthesize,FILE_LIST,SDC,OUTPUT_FOLDER,PARAMETERS)
-synthesize = $(GATESYN) tools/synth.tcl rxe $(1) $(2) $(3) "$(4)"
+# $(call synthesize,FILE_LIST,SDC,OUTPUT_FOLDER,PARAMETERS) for the level named by TOP
+synthesize = $(GATESYN) tools/synth.tcl $(TOP) $(1) $(2) $(3) "$(4)"
 
 # $(call synthesize_module,TOP,FILE_LIST,SDC,OUTPUT_FOLDER) for a module alone, such as an ECO's added logic
 synthesize_module = $(GATESYN) tools/synth.tcl $(1) $(2) $(3) $(4) ""
