@@ -36,7 +36,7 @@ proc cut_bands {x0 y0 x1 y1 direction half} {
 }
 
 set source [open $::env(STAGE_DIR)/merged.lef]
-set target [open $::env(STAGE_DIR)/rxe.lef w]
+set target [open $::env(STAGE_DIR)/$design_name.lef w]
 set in_obstructions 0
 set layer ""
 set cut 0

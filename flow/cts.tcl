@@ -149,4 +149,4 @@ puts [format "cts: setup worst %.1f ps, total %.0f ps; hold worst %.1f ps" \
     [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 write_stage
-write_verilog $::env(STAGE_DIR)/rxe.v
+write_verilog $::env(STAGE_DIR)/$design_name.v

@@ -77,4 +77,4 @@ report_clock_latency -digits 1 > $::env(STAGE_DIR)/clock.txt
 report_clock_skew -digits 1 >> $::env(STAGE_DIR)/clock.txt
 
 write_stage
-write_verilog $::env(STAGE_DIR)/rxe.v
+write_verilog $::env(STAGE_DIR)/$design_name.v

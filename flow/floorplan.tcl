@@ -5,7 +5,7 @@ read_libraries
 
 read_kit_lefs
 read_verilog $::env(NETLIST)
-link_design rxe
+link_design $design_name
 read_sdc $::env(SDC)
 
 set block [ord::get_db_block]

@@ -1,6 +1,8 @@
 # ASAP7 views and the helpers every stage shares
 
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(SETTINGS)] && $::env(SETTINGS) ne ""} { source $::env(SETTINGS) }
+set design_name [expr {[info exists ::env(TOP)] ? $::env(TOP) : "rxe"}]
 set_thread_count $threads
 
 # Liberty of the slow corner, or of several corners by name (SS, FF); the SRAMs have one typical view for all.
@@ -188,8 +190,8 @@ proc hook {name} {
 }
 
 proc write_stage {} {
-    write_db $::env(STAGE_DIR)/rxe.odb
-    write_def $::env(STAGE_DIR)/rxe.def
+    write_db $::env(STAGE_DIR)/$::design_name.odb
+    write_def $::env(STAGE_DIR)/$::design_name.def
 }
 
 # Shapes of supply and signal nets on M6 and M7 that come closer to a reserved track than the layer's spacing

@@ -51,4 +51,4 @@ report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $:
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(STAGE_DIR)/electrical.txt
 
 write_stage
-write_verilog $::env(STAGE_DIR)/rxe.v
+write_verilog $::env(STAGE_DIR)/$design_name.v

@@ -16,7 +16,7 @@ set mode $::env(MODE)
 # chip's constraints leave them out and give only clocks, budgets, loads and modes.
 write_sdc -digits 3 $::env(STAGE_DIR)/written_$mode.sdc
 set source [open $::env(STAGE_DIR)/written_$mode.sdc]
-set target [open $::env(STAGE_DIR)/rxe_$mode.sdc w]
+set target [open $::env(STAGE_DIR)/${design_name}_$mode.sdc w]
 set dropped 0
 while {[gets $source line] >= 0} {
     if {[string match set_driving_cell* $line]} { incr dropped; continue }

@@ -51,4 +51,4 @@ puts [format "route: setup worst %.1f ps, total %.0f ps; hold worst %.1f ps" \
 puts "route: [reserved_track_intrusions] supply shapes on reserved tracks"
 
 write_stage
-write_verilog $::env(STAGE_DIR)/rxe.v
+write_verilog $::env(STAGE_DIR)/$design_name.v

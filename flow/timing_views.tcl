@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set name [expr {$mode eq "func" ? "rxe_$corner" : "rxe_${mode}_$corner"}]
+set name [expr {$mode eq "func" ? "${design_name}_$corner" : "${design_name}_${mode}_$corner"}]
 read_libraries [list $corner]
 
 read_db $::env(INPUT_DB)
@@ -17,9 +17,9 @@ set_propagated_clock [all_clocks]
 # Without read_spef the timer would see no wire parasitics at all.
 if {$mode eq "func"} {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(STAGE_DIR)/rxe_$corner.spef
+    write_spef $::env(STAGE_DIR)/${design_name}_$corner.spef
 }
-read_spef $::env(STAGE_DIR)/rxe_$corner.spef
+read_spef $::env(STAGE_DIR)/${design_name}_$corner.spef
 
 # The chip applies its own variation to the block's arcs, so the model is written without our derates.
 unset_timing_derate

@@ -1,6 +1,7 @@
 """Holds a placed rxe layout and the flow's settings to the floorplan and scan targets.
 
-check_floorplan.py --settings flow/settings.tcl [--start PRE_PLACEMENT.def] PLACED.def
+check_floorplan.py --settings flow/settings.tcl [--settings DERIVATIVE.tcl] [--start PRE_PLACEMENT.def] PLACED.def
+A second settings file is read over the first, as the flow reads a derivative's.
 Exits 1 on the first broken target group, after printing every finding.
 """
 
@@ -14,17 +15,18 @@ SCAN_MASTER = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
     env = {"FLOW_HOME": os.environ.get("FLOW_HOME", "/opt/orfs/flow")}
-    with open(path) as text:
-        for line in text:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if not match:
-                continue
-            value = re.sub(r"\$::env\((\w+)\)", lambda m: env[m.group(1)], match.group(2))
-            value = re.sub(r"\$(\w+)", lambda m: str(settings.get(m.group(1), "")), value)
-            settings[match.group(1)] = value.strip("{}")
+    for path in paths:
+        with open(path) as text:
+            for line in text:
+                match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+                if not match:
+                    continue
+                value = re.sub(r"\$::env\((\w+)\)", lambda m: env[m.group(1)], match.group(2))
+                value = re.sub(r"\$(\w+)", lambda m: str(settings.get(m.group(1), "")), value)
+                settings[match.group(1)] = value.strip("{}")
     return settings
 
 
@@ -670,7 +672,7 @@ def check_layers(report, settings, layout):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--start")
     parser.add_argument("--dfm", help="file for the DFM report of a routed layout")
     parser.add_argument("--trunks", help="file for the table of clock trunk nets of a routed layout")
