@@ -38,13 +38,34 @@ ci-eco1-flow: ci-flow
 ci-eco1-equivalence: ci-eco1-flow
 	$(MAKE) eco1-equivalence
 
+# Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
+# the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF.
+RELEASE_LEF := $(BUILD)/release/rxe.lef
+
+.PHONY: release-digests release-digests-bad
+release-digests: $(FINAL)/rxe.odb $(ECO1_FINAL)/rxe.odb
+	sha256sum --strict -c release/def_digests.txt
+
+# The 1.0 DEF with one pin moved by a track must fail the comparison.
+release-digests-bad: $(FINAL)/rxe.odb
+	@mkdir -p $(BUILD)/release
+	$(PYTHON) tests/handoff/move_def_pin.py $(FINAL)/rxe.def $(BUILD)/release/moved.def
+	sed 's#  build/rxe/final/rxe.def$$#  $(BUILD)/release/moved.def#' release/def_digests.txt > $(BUILD)/release/moved_digests.txt
+	! sha256sum --strict -c $(BUILD)/release/moved_digests.txt > $(BUILD)/release/moved_check.txt 2>&1
+	grep -q 'moved.def: FAILED' $(BUILD)/release/moved_check.txt
+	@echo "release-digests-bad: the comparison failed on the moved pin"
+
+$(RELEASE_LEF): $(HANDOFF)/rxe.lef
+	@mkdir -p $(@D)
+	grep -v '^# generated-by:' $< > $@
+
 # The whole sign-off of both levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
 # run, and the project's own checks of each routed layout, 1.0 first and then the ECO on its database.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: gds handoff
+signoff: gds handoff $(RELEASE_LEF)
 	$(SIGNOFF) run signoff/rxe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) check-floorplan check-dfm check-flow checks
 	$(MAKE) eco1-source eco1-gds eco1-handoff eco1-compare

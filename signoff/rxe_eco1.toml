@@ -50,6 +50,11 @@ scheme = "qualified"
 from = ["u_regs.cmd_rdata", "u_regs.cmd_error"]
 reason = "command response, held by the core side from before the acknowledge rises until the next command, and read by the fabric side only after its synchronised acknowledge"
 
+# The 1.0 LEF as released, which the chip has placed and 1.1 shares, against the one rebuilt from this checkout
+[[rebuilt]]
+committed = "release/rxe_1.0.lef"
+built = "build/rxe/release/rxe.lef"
+
 [[allow]]
 what = "constant_output"
 names = ["dma_addr[0]", "dma_addr[1]", "dma_addr[2]", "dma_addr[3]"]
