@@ -17,7 +17,7 @@ SDC := constraints/rxe_func.sdc constraints/rxe_shift.sdc constraints/rxe_common
 # a derivative's own settings file, read over flow/settings.tcl
 FLOW_SETTINGS := flow/settings.tcl $(SETTINGS)
 SETTINGS_ARGS := $(foreach file,$(FLOW_SETTINGS),--settings $(file))
-FLOW_COMMON := flow/kit.tcl $(FLOW_SETTINGS) $(TOOL_HOOKS)
+FLOW_COMMON := flow/kit.tcl $(FLOW_SETTINGS) $(if $(SETTINGS),$(filter-out $(SETTINGS),$(wildcard $(dir $(SETTINGS))*.tcl))) $(TOOL_HOOKS)
 
 SYNTH := $(BUILD)/synth
 FLOORPLAN := $(BUILD)/floorplan

@@ -6,6 +6,7 @@ Exits 1 on the first broken target group, after printing every finding.
 """
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -27,6 +28,7 @@ def read_settings(paths):
                 value = re.sub(r"\$::env\((\w+)\)", lambda m: env[m.group(1)], match.group(2))
                 value = re.sub(r"\$(\w+)", lambda m: str(settings.get(m.group(1), "")), value)
                 settings[match.group(1)] = value.strip("{}")
+                settings[match.group(1) + "_raw"] = value
     return settings
 
 
@@ -416,6 +418,60 @@ def driver_of(layout, lef, net):
     return None
 
 
+def check_crossings(report, settings, layout, lef):
+    """Signals between the macro rows' west part and the logic east of them, against the free M6 tracks over the rows."""
+    x0, y0, x1, y1 = core_box(layout)
+    boxes = {name: cell_box(lef, master, location) for name, (master, location, _) in layout.components.items()
+             if master.startswith("fakeram") and location}
+    if not boxes:
+        report.check(False, "no macro to find the rows by")
+        return
+    rows_east = max(box[2] for box in boxes.values())
+    south_top = max(box[3] for box in boxes.values() if abs(box[1] - y0) < 0.01)
+    north_bottom = min(box[1] for box in boxes.values() if abs(box[3] - y1) < 0.01)
+
+    def point(component, pin):
+        if component == "PIN":
+            place = layout.pins.get(pin)
+            return place[1:] if place else None
+        master, location, _ = layout.components.get(component, (None, None, None))
+        if not location:
+            return None
+        if component in boxes:
+            box = boxes[component]
+            return (box[0] if pins_face(lef, master, location[2]) == "west" else box[2]), (box[1] + box[3]) / 2
+        return location[:2]
+
+    crossings = 0
+    for net, connections in layout.nets.items():
+        if net in layout.clock_nets or net in layout.supplies:
+            continue
+        xs = [place[0] for place in (point(*connection) for connection in connections) if place]
+        if xs and min(xs) < rows_east <= max(xs):
+            crossings += 1
+    offset = number(settings, "reserved_offset")
+    pitch = number(settings, "reserved_pitch")
+    every = int(settings["reserved_every"])
+    free = 0
+    for low, high in ((y0, south_top), (north_bottom, y1)):
+        tracks = range(math.ceil((low - offset) / pitch), math.floor((high - offset) / pitch) + 1)
+        free += sum(1 for track in tracks if track % every)
+    report.check(crossings <= free, f"{crossings} signals cross the macro rows' east end at x {rows_east:.2f} um, "
+                 f"against {free} free M6 tracks over the rows ({100 * crossings / free:.0f}%)")
+
+    patterns = [pattern for pattern in re.findall(r"\{([^{}]*)\}", settings.get("band_cells_raw", ""))]
+    if not patterns:
+        print("NOTE no band cells in the settings, so none is held to the band")
+        return
+    held = [(name, location) for name, (master, location, _) in layout.components.items()
+            if location and not master.startswith("fakeram") and any(re.search(pattern, name) for pattern in patterns)]
+    outside = [name for name, location in held
+               if not (x0 <= location[0] < rows_east and south_top <= location[1] < north_bottom)]
+    report.check(held and not outside, f"{len(held) - len(outside)} of {len(held)} context bank and link boundary cells "
+                 f"in the band, x up to {rows_east:.2f} um, y {south_top:.2f} to {north_bottom:.2f} um"
+                 + (f", {outside[0]} outside" if outside else ""))
+
+
 def check_chains(report, settings, layout, lef):
     net_of = {}
     for net, members in layout.nets.items():
@@ -694,6 +750,7 @@ def main():
     check_keepouts(report, settings, layout)
     check_padding(report, settings, layout, lef)
     check_pins(report, settings, layout)
+    check_crossings(report, settings, layout, lef)
     check_chains(report, settings, layout, lef)
     check_layers(report, settings, layout)
     check_routes(report, settings, layout, tech, lef, arguments.trunks)
