@@ -29,7 +29,7 @@ ROUTE := $(BUILD)/route
 ECO := $(BUILD)/eco
 FINAL := $(BUILD)/final
 
-.PHONY: model-compare distribution bad-inputs picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow check-flow-bad check-floorplan-bad early clean FORCE
+.PHONY: model-compare distribution bad-inputs picture-routed all synth floorplan pdn scan place cts route eco final gds handoff picture check-floorplan check-dfm check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow check-flow-bad check-floorplan-bad check-floorplan-group-bad early clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth gds picture check-floorplan check-dfm
@@ -255,8 +255,15 @@ check-floorplan-bad: $(PLACE)/$(TOP).odb
 	$(PYTHON) tests/floorplan/turn_macro.py $(PLACE)/$(TOP).def $(PLACE)/turned.def
 	! $(PYTHON) scripts/check_floorplan.py $(SETTINGS_ARGS) --start $(SCAN)/$(TOP).def $(PLACE)/turned.def
 
+# A context group's bank registers moved east of the macro rows must fail the check on the row crossings.
+check-floorplan-group-bad: $(PLACE)/$(TOP).odb
+	$(PYTHON) tests/floorplan/move_group_east.py $(PLACE)/$(TOP).def $(PLACE)/group_east.def
+	! $(PYTHON) scripts/check_floorplan.py $(SETTINGS_ARGS) --start $(SCAN)/$(TOP).def $(PLACE)/group_east.def \
+	  > $(PLACE)/group_east_check.txt
+	grep -E '^FAIL [0-9]+ signals cross the macro rows' $(PLACE)/group_east_check.txt
+
 # every own check's planted bad input, each of which must fail its check
-bad-inputs: check-floorplan-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow-bad checks-bad
+bad-inputs: check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow-bad checks-bad
 	@echo "bad-inputs: every own check failed on its planted bad input"
 
 # CI gate on the route and final reports

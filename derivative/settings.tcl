@@ -10,8 +10,5 @@ set die_size {313.632 197.664}
 set core_box {2.160 2.160 311.472 195.480}
 
 # placement
-# the context banks' read and control registers, their bank muxes and the link boundary registers, held in the band
-set band_cells {{^u_intake\.u_context\.g_bank\\?\[\d+\\?\]\.u_bank\.} {^u_intake\.boundary_}}
-set band_read_registers {u_bank\.(record|tweak|residual)_q}
-set band_mux_levels 0
-set place_regions derivative/band_region.tcl
+# the context banks' read and control registers and the link boundary registers, reported by the floorplan check
+set band_cells {{^u_intake\.u_context\.g_bank\\?\[\d+\\?\]\.u_bank\.(tweak|residual|record)_q} {^u_intake\.boundary_}}

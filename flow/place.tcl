@@ -13,9 +13,6 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # stays low, or the reset bypass would be timed at the functional clock.
 unset_case_analysis [get_ports scan_en]
 
-# a derivative's own placement regions
-if {[info exists place_regions]} { source $place_regions }
-
 pad_crowded_masters
 global_placement -density $place_density -timing_driven -routability_driven
 
