@@ -3,7 +3,7 @@
 
 Commit 7bfdcfe was cloned afresh into an empty folder, with ``build/`` a new
 link to an empty folder under ``/var/cache``, an empty ``HOME`` and a
-read-only copy of the project's shared folder beside the clone, and
+read-only copy of the locked limits beside the clone, and
 ``make signoff`` was run once, from synthesis on, at 8 cores. It took
 60 minutes 53 seconds of wall time (02:17 to 03:18):
 

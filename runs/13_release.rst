@@ -4,7 +4,7 @@ Release 1.0
 Release 1.0 of ``rxe`` is the build of commit 09c284b. Its run was made in the
 clean clone of ``runs/11_clean_checkout.rst`` (empty ``HOME``, ``build/`` a
 link to a folder under ``/var/cache`` that started empty, a read-only copy of
-the shared folder beside it), moved from 7bfdcfe to 09c284b by ``git pull``.
+the locked limits beside it), moved from 7bfdcfe to 09c284b by ``git pull``.
 The commits between them change no input of the flow to GDS: they fix the
 ``shift`` mode's timing models, which had been written without wire
 parasitics, and add run records. ``make`` therefore redid only the hand-off's

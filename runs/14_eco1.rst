@@ -151,9 +151,10 @@ ECO's DFM report (``runs/dfm_eco1.txt``) passes all six items, among them
 Checks on this layout
 ---------------------
 
-* ``make eco1-equivalence``: the ECO netlist equals the patched RTL (eqcheck
-  without synthesis hints and with a 3,000 s budget, 47 s). With the patched
-  synthesis' stages as hints it gave no answer in 14 minutes, and without
+* ``make eco1-equivalence``: the ECO netlist equals the patched RTL (the
+  equivalence checker without synthesis hints and with a 3,000 s budget,
+  47 s). With the patched synthesis' stages as hints it gave no answer in
+  14 minutes, and without
   hints at the 1.0 budget of 1,800 s none in 12 minutes, on the third run's
   netlist; at 3,000 s the same netlist was proved in 40 to 47 s three times.
 * ``eco1-check-floorplan``, ``eco1-check-dfm``, ``eco1-check-flow`` and

@@ -4,7 +4,7 @@ Release 1.1
 Release 1.1 is the ECO level ``rxe_eco1`` of commit a7b1da1, built with
 release 1.0 from the same checkout. The run was made in a fresh clone of that
 commit (empty ``HOME``, ``build/`` a link to an empty folder under
-``/var/cache``, a read-only copy of the shared folder beside it), so both
+``/var/cache``, a read-only copy of the locked limits beside it), so both
 levels were built from nothing: ``make release`` (at 8 cores, beside two DRC
 draws of 3 cores each, 09:43 to 11:47, 123 minutes 25 seconds) ran
 
