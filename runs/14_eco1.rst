@@ -154,9 +154,9 @@ Checks on this layout
 * ``make eco1-equivalence``: the ECO netlist equals the patched RTL (the
   equivalence checker without synthesis hints and with a 3,000 s budget,
   47 s). With the patched synthesis' stages as hints it gave no answer in
-  14 minutes, and without
-  hints at the 1.0 budget of 1,800 s none in 12 minutes, on the third run's
-  netlist; at 3,000 s the same netlist was proved in 40 to 47 s three times.
+  14 minutes, and without hints at the 1.0 budget of 1,800 s none in
+  12 minutes, on the third run's netlist; at 3,000 s the same netlist was
+  proved in 40 to 47 s three times.
 * ``eco1-check-floorplan``, ``eco1-check-dfm``, ``eco1-check-flow`` and
   ``eco1-checks`` (scan shift of all 16 chains, X after reset, SLVT 16.3%,
   clock insertion 319.4 ps and skew 36.6 ps at SS) pass, and every own check
