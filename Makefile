@@ -268,7 +268,7 @@ bad-inputs: check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-df
 
 # CI gate on the route and final reports
 check-flow: $(FINAL)/$(TOP).odb
-	$(PYTHON) scripts/check_flow.py --route $(ROUTE) --final $(FINAL)
+	$(PYTHON) scripts/check_flow.py --level $(TOP) --route $(ROUTE) --final $(FINAL)
 
 # A final report with a hold miss and a constraint that matches nothing must fail the gate on both.
 check-flow-bad: $(FINAL)/$(TOP).odb
@@ -276,7 +276,7 @@ check-flow-bad: $(FINAL)/$(TOP).odb
 	cp $(FINAL)/unconstrained.txt $(BUILD)/flow-bad/
 	sed -E 's/^(final: FF setup worst [-0-9.]+ ps, hold worst )[-0-9.]+/\1-3.0/' $(FINAL)/log.txt > $(BUILD)/flow-bad/log.txt
 	{ cat $(FINAL)/sdc_messages.txt; echo "[WARNING STA-0366] port 'link_spare' not found."; } > $(BUILD)/flow-bad/sdc_messages.txt
-	! $(PYTHON) scripts/check_flow.py --route $(ROUTE) --final $(BUILD)/flow-bad > $(BUILD)/flow-bad/check.txt
+	! $(PYTHON) scripts/check_flow.py --level $(TOP) --route $(ROUTE) --final $(BUILD)/flow-bad > $(BUILD)/flow-bad/check.txt
 	grep -E '^FAIL (hold|sdc):' $(BUILD)/flow-bad/check.txt
 	test $$(grep -cE '^FAIL (hold|sdc):' $(BUILD)/flow-bad/check.txt) -eq 2
 

@@ -1,15 +1,27 @@
-# Checks of every landing: sign-off's function group, the unit testbenches, the flow at full size
-# through routing with its own checks, sign-off's early run on the placed
-# design, and the equivalence of the last netlist with the RTL, then the same
-# for the ECO level from its stage on the 1.0 database
+# Checks of every landing, in two lanes side by side. The first builds the released levels: sign-off's function
+# group, the unit testbenches, the 1.0 flow at full size through routing with its own checks, sign-off's early run
+# on the placed design, the equivalence of the last netlist with the RTL, the same for the ECO level from its stage
+# on the 1.0 database, and both final DEFs against the release runs' digests. The second does the same for the
+# derivative rxe_32g through detailed routing.
 
 CI_OUT = $(BUILD)/ci
 CI_CORES ?= 8
+CI_DERIVATIVE_CORES ?= 7
+CI_RELEASED := ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence \
+  ci-digests
+CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence
 
-.PHONY: ci ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence
+.PHONY: ci ci-released ci-derivative $(CI_RELEASED) $(CI_DERIVATIVE)
 
-ci: ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence
-	@echo "ci: 8 passed, 0 failed"
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-released ci-derivative
+	@echo "ci: $(words $(CI_RELEASED) $(CI_DERIVATIVE)) passed, 0 failed"
+
+ci-released:
+	$(MAKE) -j 1 $(CI_RELEASED)
+
+ci-derivative:
+	$(MAKE) -j 1 $(CI_DERIVATIVE)
 
 ci-function:
 	$(SIGNOFF) run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/function
@@ -38,6 +50,24 @@ ci-eco1-flow: ci-flow
 ci-eco1-equivalence: ci-eco1-flow
 	$(MAKE) eco1-equivalence
 
+ci-digests: ci-eco1-flow
+	$(MAKE) release-digests release-digests-bad
+
+ci-32g-function:
+	$(MAKE) rxe_32g-source
+	$(SIGNOFF) run signoff/rxe_32g.toml --only lock,design,bench,mutants,coverage -j $(CI_DERIVATIVE_CORES) \
+	  --out $(CI_OUT)/32g-function
+
+ci-32g-flow:
+	$(MAKE) rxe_32g-gds
+	$(MAKE) rxe_32g-ci-checks
+
+ci-32g-early: ci-32g-flow
+	$(SIGNOFF) run signoff/rxe_32g.toml --early $(D32)/place/rxe_32g.def --out $(CI_OUT)/32g-early
+
+ci-32g-equivalence: ci-32g-flow
+	$(MAKE) rxe_32g-equivalence
+
 # Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
 # the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF.
 RELEASE_LEF := $(BUILD)/release/rxe.lef
@@ -59,8 +89,9 @@ $(RELEASE_LEF): $(HANDOFF)/rxe.lef
 	@mkdir -p $(@D)
 	grep -v '^# generated-by:' $< > $@
 
-# The whole sign-off of both levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
-# run, and the project's own checks of each routed layout, 1.0 first and then the ECO on its database.
+# The whole sign-off of the three levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
+# run, and the project's own checks of each routed layout, 1.0 first, then the ECO on its database, then the
+# derivative.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -71,6 +102,9 @@ signoff: gds handoff $(RELEASE_LEF)
 	$(MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
 	$(SIGNOFF) run signoff/rxe_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
+	$(MAKE) rxe_32g-gds rxe_32g-handoff
+	$(SIGNOFF) run signoff/rxe_32g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) rxe_32g-checks
 
 # Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
 UNIT_OUT = $(BUILD)/unit
@@ -96,4 +130,4 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) bad-inputs eco1-bad-inputs
+	$(MAKE) bad-inputs eco1-bad-inputs rxe_32g-bad-inputs

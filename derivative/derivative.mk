@@ -31,3 +31,46 @@ rxe_32g-place: $(D32)/source.done
 
 rxe_32g-gds: $(D32)/source.done
 	+$(D32_MAKE) gds
+
+# the placed picture, coloured by unit as for rxe
+runs/rxe_32g_placed.png: $(D32)/place/rxe_32g.odb flow/picture.py
+	DEF=$(D32)/place/rxe_32g.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
+
+# The gate-level testbenches instantiate the top by the name that this file defines.
+D32_CHECK_VARS := CHECK_DEFINES=$(D32)/checks/top.svh
+
+$(D32)/checks/top.svh:
+	@mkdir -p $(@D)
+	echo '`define RXE_TOP rxe_32g' > $@
+
+# the project's own checks on the derivative's layout, and each one's planted bad input
+.PHONY: rxe_32g-checks rxe_32g-bad-inputs rxe_32g-equivalence rxe_32g-early
+rxe_32g-checks: $(D32)/source.done $(D32)/checks/top.svh
+	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan check-dfm check-flow checks
+
+rxe_32g-bad-inputs: $(D32)/source.done $(D32)/checks/top.svh
+	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad \
+	  check-dfm-trunk-bad check-flow-bad checks-bad
+
+# the final netlist against the patched RTL copy
+rxe_32g-equivalence: $(D32)/source.done
+	+$(D32_MAKE) equivalence
+
+# sign-off's checks before routing, on the placed database
+rxe_32g-early: $(D32)/source.done
+	+$(D32_MAKE) place
+	$(SIGNOFF) run signoff/rxe_32g.toml --early $(D32)/place/rxe_32g.def --out $(D32)/early
+
+# views for the chip, as for rxe, each named rxe_32g
+D32_HANDOFF := $(D32)/handoff
+D32_VIEWS := $(addprefix $(D32_HANDOFF)/rxe_32g,.odb .gds .def .v .lef $(foreach mode,$(MODES),_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef _shift_$(corner).lib)) $(D32_HANDOFF)/rxe_32g_dfm.txt
+
+.PHONY: rxe_32g-handoff
+rxe_32g-handoff: $(D32)/source.done
+	+$(D32_MAKE) $(D32_VIEWS)
+
+# the checks that CI runs on the derivative's layout
+.PHONY: rxe_32g-ci-checks
+rxe_32g-ci-checks: $(D32)/source.done
+	+$(D32_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow

@@ -6,6 +6,8 @@ include tools/sim.mk
 CHECKS ?= $(BUILD)/checks
 CHECK_TIMEOUT ?= 1800
 SCAN_RECORD ?= $(PLACE)/log.txt
+# a file of defines read ahead of the testbenches, such as another top's name
+CHECK_DEFINES ?=
 
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_MODEL_FILES := $(addprefix $(KIT_MODELS)/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v \
@@ -28,7 +30,7 @@ $(CHECKS)/cells.v: $(KIT_MODEL_FILES)
 # $(call gate_sim,NETLIST,TESTBENCH,TOP,FOLDER,EXTRA_FILES,CHECK) runs a testbench on a netlist within the time-out
 define gate_sim
 @mkdir -p $(4)
-@printf '%s\n' $(abspath $(CHECKS)/cells.v $(SRAM_MODELS) $(5) $(2) $(1)) > $(4)/files.f
+@printf '%s\n' $(abspath $(CHECK_DEFINES) $(CHECKS)/cells.v $(SRAM_MODELS) $(5) $(2) $(1)) > $(4)/files.f
 @start=$$(date +%s); \
 if timeout $(CHECK_TIMEOUT) $(call simulate,$(4)/files.f,$(3),$(4)/sim.log); then status=0; else status=$$?; fi; \
 grep -E '^[a-z]+:' $(4)/sim.log | grep -v ': warning' || true; \
@@ -38,22 +40,22 @@ if [ $$status -ne 0 ]; then tail -5 $(4)/sim.log; echo "$(6): FAIL, the simulati
 endef
 
 # scan shift through all 16 chains
-check-scan: $(FINAL)/rxe.odb $(CHECKS)/cells.v
+check-scan: $(FINAL)/$(TOP).odb $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/scan
-	$(PYTHON) scripts/scan_chains.py $(FINAL)/rxe.v --models $(KIT_MODEL_FILES) $(SRAM_MODELS) --record $(SCAN_RECORD) \
+	$(PYTHON) scripts/scan_chains.py $(FINAL)/$(TOP).v --models $(KIT_MODEL_FILES) $(SRAM_MODELS) --record $(SCAN_RECORD) \
 	  --json $(CHECKS)/scan/chains.json --package $(CHECKS)/scan/rxe_scan_chains.sv > $(CHECKS)/scan/chains.txt \
 	  || { cat $(CHECKS)/scan/chains.txt; exit 1; }
-	$(call gate_sim,$(FINAL)/rxe.v,tests/scan/rxe_scan_tb.sv,rxe_scan_tb,$(CHECKS)/scan,$(CHECKS)/scan/rxe_scan_chains.sv,check-scan)
+	$(call gate_sim,$(FINAL)/$(TOP).v,tests/scan/rxe_scan_tb.sv,rxe_scan_tb,$(CHECKS)/scan,$(CHECKS)/scan/rxe_scan_chains.sv,check-scan)
 	@grep -q '^scan: all 16 chains shift' $(CHECKS)/scan/sim.log || { echo "check-scan: FAIL, the testbench did not finish"; exit 1; }
 	@echo "check-scan: pass, $$(grep -o '[0-9]* of [0-9]* scan flops in [0-9]* chains' $(CHECKS)/scan/chains.txt)"
 
 # One SI pin reconnected past its neighbour: the tracing must refuse the copy, and the shift must fail on it against
 # the intact chain table.
-check-scan-bad: $(FINAL)/rxe.odb $(CHECKS)/cells.v
+check-scan-bad: $(FINAL)/$(TOP).odb $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/scan-bad
-	$(PYTHON) scripts/scan_chains.py $(FINAL)/rxe.v --models $(KIT_MODEL_FILES) $(SRAM_MODELS) \
+	$(PYTHON) scripts/scan_chains.py $(FINAL)/$(TOP).v --models $(KIT_MODEL_FILES) $(SRAM_MODELS) \
 	  --json $(CHECKS)/scan-bad/chains.json --package $(CHECKS)/scan-bad/rxe_scan_chains.sv > /dev/null
-	$(PYTHON) tests/scan/break_chain.py $(FINAL)/rxe.v $(CHECKS)/scan-bad/chains.json $(CHECKS)/scan-bad/broken.v
+	$(PYTHON) tests/scan/break_chain.py $(FINAL)/$(TOP).v $(CHECKS)/scan-bad/chains.json $(CHECKS)/scan-bad/broken.v
 	! $(PYTHON) scripts/scan_chains.py $(CHECKS)/scan-bad/broken.v --models $(KIT_MODEL_FILES) $(SRAM_MODELS)
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk scan-shift-bad
 	grep -E '^scan: chain +3 .*FAIL$$' $(CHECKS)/scan-bad/sim.log
@@ -64,15 +66,15 @@ scan-shift-bad: $(CHECKS)/cells.v
 	$(call gate_sim,$(CHECKS)/scan-bad/broken.v,tests/scan/rxe_scan_tb.sv,rxe_scan_tb,$(CHECKS)/scan-bad,$(CHECKS)/scan-bad/rxe_scan_chains.sv,check-scan)
 
 # control outputs known after both resets, idle inputs
-check-xprop: $(FINAL)/rxe.odb $(CHECKS)/cells.v
-	$(call gate_sim,$(FINAL)/rxe.v,tests/xprop/rxe_xprop_tb.sv,rxe_xprop_tb,$(CHECKS)/xprop,,check-xprop)
+check-xprop: $(FINAL)/$(TOP).odb $(CHECKS)/cells.v
+	$(call gate_sim,$(FINAL)/$(TOP).v,tests/xprop/rxe_xprop_tb.sv,rxe_xprop_tb,$(CHECKS)/xprop,,check-xprop)
 	@grep -q '^xprop: all .* control outputs known' $(CHECKS)/xprop/sim.log || { echo "check-xprop: FAIL, the testbench did not finish"; exit 1; }
 	@echo "check-xprop: pass"
 
 # The register behind sts_valid keeps its unknown start value, which the check must report.
-check-xprop-bad: $(FINAL)/rxe.odb $(CHECKS)/cells.v
+check-xprop-bad: $(FINAL)/$(TOP).odb $(CHECKS)/cells.v
 	@mkdir -p $(CHECKS)/xprop-bad
-	$(PYTHON) tests/xprop/drop_reset.py $(FINAL)/rxe.v $(CHECKS)/xprop-bad/rxe.v
+	$(PYTHON) tests/xprop/drop_reset.py $(FINAL)/$(TOP).v $(CHECKS)/xprop-bad/rxe.v
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f scripts/checks.mk xprop-run-bad
 	grep -E '^xprop: sts_valid unknown' $(CHECKS)/xprop-bad/sim.log
 	@echo "check-xprop-bad: pass, the check failed on sts_valid"
@@ -82,13 +84,13 @@ xprop-run-bad: $(CHECKS)/cells.v
 	$(call gate_sim,$(CHECKS)/xprop-bad/rxe.v,tests/xprop/rxe_xprop_tb.sv,rxe_xprop_tb,$(CHECKS)/xprop-bad,,check-xprop)
 
 # SLVT share of the standard cells
-check-slvt: $(FINAL)/rxe.odb
-	$(PYTHON) scripts/slvt_share.py $(FINAL)/rxe.v --lefs $(KIT_LEFS) $(MACRO_LEFS)
+check-slvt: $(FINAL)/$(TOP).odb
+	$(PYTHON) scripts/slvt_share.py $(FINAL)/$(TOP).v --lefs $(KIT_LEFS) $(MACRO_LEFS)
 
 # The same netlist with every RVT cell turned SLVT must exceed the cap.
-check-slvt-bad: $(FINAL)/rxe.odb
+check-slvt-bad: $(FINAL)/$(TOP).odb
 	@mkdir -p $(CHECKS)/slvt-bad
-	sed 's/^\( [A-Za-z0-9]*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(FINAL)/rxe.v > $(CHECKS)/slvt-bad/rxe.v
+	sed 's/^\( [A-Za-z0-9]*\)_ASAP7_75t_R /\1_ASAP7_75t_SL /' $(FINAL)/$(TOP).v > $(CHECKS)/slvt-bad/rxe.v
 	! $(PYTHON) scripts/slvt_share.py $(CHECKS)/slvt-bad/rxe.v --lefs $(KIT_LEFS) $(MACRO_LEFS)
 	@echo "check-slvt-bad: pass, the check failed on the all-SLVT copy"
 
@@ -98,7 +100,7 @@ CLOCK_SKEW_LIMIT ?= 60
 
 # $(call clock_run,SDC,MODE,LOG) times the final database under one mode's constraints
 define clock_run
-CHECK_THREADS=4 INPUT_DB=$(FINAL)/rxe.odb SDC=$(1) MODE=$(2) INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
+CHECK_THREADS=4 INPUT_DB=$(FINAL)/$(TOP).odb SDC=$(1) MODE=$(2) INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
   SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) timeout $(CHECK_TIMEOUT) env $(call lay_out,scripts/clock_tree.tcl) > $(3) 2>&1; \
   status=$$?; grep -E '^(clock|check-clock):' $(3); \
   if [ $$status -eq 124 ]; then echo "check-clock: FAIL, no end within $(CHECK_TIMEOUT) s ($(3))"; fi; \
@@ -108,14 +110,14 @@ CHECK_THREADS=4 INPUT_DB=$(FINAL)/rxe.odb SDC=$(1) MODE=$(2) INSERTION_LIMIT=$(C
   fi
 endef
 
-check-clock: $(FINAL)/rxe.odb
+check-clock: $(FINAL)/$(TOP).odb
 	@mkdir -p $(CHECKS)/clock
 	@$(call clock_run,constraints/rxe_func.sdc,func,$(CHECKS)/clock/func.log)
 	@$(call clock_run,constraints/rxe_shift.sdc,shift,$(CHECKS)/clock/shift.log)
 	@echo "check-clock: pass"
 
 # A 40 ps clock-path slew limit on core_clk, which the tree does not meet at SS, must fail the check.
-check-clock-bad: $(FINAL)/rxe.odb
+check-clock-bad: $(FINAL)/$(TOP).odb
 	@mkdir -p $(CHECKS)/clock-bad
 	cp constraints/rxe_func.sdc constraints/rxe_common.sdc $(CHECKS)/clock-bad/
 	echo 'set_max_transition -clock_path 40 [get_clocks core_clk]' >> $(CHECKS)/clock-bad/rxe_common.sdc

@@ -3,7 +3,8 @@ them read together, from the window GDS files that each run leaves in its drc fo
 
 $PYTHON_EXE scripts/drc_windows.py [--def LAYOUT.def] RUN_DRC_FOLDER...
 A window is placed by the centre of its shapes. Writes windows.txt into each folder, and prints how many windows each
-run adds to those of the runs before it. With --def, also lists every window that no run read, with what the layout
+run adds to those of the runs before it. A folder whose window files were removed is read from the windows.txt that an
+earlier count wrote there. With --def, also lists every window that no run read, with what the layout
 holds there. Exits 1 if a folder holds no window or a window has no shape to place it by.
 """
 
@@ -63,6 +64,14 @@ failed = False
 for folder in arguments:
     cells = set()
     paths = glob.glob(folder + "/window*.gds")
+    if not paths and os.path.exists(folder + "/windows.txt"):
+        # an earlier count of this run, whose window files were removed to save space
+        with open(folder + "/windows.txt") as stream:
+            cells = {tuple(int(value) for value in line.split()) for line in stream if line.strip()}
+        new = len(cells - union)
+        union |= cells
+        print(f"drc_windows: {folder}: {len(cells)} distinct windows from its windows.txt, {new} new, {len(union)} so far")
+        continue
     for path in paths:
         layout = db.Layout()
         layout.read(path)

@@ -1,4 +1,8 @@
 // Scan shift of the rxe netlist through every chain
+`ifndef RXE_TOP
+`define RXE_TOP rxe
+`endif
+
 `timescale 1ps / 1ps
 
 module rxe_scan_tb;
@@ -18,7 +22,7 @@ module rxe_scan_tb;
   wire  [CHAINS-1:0] scan_out;
 
   // shift mode, resets released, functional inputs idle
-  rxe u_rxe (
+  `RXE_TOP u_rxe (
     .core_clk        (core_clk),
     .core_rst_n      (1'b1),
     .fab_clk         (fab_clk),

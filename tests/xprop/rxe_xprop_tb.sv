@@ -1,4 +1,8 @@
 // Control outputs of the rxe netlist after both resets, in functional mode with idle inputs
+`ifndef RXE_TOP
+`define RXE_TOP rxe
+`endif
+
 `timescale 1ps / 1ps
 
 module rxe_xprop_tb;
@@ -25,7 +29,7 @@ module rxe_xprop_tb;
   wire [15:0] scan_out;
 
   // idle neighbours: no frame, sinks ready, no bus transfer
-  rxe u_rxe (
+  `RXE_TOP u_rxe (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .fab_clk         (fab_clk),
