@@ -74,3 +74,12 @@ rxe_32g-handoff: $(D32)/source.done
 .PHONY: rxe_32g-ci-checks
 rxe_32g-ci-checks: $(D32)/source.done
 	+$(D32_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow
+
+# the derivative's models against flat timing of its layout, in both modes
+doc/model_compare_32g.rst: $(addprefix $(D32_HANDOFF)/rxe_32g,.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib _SS.spef _FF.spef) \
+  scripts/model_compare.py
+	@mkdir -p $(D32)/compare
+	$(PYTHON) scripts/model_compare.py --handoff $(D32_HANDOFF) --top rxe_32g --corners SS FF --modes func shift \
+	  --out $(D32)/compare/ports.csv --summary $@ --work $(D32)/compare/work > $(D32)/compare/summary.txt \
+	  || { cat $(D32)/compare/summary.txt; exit 1; }
+	@cat $(D32)/compare/summary.txt

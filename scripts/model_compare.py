@@ -81,13 +81,13 @@ def cell_libraries(corner):
     return libraries
 
 
-def module_ports(netlist):
-    """Ports of module rxe as (direction, name, width) from the netlist's header."""
+def module_ports(netlist, top):
+    """Ports of the top module as (direction, name, width) from the netlist's header."""
     ports = []
     with open(netlist) as text:
         inside = False
         for line in text:
-            if line.startswith("module rxe"):
+            if re.match(rf"module {top}\b", line):
                 inside = True
                 continue
             if not inside:
@@ -100,18 +100,18 @@ def module_ports(netlist):
             elif ports and not line.strip().startswith(("input", "output")) and line.strip():
                 break
     if not ports:
-        raise SystemExit(f"model_compare: no ports of module rxe in {netlist}")
+        raise SystemExit(f"model_compare: no ports of module {top} in {netlist}")
     return ports
 
 
-def wrapper(ports):
+def wrapper(ports, top):
     lines = ["module rxe_wrap ("]
     lines.append(",\n".join(f"  {name}" for _, name, _ in ports))
     lines.append(");")
     for direction, name, width in ports:
         span = f"[{width - 1}:0] " if width else ""
         lines.append(f"  {direction} {span}{name};")
-    lines.append("  rxe u_rxe (")
+    lines.append(f"  {top} u_rxe (")
     lines.append(",\n".join(f"    .{name}({name})" for _, name, _ in ports))
     lines.append("  );")
     lines.append("endmodule")
@@ -317,31 +317,33 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--summary")
     parser.add_argument("--work")
+    parser.add_argument("--top", default="rxe")
     arguments = parser.parse_args()
 
     # A functional comparison alone keeps the released file names, CSV columns and summary.
     only_func = arguments.modes == ["func"]
     handoff = os.path.abspath(arguments.handoff)
-    netlist = f"{handoff}/rxe.v"
+    top = arguments.top
+    netlist = f"{handoff}/{top}.v"
     work = arguments.work or tempfile.mkdtemp(prefix="model_compare_")
     os.makedirs(work, exist_ok=True)
     with open(f"{work}/rxe_wrap.v", "w") as stream:
-        stream.write(wrapper(module_ports(netlist)))
+        stream.write(wrapper(module_ports(netlist, top), top))
 
     sessions = []
     for mode in arguments.modes:
         shift = mode == "shift"
-        periods = shift_periods(f"{handoff}/rxe_shift.sdc") if shift else PERIODS
+        periods = shift_periods(f"{handoff}/{top}_shift.sdc") if shift else PERIODS
         for corner in arguments.corners:
             for view in ("flat", "model"):
                 stem = f"{work}/{view}_{tag(mode, corner)}"
                 if os.path.exists(f"{stem}.csv"):
                     os.remove(f"{stem}.csv")
                 if view == "flat":
-                    text = session_script(cell_libraries(corner), netlist, "rxe", f"{handoff}/rxe_{corner}.spef",
+                    text = session_script(cell_libraries(corner), netlist, top, f"{handoff}/{top}_{corner}.spef",
                                           f"{stem}.csv", shift, periods)
                 else:
-                    text = session_script([f"{handoff}/rxe_{tag(mode, corner)}.lib"], f"{work}/rxe_wrap.v", "rxe_wrap",
+                    text = session_script([f"{handoff}/{top}_{tag(mode, corner)}.lib"], f"{work}/rxe_wrap.v", "rxe_wrap",
                                           None, f"{stem}.csv", shift, periods)
                 with open(f"{stem}.tcl", "w") as stream:
                     stream.write(text)
@@ -374,7 +376,7 @@ def main():
                     continue
                 _, low, high, mean = flat.pop(clock)
                 model.pop(clock, None)
-                model_low, model_high = model_clock_paths(f"{handoff}/rxe_{tag(mode, corner)}.lib", clock)
+                model_low, model_high = model_clock_paths(f"{handoff}/{top}_{tag(mode, corner)}.lib", clock)
                 clocks.append((mode, corner, clock, float(low), model_low, float(high), model_high, float(mean)))
                 print(f"model_compare: {label} {clock} latency at the registers and macros: earliest flat {float(low):.1f} "
                       f"model {model_low:.1f}, latest flat {float(high):.1f} model {model_high:.1f}, mean flat {float(mean):.1f} ps")
