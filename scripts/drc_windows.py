@@ -3,9 +3,10 @@ them read together, from the window GDS files that each run leaves in its drc fo
 
 $PYTHON_EXE scripts/drc_windows.py [--def LAYOUT.def] RUN_DRC_FOLDER...
 A window is placed by the centre of its shapes. Writes windows.txt into each folder, and prints how many windows each
-run adds to those of the runs before it. A folder whose window files were removed is read from the windows.txt that an
-earlier count wrote there. With --def, also lists every window that no run read, with what the layout
-holds there. Exits 1 if a folder holds no window or a window has no shape to place it by.
+run adds to those of the runs before it. A folder whose window files were removed is read from the windows.txt that
+an earlier count wrote there. With --def, also says how many of the added windows hold standard cells, and lists
+every window that no run read, with what the layout holds there. Exits 1 if a folder holds no window or a window has
+no shape to place it by.
 """
 
 import glob
@@ -61,6 +62,14 @@ if arguments[:1] == ["--def"]:
     arguments = arguments[2:]
 union = set()
 failed = False
+cells_by_window, sram_by_window = contents(layout_def) if layout_def else ({}, {})
+
+
+def with_cells(windows):
+    """Windows that hold standard cells and lie less than half under SRAMs."""
+    return {window for window in windows if cells_by_window.get(window, 0) and sram_by_window.get(window, 0) < 0.5}
+
+
 for folder in arguments:
     cells = set()
     paths = glob.glob(folder + "/window*.gds")
@@ -68,9 +77,10 @@ for folder in arguments:
         # an earlier count of this run, whose window files were removed to save space
         with open(folder + "/windows.txt") as stream:
             cells = {tuple(int(value) for value in line.split()) for line in stream if line.strip()}
-        new = len(cells - union)
+        new = cells - union
         union |= cells
-        print(f"drc_windows: {folder}: {len(cells)} distinct windows from its windows.txt, {new} new, {len(union)} so far")
+        print(f"drc_windows: {folder}: {len(cells)} distinct windows from its windows.txt, {len(new)} new"
+              + (f" ({len(with_cells(new))} with standard cells)" if layout_def else "") + f", {len(union)} so far")
         continue
     for path in paths:
         layout = db.Layout()
@@ -99,12 +109,13 @@ for folder in arguments:
     with open(folder + "/windows.txt", "w") as stream:
         for column, row in sorted(cells):
             stream.write(f"{column} {row}\n")
-    new = len(cells - union)
+    new = cells - union
     union |= cells
-    print(f"drc_windows: {folder}: {len(paths)} window files, {len(cells)} distinct windows, {new} new, {len(union)} so far")
+    print(f"drc_windows: {folder}: {len(paths)} window files, {len(cells)} distinct windows, {len(new)} new"
+          + (f" ({len(with_cells(new))} with standard cells)" if layout_def else "") + f", {len(union)} so far")
 print(f"drc_windows: {len(union)} of {NX * NY} windows read by the {len(arguments)} runs together")
 if layout_def:
-    cells, sram = contents(layout_def)
+    cells, sram = cells_by_window, sram_by_window
     unread = [(column, row) for row in range(NY) for column in range(NX) if (column, row) not in union]
     kinds = {"under SRAMs (half or more)": 0, "standard cells": 0, "no cell": 0}
     for column, row in unread:
