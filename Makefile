@@ -4,6 +4,8 @@
 BUILD ?= build/rxe
 TOP ?= rxe
 SETTINGS ?=
+# files that a derivative's floorplan reads, such as a released pin order
+FLOORPLAN_INPUTS ?=
 PYTHON ?= python3
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
@@ -75,7 +77,7 @@ $(SYNTH)/units.txt: $(SYNTH)/$(TOP).v scripts/unit_cells.py
 
 # floorplan, power grid, scan flops, placement
 $(FLOORPLAN)/inputs.sum: $(SYNTH)/$(TOP).v FORCE
-	$(call digest,$(SYNTH)/$(TOP).v $(SDC) flow/floorplan.tcl $(FLOW_COMMON))
+	$(call digest,$(SYNTH)/$(TOP).v $(SDC) flow/floorplan.tcl $(FLOW_COMMON) $(FLOORPLAN_INPUTS))
 
 $(FLOORPLAN)/$(TOP).odb: private NETLIST = $(SYNTH)/$(TOP).v
 $(FLOORPLAN)/$(TOP).odb: $(FLOORPLAN)/inputs.sum

@@ -6,7 +6,8 @@ D32_SETTINGS := derivative/settings.tcl
 D32_PATCHES := $(ECO1_PATCHES) derivative/rtl.patch $(wildcard derivative/tb.patch)
 
 # the flow's own rules, run for this level
-D32_MAKE := $(MAKE) --no-print-directory BUILD=$(D32) TOP=rxe_32g DESIGN=$(D32_DESIGN) SETTINGS=$(D32_SETTINGS)
+D32_MAKE := $(MAKE) --no-print-directory BUILD=$(D32) TOP=rxe_32g DESIGN=$(D32_DESIGN) SETTINGS=$(D32_SETTINGS) \
+  FLOORPLAN_INPUTS=doc/pin_order.csv
 
 # patched copies of the released RTL and testbench: ECO 1 first, then the derivative's own change
 .PHONY: rxe_32g-source
@@ -47,10 +48,12 @@ $(D32)/checks/top.svh:
 .PHONY: rxe_32g-checks rxe_32g-bad-inputs rxe_32g-equivalence rxe_32g-early
 rxe_32g-checks: $(D32)/source.done $(D32)/checks/top.svh
 	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan check-dfm check-flow checks
+	+$(MAKE) --no-print-directory rxe_32g-pin-order
 
 rxe_32g-bad-inputs: $(D32)/source.done $(D32)/checks/top.svh
 	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad \
 	  check-dfm-trunk-bad check-flow-bad checks-bad
+	+$(MAKE) --no-print-directory rxe_32g-pin-order-bad
 
 # the final netlist against the patched RTL copy
 rxe_32g-equivalence: $(D32)/source.done
@@ -74,6 +77,7 @@ rxe_32g-handoff: $(D32)/source.done
 .PHONY: rxe_32g-ci-checks
 rxe_32g-ci-checks: $(D32)/source.done
 	+$(D32_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow
+	+$(MAKE) --no-print-directory rxe_32g-pin-order
 
 # the derivative's models against flat timing of its layout, in both modes
 doc/model_compare_32g.rst: $(addprefix $(D32_HANDOFF)/rxe_32g,.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib _SS.spef _FF.spef) \
@@ -83,3 +87,18 @@ doc/model_compare_32g.rst: $(addprefix $(D32_HANDOFF)/rxe_32g,.v _SS.lib _FF.lib
 	  --out $(D32)/compare/ports.csv --summary $@ --work $(D32)/compare/work > $(D32)/compare/summary.txt \
 	  || { cat $(D32)/compare/summary.txt; exit 1; }
 	@cat $(D32)/compare/summary.txt
+
+# The link edge and the DMA and status edge keep rxe's pin order, and a copy with two pins swapped must fail.
+.PHONY: rxe_32g-pin-order rxe_32g-pin-order-bad
+rxe_32g-pin-order: $(D32)/source.done
+	+$(D32_MAKE) final
+	$(PYTHON) scripts/pin_order.py --same-as doc/pin_order.csv $(D32)/final/rxe_32g.def
+
+rxe_32g-pin-order-bad: $(D32)/source.done
+	+$(D32_MAKE) final
+	sed -e 's/^\(    - \)link_data\[99\] + NET link_data\[99\] /\1SWAP + NET SWAP /' \
+	  -e 's/^\(    - \)link_data\[85\] + NET link_data\[85\] /\1link_data[99] + NET link_data[99] /' \
+	  -e 's/^\(    - \)SWAP + NET SWAP /\1link_data[85] + NET link_data[85] /' $(D32)/final/rxe_32g.def > $(D32)/final/swapped.def
+	! $(PYTHON) scripts/pin_order.py --same-as doc/pin_order.csv $(D32)/final/swapped.def > $(D32)/final/swapped_order.txt
+	grep -q '^pin_order: FAIL west edge' $(D32)/final/swapped_order.txt
+	@echo "rxe_32g-pin-order-bad: pass, the check failed on two swapped pins"

@@ -12,3 +12,7 @@ set core_box {2.160 2.160 311.472 195.480}
 # placement
 # the context banks' read and control registers and the link boundary registers, reported by the floorplan check
 set band_cells {{^u_intake\.u_context\.g_bank\\?\[\d+\\?\]\.u_bank\.(tweak|residual|record)_q} {^u_intake\.boundary_}}
+
+# pins
+# the link edge and the DMA and status edge keep the order of rxe
+set pin_order_file doc/pin_order.csv

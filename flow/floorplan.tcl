@@ -182,6 +182,38 @@ place_pin -pin_name core_rst_n -layer $pin_layer_horizontal -location [list 0 [e
     -pin_size {0.4 0.024} -force_to_die_boundary
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
+# A derivative keeps a released block's pin order on its west and east edges, at the places that the pin placer
+# chose for its own outline: the k-th place of an edge, from the south, takes the k-th pin of the released order.
+if {[info exists pin_order_file]} {
+    set channel [open $pin_order_file]
+    set released {}
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string match pin,* $line] || $line eq ""} continue
+        lassign [split $line ,] name side
+        dict lappend released $side $name
+    }
+    close $channel
+    set moved 0
+    dict for {side names} $released {
+        set places {}
+        foreach name $names {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} { error "floorplan: no pin $name of the released order" }
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                [expr {[$box dx]}] [expr {[$box dy]}]]
+        }
+        set places [lsort -integer -index 1 $places]
+        foreach name $names place $places {
+            lassign $place x y dx dy
+            place_pin -pin_name $name -layer $pin_layer_horizontal -location [list [um $x] [um $y]] \
+                -pin_size [list [um $dx] [um $dy]]
+            incr moved
+        }
+    }
+    puts "floorplan: $moved pins in the released order of $pin_order_file"
+}
+
 # reserved tracks
 # The first M6 and M7 track, 0.016 um from the die origin, and every fourth after it (0.016 + 0.256 k um) stay free
 # for the chip's own routing over the block. A narrow blockage on each keeps block wires off the track and leaves its
