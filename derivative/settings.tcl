@@ -16,3 +16,8 @@ set band_cells {{^u_intake\.u_context\.g_bank\\?\[\d+\\?\]\.u_bank\.(tweak|resid
 # pins
 # the link edge and the DMA and status edge keep the order of rxe
 set pin_order_file doc/pin_order.csv
+
+# ECO
+# A hold buffer of the ECO round in a macro channel came out 0.8 ps over the 320 ps slew limit at sign-off's
+# extraction, so the round repairs slew after hold, with the margin of the clock-tree stage.
+set eco_slew_margin $slew_margin

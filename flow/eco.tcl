@@ -61,6 +61,8 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+# A derivative may ask for slew repair after the hold buffers, where one drives a long wire in a macro channel.
+if {[info exists eco_slew_margin]} { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin }
 
 # Only new and resized cells move, so the routed neighbours keep their wires.
 set locked {}
