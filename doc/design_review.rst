@@ -380,3 +380,76 @@ on the ECO netlist.
      - A unit testbench forces the counters to 0xFFFFFFFE and counts through
        the wrap.
      - ``make eco1-unit``
+
+Review of the derivative rxe_32g
+--------------------------------
+
+The plan's section on the derivative was reviewed against the requirements,
+the earlier sections and the 1.0 documents and RTL (D1 to D5). The first
+full pass of the derivative is recorded in ``runs/17_rxe_32g_first_pass.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A flow script reworked for the derivative moves one 1.0 pin by a
+       track. ``make`` rebuilds 1.0 with it, the ECO starts from that
+       database and its frozen table compares against it, so both levels
+       sign off while the 1.1 LEF no longer matches the one the chip placed.
+     - serious
+     - The released 1.0 LEF, which 1.1 shares, is committed in
+       ``release/`` and compared with the rebuilt one by sign-off's
+       ``rebuilt`` check at ``rxe`` and ``rxe_eco1``. CI compares the
+       rebuilt 1.0 and 1.1 DEFs with the release runs' digests. The
+       derivative's settings live in its own file.
+     - sign-off ``rebuilt`` at both levels; ``make release-digests`` in CI,
+       and ``release-digests-bad`` (a pin moved by one track fails it)
+   * - D2
+     - The context crossings fit the M6 tracks over the macro rows only
+       while the read registers and bank muxes sit in the band. One group
+       east of it adds 384 crossings, two groups overrun the tracks.
+     - serious
+     - The floorplan check counts the signals that cross the rows' east end
+       against the free M6 tracks over the rows. The band was to be held by
+       a placement region, but the placer treats a region as a fence and
+       pushed the muxes out, which raised the crossings from 1,438 to
+       2,280; the record group, read by four units through four muxes,
+       crosses with 512 bits either way. No region is used.
+     - ``check-floorplan`` (1,438 of 1,969 tracks at the first placement,
+       1,541 with ``rxe``'s pin order);
+       ``check-floorplan-group-bad`` (tweak group moved east: 2,904, fails);
+       detailed routing with no violation
+   * - D3
+     - In ECO 1 the event path from the status port to the counters came out
+       of a 740 ps synthesis as a 15-gate carry chain and missed by
+       148.6 ps. The derivative synthesizes the same RTL whole at 740 ps.
+     - serious
+     - The path's slack is read at the first placement, and the ECO's
+       tighter constraint is carried over if it is short. It was not short
+       (+225.4 ps into the event registers, +177.9 ps from them to the
+       counters, +99.0 ps on the increment), so none is.
+     - the first placement in ``runs/17_rxe_32g_first_pass.rst``; sign-off
+       setup at SS
+   * - D4
+     - The plan's 1.0 figures were not 1.0's: 59.6 Gb/s for five engines
+       where a slot frees every 14 cycles (61.7 Gb/s), and the synthesized
+       count given as the count after repair.
+     - minor
+     - The plan gives 61.7 and 37.0 Gb/s of AES-256 ciphertext, and keeps
+       synthesized and placed counts apart (72,265 and 94,441 for the
+       derivative).
+     - the first synthesis record of the derivative; sign-off's bench
+       payload figure
+   * - D5
+     - A third flow with its bench, early run and equivalence adds 60% to
+       70% to CI, about 40 to 50 minutes on 8 cores.
+     - minor
+     - CI runs the released levels and the derivative side by side, on 8
+       and 7 cores, and the measured time is recorded.
+     - the clean-clone CI run in ``runs/17_rxe_32g_first_pass.rst``

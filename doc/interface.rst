@@ -358,6 +358,22 @@ counters of ``READ_COUNTERS`` keep counting and keep their values.
 A command is never half done: a key or context word is written whole or not
 at all, whichever reset comes.
 
+The 32GFC block
+---------------
+
+The 32GFC version of the block, the level ``rxe_32g``, has three AES engines
+in place of five. Its ports, port names, clocks, timing, registers, commands
+and context record are those of this document, and its revision is 2. Two
+things differ:
+
+* ``ID`` bits 7:4 read 3, its number of AES engines;
+* it carries the payload of one 32GFC port, at least 25.6 Gb/s (3,200 MB/s)
+  on a sustained stream of AES-256 frames, where ``rxe`` carries 64GFC
+  (51.2 Gb/s).
+
+Its netlist module, LEF macro, Liberty cell and GDS top cell are named
+``rxe_32g``, so that both blocks can sit in one library.
+
 Revisions
 ---------
 

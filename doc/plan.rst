@@ -569,3 +569,156 @@ cells and a fifth above the estimate for hold repair on the tapped nets, and
 no moved or removed cell. As built, the ECO added 496 cells: 390 of the
 module (66 of them scan flops), 17 tap buffers and 89 hold buffers, and moved,
 removed or resized no 1.0 cell (``runs/14_eco1.rst``).
+
+Derivative rxe_32g: three engines for 32GFC
+-------------------------------------------
+
+The 32GFC version of the HBA uses the same receive engine, one a port, with
+three AES engines. It carries the function of release 1.1 (error counters,
+revision 2) and is a new layout in an outline of its own. It is the level
+``rxe_32g``, signed off by ``signoff/rxe_32g.toml``, and is named ``rxe_32g``
+in every hand-off view. Releases 1.0 and 1.1 do not change: ``make`` still
+rebuilds both databases bit for bit, the released 1.0 LEF (which 1.1 shares)
+is compared with every rebuild by sign-off's ``rebuilt`` check, and CI
+compares the rebuilt 1.0 and 1.1 DEFs with the digests of the release runs
+(``release/``).
+
+The RTL is the released RTL with ``eco/rtl.patch`` and then
+``derivative/rtl.patch``, which renames the top to ``rxe_32g`` and sets
+``ENGINES`` to 3. The bench is the 1.1 bench with ``derivative/tb.patch``. No
+other RTL change is made, so timing is closed by physical design and
+constraints alone. The flow is that of 1.0: its scripts take the top's name
+and a settings file of the derivative's (``derivative/settings.tcl``) from
+``make``, and nothing else in them changed for it.
+
+Engines and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 32GFC port delivers 25.6 Gb/s of payload (3,200 MB/s), of which 512/520 is
+ciphertext (25.2 Gb/s). With the tweak encryptions (about 4%, see
+Throughput) the engines must give 26.2 Gb/s. Three engines decrypt 3/14 of a
+block a cycle on AES-256 and 3/10 on AES-128:
+
+=====  ============================  ============================
+N      AES-256 ciphertext, 1.35 GHz  AES-128 ciphertext, 1.35 GHz
+=====  ============================  ============================
+2      24.7 Gb/s (short of 26.2)     34.6 Gb/s
+3      37.0 Gb/s                     51.8 Gb/s
+=====  ============================  ============================
+
+Three is therefore the smallest count that carries 32GFC with AES-256, and
+the smallest that the RTL allows. The sustained AES-256 workload of the bench
+measures the payload rate, whose goal in ``signoff/rxe_32g.limits.toml`` is
+25.6 Gb/s. At N = 3 the column stages feed two engines and one, and the
+reorder queue has 12 entries.
+
+Sizes
+~~~~~
+
+The estimate took the synthesis of release 1.1 and removed two engines with
+their share of the array, about 12,400 cells and 1,600 flip-flops each. The
+first synthesis at 740 ps gave (``runs/17_rxe_32g_first_pass.rst``):
+
+=================================================  ==============  ===========
+Figure                                             Estimate        rxe_32g
+=================================================  ==============  ===========
+synthesized cells                                  69,061          72,265
+one engine with its share of the array             12,400          11,121
+the rest of the design                             32,652          33,297
+flip-flops                                         19,725          19,796
+standard cell area after the scan swap             12,600 um2      13,008 um2
+placed cells with taps left out, after repair      89,000          94,441
+=================================================  ==============  ===========
+
+An engine with its share costs less than in the estimate (11,121 cells
+against 12,400), since that figure came from an earlier synthesis. The rest
+of the design came out 645 cells larger than in 1.1's synthesis, mostly in
+the intake (+611). The count of 72,265 is 54% of the locked ceiling of
+135,000. After placement, the tree and repair the layout holds 94,441 cells,
+of which 19,790 are scan flops and 13.0% SLVT.
+
+Outline
+~~~~~~~
+
+The outline follows the rules of 1.0 (see Floorplan) and is fixed in
+``derivative/settings.tcl``:
+
+* Cells after the scan swap (13,007.9 um2), the macros (22,439.8 um2) and the
+  taps (about 396.7 um2) come to 35,844 um2, which is 60% of 59,740 um2.
+  At 1.6:1 that is 309.2 x 193.2 um.
+* The core height must be whole rows (0.27 um) and keep the north macros'
+  pins on the M4 tracks (0.048 um), so it moves in steps of 2.16 um from 1.0's
+  201.96 um. Four steps down give 193.32 um (716 rows). The width of 1.6
+  times that, 309.312 um, is a whole number of sites (5,728).
+* With the core from (2.160, 2.160) to (311.472, 195.480) um, the die sides
+  of 313.632 um (0.032 + 1,225 x 0.256) and 197.664 um (0.032 + 772 x 0.256)
+  leave margins of 2.16 um on the east and 2.18 um on the north.
+
+The die is 313.632 x 197.664 um (61,993.8 um2), 8.1% smaller than 1.0's. The
+floorplan stage prints 59.9% at placement start with its tap estimate, and
+``check-floorplan`` 59.7% with the 8,896 placed taps. The outline joins the
+locked limits as a goal on ``die_area_um2`` once it is accepted.
+
+Floorplan
+~~~~~~~~~
+
+The data flow is that of 1.0, so the arrangement is the same and is placed by
+the same queries: two macro rows in the west, flush with the south and north
+core edges and ending at x 155.73 um, the intake, context controller and
+realigner along and east of the band between them, the register port and
+AHB-Lite slave under the north edge beside the data-key macro, the engines as
+one cluster in the south-east, and the writer and PI checker against the east
+edge. The band is 25.32 um high (86.16 to 111.48 um), 8.6 um less than in
+1.0. Pins keep their edges, and the east edge of 193.3 um holds the DMA and
+status ports. The link edge and the DMA and status edge keep ``rxe``'s pin
+order (``doc/pin_order.csv``): the pin placer chooses the places for this
+outline, and the floorplan stage gives the k-th place from the south to the
+k-th pin of that order. The first pass let the placer choose the order as
+well; with ``rxe``'s order the routed setup slack was +17.7 ps against
++12.2 ps.
+
+The band was meant to hold the SRAM read registers, the bank muxes and the
+link boundary registers, so that each context group sends the 128 outputs of
+its bank mux east and not its 512 read bits over the rows. The floorplan
+check counts the signals that cross the line at the rows' east end against
+the free M6 tracks over the two rows (1,969, every fourth being reserved). At
+the first placement the link boundary registers (274 of 274) and most tweak
+and residual read registers (466 and 429 of 512) stayed in the band, but the
+placer put 432 of the record group's 512 read registers east of it, and
+1,438 signals crossed (73%, against 1,490 in 1.0). The record is read by four
+units (frame reads, the drain, the PI checker and firmware), each through a
+bank mux of its own, so its 512 bits cross either way. A placement region
+over the band, which the placer treats as a fence, held the registers but
+pushed the muxes and the rest of the intake out of the band: 2,280 signals
+crossed with the bank cells held, 2,193 with their first logic level too, and
+1,921 with the whole context controller. The derivative is therefore placed
+without a region, and the check holds it to the tracks; with ``rxe``'s pin
+order (above) 1,541 signals cross (78%). A copy of the placed
+layout with the tweak group's registers moved east gives 2,904 crossings and
+fails the check (``check-floorplan-group-bad``).
+
+Timing of the counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+In ECO 1 the counters' event path was synthesized alone and had to be mapped
+for 450 ps. Here the counters are synthesized with the rest at 740 ps. At the
+first placement the status port reaches the event registers (at x 285.5 um,
+beside the writer) with +225.4 ps of slack, the event registers reach the
+counters beside the register port with +177.9 ps, and the worst path that
+ends on a counter, the increment itself, has +99.0 ps (SS, placement
+parasitics). In the whole synthesis the event enters each counter bit three
+gates before its D pin, where the module alone had put it at the start of a
+ripple carry, so no tighter constraint is carried over.
+
+Clock tree, power and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built by the 1.0 stage: ``core_clk`` from the southwest pin,
+trunks on M6 and M7, SRAMs on the register tree. On the routed layout it
+reaches 19,343 registers and 14 SRAMs with 288.5 ps of insertion and 27.0 ps
+of skew at SS (196.5 ps and 22.4 ps at FF), with 256 trunk nets and no trunk
+run longer than 0.3 um below M6. The power grid, padding, reserved tracks and
+the M9 straps symmetric about the centre line are those of 1.0. Scan has 16
+chains stitched by location, 15 of 1,289 or 1,290 flops on ``core_clk`` and
+one of 449 on ``fab_clk``. Every limit of the specification holds unchanged
+except the payload goal and the outline.

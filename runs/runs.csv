@@ -40,3 +40,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 14_eco1,a7b1da1,signoff,32.3,0,17.8,,0,18793,signoff run signoff/rxe_eco1.toml --record: SIGNOFF PASS 29 passed; cells added 496 moved 0 removed 0; nets rerouted 783; power 163.9 mW
 15_release_1_1,a7b1da1,release,32.3,0,17.8,,0,18793,make release on a fresh clone: SIGNOFF PASS with --release at rxe (29 passed) and rxe_eco1 (30 passed; record 17/17); own checks pass on both layouts; every bad input fails its check; 123 min 25 s
 16_drc_eco1,a7b1da1,drc,,,,,0,,drc alone on the 1.1 layout with seeds 201 to 209: 0 violations each; with the default draw 429 of 693 windows read; the last draws still added 9 to 17 windows
+17_rxe_32g_first_pass,fed854b,synth,-51,,,,,13008,rxe_32g first synthesis at 740 ps: 72265 cells; 19796 flops; clock missed by 51 ps by the synthesis estimate
+17_rxe_32g_first_pass,33e0f24,place,11.6,0,,,,,no band region; 1438 row crossings of 1969 free M6 tracks; record read registers 80 of 512 in the band
+17_rxe_32g_first_pass,fed854b,place,12.3,0,,,,,band region over the bank and link boundary registers (not kept): 2280 row crossings
+17_rxe_32g_first_pass,fed854b,place,19.7,0,,,,,band region with the logic cells the read registers drive (not kept): 2193 row crossings
+17_rxe_32g_first_pass,fed854b,place,3.4,0,,,,,band region over the whole context controller (not kept): 1921 row crossings
+17_rxe_32g_first_pass,33e0f24,final,12.2,0,19.3,,0,,placer's pin order: insertion 297.6 ps; skew 35.3 ps; 2694 hold buffers
+17_rxe_32g_first_pass,33e0f24,signoff,16.6,0,17.5,,0,14902,signoff run signoff/rxe_32g.toml --record: SIGNOFF PASS 28 passed; payload 36.13 Gb/s; power 141.4 mW; IR 0.81%
+17_rxe_32g_first_pass,ff3de15,final,17.7,0,18.7,,0,,rxe's pin order kept: insertion 288.5 ps; skew 27.0 ps; 2640 hold buffers; 1541 row crossings
