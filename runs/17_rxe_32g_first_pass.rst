@@ -214,3 +214,46 @@ SRAM write-data pin and on scan inputs (+18.7 ps on
 first layout (SLVT 13.0%, clock 288.5 ps and 27.0 ps, 256 trunk nets, DFM 0 of
 6 failed, 16 chains shift), each fails on its planted bad input (the moved
 tweak group at 2,904 crossings), and the equivalence is proved.
+
+Second sign-off and the slew repair
+-----------------------------------
+
+``signoff run signoff/rxe_32g.toml -j 6 --record`` on the layout with
+``rxe``'s pin order ended in SIGNOFF FAIL with 27 passed and one check
+failed::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst hold39799/Y 0.3208 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst hold39799/Y 0.3208 ns (at most 0.32)
+
+``hold39799`` is a BUFx2 that the ECO round added in a macro channel of the
+north row (80.2, 127.4 um), driving a long wire to an SRAM input. The round
+repairs setup and hold on the extracted wires but not slew, and the
+clock-tree stage's slew repair came before it. The derivative's settings now
+ask the round for slew repair after hold, with the clock-tree stage's margin
+of 10% (``eco_slew_margin``, commit baf19f1); the 1.0 and 1.1 DEFs keep the
+release digests, since their settings do not ask for it. The round then swapped
+that buffer to SLVT and changed nothing else.
+
+On that layout, every group, 2,646 s:
+
+.. code-block:: text
+
+    PASS  lock, size, structure, design, bench, equiv, placement, crossings, coverage, rtl, grid, lvs,
+          electrical (13 of 13), parasitics, slack (36 of 36), corners, macros, power, ir, gatesim,
+          exceptions, constrained, clocks, sdc, routing, drc (3 of 3, 128 of 640 windows), mutants, goals
+    N/A   frozen, antenna, rebuilt, levels, faults, record (figures written)
+    figures: bench_payload_gbps=36.13 synth_cells=72251 die_area_um2=61994 cell_area_um2=15020
+             power_mw=141.95 setup_slack_ns=0.022717 hold_slack_ns=0.016112
+    SIGNOFF PASS rxe_32g: 28 passed
+
+Setup +22.7 ps at SS, hold +16.1 ps at FF, port skew 14.6 ps, clock skew
+24.8 ps, IR drop 0.83%, power 141.9 mW (estimate, 99.2 mW of it the SRAMs'),
+94,441 placed cells, coverage and mutants as in the first pass. The own
+checks, their bad inputs and the equivalence were run again on this layout
+and passed (SLVT 12,261 cells, 13.0%). ``runs/signoff.csv`` holds this run's
+figures for the record check.
+
+Nothing of the derivative stands in ``signoff/pending``. Not done in this pass:
+DRC draws beyond sign-off's one on the derivative's layout, and a release run
+from a clean checkout.
