@@ -453,3 +453,4 @@ full pass of the derivative is recorded in ``runs/17_rxe_32g_first_pass.rst``.
      - CI runs the released levels and the derivative side by side, on 8
        and 7 cores, and the measured time is recorded.
      - the clean-clone CI run in ``runs/17_rxe_32g_first_pass.rst``
+       (27 minutes 18 seconds, 13 passed)

@@ -254,6 +254,20 @@ checks, their bad inputs and the equivalence were run again on this layout
 and passed (SLVT 12,261 cells, 13.0%). ``runs/signoff.csv`` holds this run's
 figures for the record check.
 
+CI
+--
+
+CI now runs two lanes side by side: the released levels on 8 cores and the
+derivative on 7 (function group, flow through detailed routing with its gate,
+row-crossing check and its bad case, pin order, early run on the placed
+database, equivalence). ``.ci/run`` on a fresh clone of commit 421b9f0, with an
+empty ``HOME``, a read-only copy of the locked limits beside it and nothing
+else running but one bench helper, ended in ``ci: 13 passed, 0 failed`` after
+1,638 s (27 minutes 18 seconds). The derivative's lane ended with its
+equivalence after about 15 minutes; the released lane, with the release
+digest comparison and its moved-pin case last, set the time. The review had
+estimated 40 to 50 minutes for the three levels one after the other (D5).
+
 Nothing of the derivative stands in ``signoff/pending``. Not done in this pass:
 DRC draws beyond sign-off's one on the derivative's layout, and a release run
 from a clean checkout.
