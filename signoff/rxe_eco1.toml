@@ -83,3 +83,32 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# faults of the error counters and the register port, each caught by the registers run
+[[fault]]
+patch = "eco/faults/counts_offered.patch"
+fails = "bench:run/test=registers,seed=11"
+
+[[fault]]
+patch = "eco/faults/any_error_counts_twice.patch"
+fails = "bench:run/test=registers,seed=11"
+
+[[fault]]
+patch = "eco/faults/counters_kept_by_core_reset.patch"
+fails = "bench:run/test=registers,seed=11"
+
+[[fault]]
+patch = "eco/faults/escape_counts.patch"
+fails = "bench:run/test=registers,seed=11"
+
+[[fault]]
+patch = "eco/faults/disabled_check_counts.patch"
+fails = "bench:run/test=registers,seed=11"
+
+[[fault]]
+patch = "eco/faults/command_data_ignores_core_reset.patch"
+fails = "bench:run/test=registers,seed=11"
+
+[[fault]]
+patch = "eco/faults/rdata_live.patch"
+fails = "bench:run/test=registers,seed=11"
