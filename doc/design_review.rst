@@ -370,9 +370,10 @@ on the ECO netlist.
        link queue. A frame whose first word is accepted after the OKAY is
        never counted, an earlier one once the queue has drained, and
        ``RDATA1`` names the last frame counted.
-     - ``core_reset`` reads the count after the link is idle; the bound for
-       a frame whose first word waits in the queue during the command is not
-       tested
+     - ``core_reset`` reads the count after the link is idle; the
+       ``registers`` run holds a dropped frame's first word in the link queue
+       across the command in 14 rounds and checks ``RDATA0`` and ``RDATA1``
+       against both bounds
    * - F6
      - The wrap from 0xFFFFFFFF cannot be reached from the ports in a
        simulation of any length.
