@@ -50,3 +50,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17_rxe_32g_first_pass,ff3de15,final,17.7,0,18.7,,0,,rxe's pin order kept: insertion 288.5 ps; skew 27.0 ps; 2640 hold buffers; 1541 row crossings
 17_rxe_32g_first_pass,ff3de15,signoff,22.7,0,16.1,,0,15020,signoff run --record: SIGNOFF FAIL 27 passed; electrical failed: hold39799/Y slew 320.8 ps of 320 at SS
 17_rxe_32g_first_pass,baf19f1,signoff,22.7,0,16.1,,0,15020,ECO round repairs slew after hold: SIGNOFF PASS 28 passed; payload 36.13 Gb/s; power 141.9 mW; IR 0.83%
+19_drc_eco1_more,736bb25,drc,,,,,0,,drc alone on the 1.1 layout with seeds 210 to 220: 0 violations each; 502 of 693 windows read with the earlier draws; 18 unread windows with standard cells
