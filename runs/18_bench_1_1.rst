@@ -67,3 +67,13 @@ Runs
   revision, 117 error-count windows, 19 named counts). The checks at the
   first edge, the zero results after a reset and the drop windows pass there,
   since 1.0 reads zero error counts and already counts dropped frames.
+* In this checkout, on the 1.1 layout: ``signoff run signoff/rxe_eco1.toml
+  --only gatesim,faults -j 4``: gate simulation 24 of 24 (every run on the
+  synthesized and final netlists, the new checks among them) and faults 7 of
+  7, in 674 s.
+* The derivative's bench applies this patch first. There the held frame had
+  to be 488 bytes (``derivative/tb.patch``): at 584 bytes, with the three
+  engines' shorter reorder queue, no dropped frame's first word was accepted
+  behind it and the run failed (0 of 14 held). Trials of the registers run on
+  the derivative's RTL: 520 bytes held 1 of 14, 488 bytes held 10 of 14 and
+  counted 2, 456 bytes and shorter held 10 and counted all 14.
