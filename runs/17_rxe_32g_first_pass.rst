@@ -254,6 +254,14 @@ checks, their bad inputs and the equivalence were run again on this layout
 and passed (SLVT 12,261 cells, 13.0%). ``runs/signoff.csv`` holds this run's
 figures for the record check.
 
+After this sign-off the bench changed (``eco/tb.patch`` of e1135f6, and the
+derivative's held frame of 488 bytes in 736bb25). ``signoff run
+signoff/rxe_32g.toml --only lock,design,bench,mutants,coverage,gatesim -j 8``
+on the same layout passed all six checks with the figures unchanged (12 of 12
+runs, 36.13 Gb/s, 99.85% and 98.93%, mutants 29 of 30 and 19 of 20 with the
+same two survivors, gate simulation 24 of 24); the whole sign-off was not run
+again.
+
 CI
 --
 
