@@ -59,9 +59,3 @@ reason = "placement beats are aligned to 16 bytes, so the interface specificatio
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and treats NONSEQ and SEQ alike"
-
-# The outline fixed from the first synthesis (plan, Derivative rxe_32g), until the locked limits hold it: the
-# 61,993.8 um2 die and 0.1% for rounding
-[[goal]]
-figure = "die_area_um2"
-max = 62056
