@@ -5,8 +5,10 @@ set threads 7
 # floorplan
 # Die and core from the first synthesis of rxe_32g by the rules of rxe (plan, Derivative rxe_32g): 60% at placement
 # start with macros and taps counted, 1.6:1, whole sites and rows, macro pins on the M4 tracks, and each die side
-# 0.032 um past a multiple of 0.256 um.
-set die_size {313.632 197.664}
+# 0.032 um past a multiple of 0.256 um. The die of the first pass, 313.632 x 197.664 um, put the pins of a mirrored
+# copy half a pin track (0.024 um) off the chip's tracks on both axes; one reserved step wider and one lower, the
+# miss is 0.008 um on each, as in rxe, with the same core and a die area within the outline goal.
+set die_size {313.888 197.408}
 set core_box {2.160 2.160 311.472 195.480}
 
 # placement

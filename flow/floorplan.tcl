@@ -76,6 +76,16 @@ foreach side {x y} size [list $die_x1 $die_y1] {
         lappend problems "die $side size $size um is not 2 x $reserved_offset um past a multiple of [um $lane] um"
     }
 }
+# Mirrored, a pin on a pin track (offset o, pitch p) at one edge lands at the side minus o from the other, that is
+# (side - 2o) mod p off the chip's tracks. On a side 0.032 um past a multiple of 0.256 um the least miss is 0.008 um,
+# within the pins' 0.024 um width; a side that misses by half a pitch would leave every mirrored pin between tracks.
+foreach side {x y} size [list $die_x1 $die_y1] {
+    set miss [expr {([dbu $size] - 2 * [dbu $pin_track_offset]) % $pitch}]
+    set miss [expr {min($miss, $pitch - $miss)}]
+    if {$miss > [dbu 0.008]} {
+        lappend problems "die $side size $size um puts mirrored pins [um $miss] um off the [um $pitch] um pin tracks, over 0.008 um"
+    }
+}
 if {[llength $problems]} { error "floorplan: [join $problems {; }]" }
 
 set tap_estimate [expr {$rows * (ceil($width / $tap_distance) + 6) * $tap_area}]
