@@ -1,7 +1,10 @@
-"""Which of the die's 693 DRC windows (33 columns by 21 rows) each sign-off run's drc check read, and how many all of
-them read together, from the window GDS files that each run leaves in its drc folder.
+"""Which of the die's DRC windows each sign-off run's drc check read, and how many all of them read together, from the
+window GDS files that each run leaves in its drc folder.
 
-$PYTHON_EXE scripts/drc_windows.py [--def LAYOUT.def] RUN_DRC_FOLDER...
+$PYTHON_EXE scripts/drc_windows.py [--def LAYOUT.def] [--grid COLUMNS ROWS] RUN_DRC_FOLDER...
+The windows tile the die in equal columns and rows: by default rxe's die of 326.944 x 206.368 um in 33 columns by 21
+rows (693 windows); with --def the die is that layout's, and --grid gives its columns and rows (rxe_32g: 32 by 20, the
+640 windows that the sign-off run states).
 A window is placed by the centre of its shapes. Writes windows.txt into each folder, and prints how many windows each
 run adds to those of the runs before it. A folder whose window files were removed is read from the windows.txt that
 an earlier count wrote there. With --def, also says how many of the added windows hold standard cells, and lists
@@ -57,9 +60,21 @@ def contents(path):
 W, H, NX, NY = 326.944, 206.368, 33, 21
 arguments = sys.argv[1:]
 layout_def = None
-if arguments[:1] == ["--def"]:
-    layout_def = arguments[1]
-    arguments = arguments[2:]
+while arguments[:1] in (["--def"], ["--grid"]):
+    if arguments[0] == "--def":
+        layout_def = arguments[1]
+        arguments = arguments[2:]
+        with open(layout_def) as stream:
+            head = stream.read(1 << 16)
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
+        x0, y0, x1, y1 = (int(value) for value in re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head, re.M).groups())
+        W, H = (x1 - x0) / units, (y1 - y0) / units
+    else:
+        NX, NY = int(arguments[1]), int(arguments[2])
+        arguments = arguments[3:]
+if not arguments:
+    sys.exit("drc_windows: no run folder given")
+print(f"drc_windows: die {W:.3f} x {H:.3f} um in {NX} columns by {NY} rows of windows")
 union = set()
 failed = False
 cells_by_window, sram_by_window = contents(layout_def) if layout_def else ({}, {})

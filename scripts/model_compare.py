@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Compares the block's timing models with flat timing of the same routed layout, port by port.
 
-model_compare.py --handoff DIR --corners SS FF [--modes func shift] --out FILE.csv [--summary FILE.rst]
+model_compare.py --handoff DIR --corners SS FF [--modes func shift] --out FILE.csv [--summary FILE.rst] [--bound PS]
 
 For each corner, one OpenSTA session reads the extracted netlist with the corner's cell libraries and the corner's
 SPEF (flat), and one reads the block's timing model of that corner inside a wrapper with the same ports (model). Both
@@ -14,6 +14,9 @@ reach. Any session that fails, or any port that one session times and the other 
 
 The shift mode is compared in the same way with the shift-mode models, scan_en and scan_mode high, the periods of the
 hand-off's shift-mode constraints, and the scan ports timed as well.
+
+With --bound, the summary also lists every port figure whose model and flat values lie more than PS apart, or which
+one view gives and the other does not, so that each can be explained where the summary is read.
 """
 
 import argparse
@@ -309,6 +312,33 @@ def write_tables(stream, lines, clocks):
     stream.write("======  ========  ==========================  ==========================  ==========\n")
 
 
+def write_beyond(stream, rows, bound):
+    """Every port figure whose flat and model values lie more than bound ps apart, or that one view lacks."""
+    names = {"input": ("setup", "hold"), "output": ("latest output", "earliest output")}
+    beyond = []
+    for mode, corner, name, kind, flat_a, model_a, flat_b, model_b, _ in rows:
+        for figure, flat, model in ((names[kind][0], flat_a, model_a), (names[kind][1], flat_b, model_b)):
+            flat, model = number(flat), number(model)
+            if flat is None and model is None:
+                continue
+            if flat is None or model is None or abs(model - flat) > bound:
+                difference = f"{model - flat:+.1f}" if flat is not None and model is not None else "-"
+                beyond.append((mode, corner, name, figure, "none" if flat is None else f"{flat:.1f}",
+                               "none" if model is None else f"{model:.1f}", difference))
+    stream.write(f"\n.. rubric:: Port figures more than {bound:g} ps apart, or in one view only\n\n")
+    if not beyond:
+        stream.write("None.\n")
+        return
+    width = max(20, max(len(row[2]) for row in beyond))
+    rule = f"=====  ======  {'=' * width}  ===============  ========  ========  ==========\n"
+    stream.write(rule)
+    stream.write(f"Mode   Corner  {'Port':<{width}}  Figure           Flat      Model     Model-flat\n")
+    stream.write(rule)
+    for mode, corner, name, figure, flat, model, difference in beyond:
+        stream.write(f"{mode:<5}  {corner:<6}  {name:<{width}}  {figure:<15}  {flat:<8}  {model:<8}  {difference}\n")
+    stream.write(rule)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", required=True)
@@ -318,6 +348,7 @@ def main():
     parser.add_argument("--summary")
     parser.add_argument("--work")
     parser.add_argument("--top", default="rxe")
+    parser.add_argument("--bound", type=float, help="list every port figure whose views differ by more than this, ps")
     arguments = parser.parse_args()
 
     # A functional comparison alone keeps the released file names, CSV columns and summary.
@@ -446,6 +477,8 @@ def main():
                     stream.write(f"{'' if mode == arguments.modes[0] else chr(10)}.. rubric:: {title}\n\n")
                 write_tables(stream, [line[1:] for line in lines if line[0] == mode],
                              [clock[1:] for clock in clocks if clock[0] == mode])
+            if arguments.bound is not None:
+                write_beyond(stream, rows, arguments.bound)
     for problem in problems:
         print(f"FAIL {problem}")
     return 1 if problems else 0
