@@ -91,7 +91,7 @@ $(RELEASE_LEF): $(HANDOFF)/rxe.lef
 
 # The whole sign-off of the three levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
 # run, and the project's own checks of each routed layout, 1.0 first, then the ECO on its database, then the
-# derivative.
+# derivative, whose committed generated files are compared with their rebuilt copies last.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
@@ -105,6 +105,7 @@ signoff: gds handoff $(RELEASE_LEF)
 	$(MAKE) rxe_32g-gds rxe_32g-handoff
 	$(SIGNOFF) run signoff/rxe_32g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) rxe_32g-checks
+	$(MAKE) rxe_32g-generated
 
 # Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
 UNIT_OUT = $(BUILD)/unit

@@ -53,7 +53,7 @@ rxe_32g-checks: $(D32)/source.done $(D32)/checks/top.svh
 rxe_32g-bad-inputs: $(D32)/source.done $(D32)/checks/top.svh
 	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad \
 	  check-dfm-trunk-bad check-flow-bad checks-bad
-	+$(MAKE) --no-print-directory rxe_32g-pin-order-bad
+	+$(MAKE) --no-print-directory rxe_32g-pin-order-bad rxe_32g-generated-bad
 
 # the final netlist against the patched RTL copy
 rxe_32g-equivalence: $(D32)/source.done
@@ -79,14 +79,46 @@ rxe_32g-ci-checks: $(D32)/source.done
 	+$(D32_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow
 	+$(MAKE) --no-print-directory rxe_32g-pin-order
 
-# the derivative's models against flat timing of its layout, in both modes
-doc/model_compare_32g.rst: $(addprefix $(D32_HANDOFF)/rxe_32g,.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib _SS.spef _FF.spef) \
-  scripts/model_compare.py
-	@mkdir -p $(D32)/compare
-	$(PYTHON) scripts/model_compare.py --handoff $(D32_HANDOFF) --top rxe_32g --corners SS FF --modes func shift \
+# Generated files of the derivative that are committed: its DFM report, every signal pin's place, and its models
+# against flat timing in both modes with each port figure more than 10 ps apart listed (the bound of the 1.0
+# comparison). Each is rebuilt under $(D32_GEN); rxe_32g-generated compares the rebuilt copies with the committed ones
+# (make signoff runs it), and rxe_32g-generated-update copies them in.
+D32_GEN := $(D32)/generated
+D32_GENERATED := runs/dfm_32g.txt doc/pins_32g.csv doc/model_compare_32g.rst
+D32_COMMITTED ?= .
+
+$(D32_GEN)/model_compare_32g.rst: $(addprefix $(D32_HANDOFF)/rxe_32g,.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib _SS.spef \
+  _FF.spef) scripts/model_compare.py
+	@mkdir -p $(D32)/compare $(@D)
+	$(PYTHON) scripts/model_compare.py --handoff $(D32_HANDOFF) --top rxe_32g --corners SS FF --modes func shift --bound 10 \
 	  --out $(D32)/compare/ports.csv --summary $@ --work $(D32)/compare/work > $(D32)/compare/summary.txt \
 	  || { cat $(D32)/compare/summary.txt; exit 1; }
 	@cat $(D32)/compare/summary.txt
+
+.PHONY: rxe_32g-generated-build rxe_32g-generated rxe_32g-generated-update rxe_32g-generated-bad
+rxe_32g-generated-build: rxe_32g-handoff
+	+$(MAKE) --no-print-directory $(D32_GEN)/model_compare_32g.rst
+	cp $(D32_HANDOFF)/rxe_32g_dfm.txt $(D32_GEN)/dfm_32g.txt
+	$(PYTHON) scripts/pin_order.py --all $(D32_HANDOFF)/rxe_32g.def > $(D32_GEN)/pins_32g.csv
+
+rxe_32g-generated: rxe_32g-generated-build
+	@failed=0; for file in $(D32_GENERATED); do \
+	  if cmp -s $(D32_GEN)/$$(basename $$file) $(D32_COMMITTED)/$$file; then echo "generated: PASS $$file equals its rebuilt copy"; \
+	  else echo "generated: FAIL $(D32_COMMITTED)/$$file differs from its rebuilt copy $(D32_GEN)/$$(basename $$file)"; failed=1; fi; \
+	done; exit $$failed
+
+rxe_32g-generated-update: rxe_32g-generated-build
+	for file in $(D32_GENERATED); do cp $(D32_GEN)/$$(basename $$file) $$file; done
+
+# A committed DFM report with one figure changed must fail the comparison.
+rxe_32g-generated-bad: rxe_32g-generated-build
+	rm -rf $(D32_GEN)/planted
+	for file in $(D32_GENERATED); do mkdir -p $(D32_GEN)/planted/$$(dirname $$file); cp $$file $(D32_GEN)/planted/$$file; done
+	sed -i '0,/ [0-9][0-9]* /s// 999999 /' $(D32_GEN)/planted/runs/dfm_32g.txt
+	! cmp -s runs/dfm_32g.txt $(D32_GEN)/planted/runs/dfm_32g.txt
+	! $(MAKE) --no-print-directory rxe_32g-generated D32_COMMITTED=$(D32_GEN)/planted > $(D32_GEN)/planted/compare.txt 2>&1
+	grep -q '^generated: FAIL .*runs/dfm_32g.txt differs' $(D32_GEN)/planted/compare.txt
+	@echo "rxe_32g-generated-bad: pass, the comparison failed on a changed DFM report"
 
 # The link edge and the DMA and status edge keep rxe's pin order, and a copy with two pins swapped must fail.
 .PHONY: rxe_32g-pin-order rxe_32g-pin-order-bad
