@@ -387,7 +387,9 @@ Review of the derivative rxe_32g
 
 The plan's section on the derivative was reviewed against the requirements,
 the earlier sections and the 1.0 documents and RTL (D1 to D5). The first
-full pass of the derivative is recorded in ``runs/17_rxe_32g_first_pass.rst``.
+full pass of the derivative is recorded in ``runs/17_rxe_32g_first_pass.rst``;
+D6 was found when the integration notes' orientation table was drawn for the
+derivative's outline, before its release.
 
 .. list-table::
    :header-rows: 1
@@ -455,3 +457,16 @@ full pass of the derivative is recorded in ``runs/17_rxe_32g_first_pass.rst``.
        and 7 cores, and the measured time is recorded.
      - the clean-clone CI run in ``runs/17_rxe_32g_first_pass.rst``
        (27 minutes 18 seconds, 13 passed)
+   * - D6
+     - The first-pass die, 313.632 x 197.664 um, keeps the reserved tracks in
+       a mirrored copy, but both sides are multiples of the 0.048 um pin
+       pitch: mirrored, every pin on a mirrored edge lies 0.024 um off the
+       chip's tracks, outside its 0.024 um width (``rxe``: 0.008 um).
+     - serious
+     - The die is one reserved step wider and one lower, 313.888 x
+       197.408 um (61,964.0 um2, same core): 0.008 um on both axes. The
+       floorplan stage stops on a side that misses by more than 0.008 um.
+     - the floorplan stage (stopped on the first-pass die, both sides
+       0.024 um off); sign-off of the new layout in
+       ``runs/20_rxe_32g_closure.rst``
+

@@ -650,14 +650,23 @@ The outline follows the rules of 1.0 (see Floorplan) and is fixed in
   pins on the M4 tracks (0.048 um), so it moves in steps of 2.16 um from 1.0's
   201.96 um. Four steps down give 193.32 um (716 rows). The width of 1.6
   times that, 309.312 um, is a whole number of sites (5,728).
-* With the core from (2.160, 2.160) to (311.472, 195.480) um, the die sides
-  of 313.632 um (0.032 + 1,225 x 0.256) and 197.664 um (0.032 + 772 x 0.256)
-  leave margins of 2.16 um on the east and 2.18 um on the north.
+* With the core from (2.160, 2.160) to (311.472, 195.480) um, each die side
+  must be 0.032 um past a multiple of 0.256 um, so that the reserved tracks
+  map onto themselves in a mirrored copy. The first pass took 313.632 um
+  (0.032 + 1,225 x 0.256) and 197.664 um (0.032 + 772 x 0.256). Both are
+  multiples of the 0.048 um pin pitch, so in a mirrored copy every pin on a
+  mirrored edge lay 0.024 um off the chip's tracks, outside the pin's
+  0.024 um width, where 1.0 misses by 0.008 um (integration notes, Legal
+  orientations). One reserved step wider and one lower, 313.888 um
+  (0.032 + 1,226 x 0.256) and 197.408 um (0.032 + 771 x 0.256), give a
+  0.008 um miss on both axes with the same core, and margins of 2.42 um on
+  the east and 1.93 um on the north. The floorplan stage now stops on a die
+  side whose mirrored pins miss the tracks by more than 0.008 um.
 
-The die is 313.632 x 197.664 um (61,993.8 um2), 8.1% smaller than 1.0's. The
-floorplan stage prints 59.9% at placement start with its tap estimate, and
-``check-floorplan`` 59.7% with the 8,896 placed taps. The outline joins the
-locked limits as a goal on ``die_area_um2`` once it is accepted.
+The die is 313.888 x 197.408 um (61,964.0 um2), 8.2% smaller than 1.0's and
+within the outline goal of the locked limits (62,056 um2, the first pass's
+61,993.8 um2 and 0.1% for rounding). The floorplan stage prints 59.9% at
+placement start with its tap estimate.
 
 Floorplan
 ~~~~~~~~~

@@ -51,3 +51,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17_rxe_32g_first_pass,ff3de15,signoff,22.7,0,16.1,,0,15020,signoff run --record: SIGNOFF FAIL 27 passed; electrical failed: hold39799/Y slew 320.8 ps of 320 at SS
 17_rxe_32g_first_pass,baf19f1,signoff,22.7,0,16.1,,0,15020,ECO round repairs slew after hold: SIGNOFF PASS 28 passed; payload 36.13 Gb/s; power 141.9 mW; IR 0.83%
 19_drc_eco1_more,736bb25,drc,,,,,0,,drc alone on the 1.1 layout with seeds 210 to 220: 0 violations each; 502 of 693 windows read with the earlier draws; 18 unread windows with standard cells
+20_rxe_32g_closure,160f841,floorplan,,,,,,,first-pass die 313.632 x 197.664 um stopped by the new mirrored-pin rule: both sides put mirrored pins 0.024 um off the 0.048 um pin tracks
+20_rxe_32g_closure,3bb0285,final,8.2,0,15.5,,0,,die 313.888 x 197.408 um (61964.0 um2): insertion 308.2 ps; skew 39.1 ps; 2535 hold buffers; 1542 row crossings
+20_rxe_32g_closure,3bb0285,signoff,16.2,0,14.5,,0,15035,signoff run --record: SIGNOFF PASS 28 passed; payload 36.13 Gb/s; power 142.0 mW; IR 0.83%; port skew 23.0 ps

@@ -16,19 +16,19 @@ rxe,timed_endpoints,96659
 rxe,wire_length_um,1.10678e+06
 rxe_32g,bench_cycles,39204
 rxe_32g,bench_payload_gbps,36.13
-rxe_32g,cell_area_um2,15019.9
+rxe_32g,cell_area_um2,15035.2
 rxe_32g,core_area_um2,59796.2
-rxe_32g,die_area_um2,61993.8
+rxe_32g,die_area_um2,61964
 rxe_32g,excepted_endpoints,4458
 rxe_32g,exceptions,7
-rxe_32g,hold_slack_ns,0.016112
+rxe_32g,hold_slack_ns,0.01445
 rxe_32g,max_delays_ns,4.74
 rxe_32g,period_ns,0.74
-rxe_32g,power_mw,141.951
-rxe_32g,setup_slack_ns,0.022717
+rxe_32g,power_mw,142.017
+rxe_32g,setup_slack_ns,0.016214
 rxe_32g,synth_cells,72251
 rxe_32g,timed_endpoints,84395
-rxe_32g,wire_length_um,971826
+rxe_32g,wire_length_um,968475
 rxe_eco1,bench_cycles,23772
 rxe_eco1,bench_payload_gbps,59.58
 rxe_eco1,cell_area_um2,18792.7
