@@ -97,7 +97,7 @@ mutants caught                               29/30, 19/20     29/30, 19/20
 
 The surviving mutants are 1 and 95, as before (``rxe``'s 1 and 97, no port
 effect). The DRC deck read 128 of the die's 640 windows with no violation;
-the further draws are in ``runs/22_drc_rxe_32g.rst``. ``runs/signoff.csv``
+draws of other seeds are recorded on their own. ``runs/signoff.csv``
 holds this run's figures, which the release run's ``record`` check compares.
 
 Own checks
