@@ -9,7 +9,7 @@ CI_CORES ?= 8
 CI_DERIVATIVE_CORES ?= 7
 CI_RELEASED := ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence \
   ci-digests
-CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence
+CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
 
 .PHONY: ci ci-released ci-derivative $(CI_RELEASED) $(CI_DERIVATIVE)
 
@@ -68,19 +68,27 @@ ci-32g-early: ci-32g-flow
 ci-32g-equivalence: ci-32g-flow
 	$(MAKE) rxe_32g-equivalence
 
+ci-32g-digest: ci-32g-flow
+	$(MAKE) rxe_32g-release-digest rxe_32g-release-digest-bad
+
 # Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
-# the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF.
+# the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF. The
+# rxe_32g digest (release 1.2) is compared in the derivative's lane (rxe_32g-release-digest).
 RELEASE_LEF := $(BUILD)/release/rxe.lef
 
 .PHONY: release-digests release-digests-bad
 release-digests: $(FINAL)/rxe.odb $(ECO1_FINAL)/rxe.odb
-	sha256sum --strict -c release/def_digests.txt
+	@mkdir -p $(BUILD)/release
+	grep -v ' build/rxe_32g/' release/def_digests.txt > $(BUILD)/release/digests.txt
+	test $$(wc -l < $(BUILD)/release/digests.txt) -eq 2
+	sha256sum --strict -c $(BUILD)/release/digests.txt
 
 # The 1.0 DEF with one pin moved by a track must fail the comparison.
 release-digests-bad: $(FINAL)/rxe.odb
 	@mkdir -p $(BUILD)/release
 	$(PYTHON) tests/handoff/move_def_pin.py $(FINAL)/rxe.def $(BUILD)/release/moved.def
-	sed 's#  build/rxe/final/rxe.def$$#  $(BUILD)/release/moved.def#' release/def_digests.txt > $(BUILD)/release/moved_digests.txt
+	grep -v ' build/rxe_32g/' release/def_digests.txt \
+	  | sed 's#  build/rxe/final/rxe.def$$#  $(BUILD)/release/moved.def#' > $(BUILD)/release/moved_digests.txt
 	! sha256sum --strict -c $(BUILD)/release/moved_digests.txt > $(BUILD)/release/moved_check.txt 2>&1
 	grep -q 'moved.def: FAILED' $(BUILD)/release/moved_check.txt
 	@echo "release-digests-bad: the comparison failed on the moved pin"
@@ -102,7 +110,7 @@ signoff: gds handoff $(RELEASE_LEF)
 	$(MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
 	$(SIGNOFF) run signoff/rxe_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
-	$(MAKE) rxe_32g-gds rxe_32g-handoff
+	$(MAKE) rxe_32g-gds rxe_32g-handoff rxe_32g-release-lef
 	$(SIGNOFF) run signoff/rxe_32g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) rxe_32g-checks
 	$(MAKE) rxe_32g-generated

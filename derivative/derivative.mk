@@ -134,3 +134,27 @@ rxe_32g-pin-order-bad: $(D32)/source.done
 	! $(PYTHON) scripts/pin_order.py --same-as doc/pin_order.csv $(D32)/final/swapped.def > $(D32)/final/swapped_order.txt
 	grep -q '^pin_order: FAIL west edge' $(D32)/final/swapped_order.txt
 	@echo "rxe_32g-pin-order-bad: pass, the check failed on two swapped pins"
+
+# Release 1.2 as released: the rebuilt final DEF against the release run's digest, and the LEF as the chip places it
+# (compared by sign-off's rebuilt check). The LEF writer's header line names the tool and is left out of both copies.
+D32_RELEASE_LEF := $(D32)/release/rxe_32g.lef
+
+.PHONY: rxe_32g-release-lef rxe_32g-release-digest rxe_32g-release-digest-bad
+rxe_32g-release-lef: rxe_32g-handoff
+	@mkdir -p $(dir $(D32_RELEASE_LEF))
+	grep -v '^# generated-by:' $(D32_HANDOFF)/rxe_32g.lef > $(D32_RELEASE_LEF)
+
+rxe_32g-release-digest: rxe_32g-gds
+	grep ' $(D32)/final/rxe_32g.def$$' release/def_digests.txt > $(D32)/release_digest.txt
+	sha256sum --strict -c $(D32)/release_digest.txt
+
+# The rxe_32g DEF with one pin moved by a track must fail the comparison.
+rxe_32g-release-digest-bad: rxe_32g-gds
+	@mkdir -p $(D32)/release
+	$(PYTHON) tests/handoff/move_def_pin.py $(D32)/final/rxe_32g.def $(D32)/release/moved.def
+	grep ' $(D32)/final/rxe_32g.def$$' release/def_digests.txt | sed 's#  $(D32)/final/rxe_32g.def$$#  $(D32)/release/moved.def#' \
+	  > $(D32)/release/moved_digest.txt
+	grep -q 'moved.def$$' $(D32)/release/moved_digest.txt
+	! sha256sum --strict -c $(D32)/release/moved_digest.txt > $(D32)/release/moved_check.txt 2>&1
+	grep -q 'moved.def: FAILED' $(D32)/release/moved_check.txt
+	@echo "rxe_32g-release-digest-bad: the comparison failed on the moved pin"
