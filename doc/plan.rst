@@ -627,15 +627,16 @@ one engine with its share of the array             12,400          11,121
 the rest of the design                             32,652          33,297
 flip-flops                                         19,725          19,796
 standard cell area after the scan swap             12,600 um2      13,008 um2
-placed cells with taps left out, after repair      89,000          94,441
+placed cells with taps left out, after repair      89,000          94,755
 =================================================  ==============  ===========
 
 An engine with its share costs less than in the estimate (11,121 cells
 against 12,400), since that figure came from an earlier synthesis. The rest
 of the design came out 645 cells larger than in 1.1's synthesis, mostly in
 the intake (+611). The count of 72,265 is 54% of the locked ceiling of
-135,000. After placement, the tree and repair the layout holds 94,441 cells,
-of which 19,790 are scan flops and 13.0% SLVT.
+135,000. After placement, the tree and repair the released layout holds
+94,755 cells, of which 19,790 are scan flops and 14.6% SLVT (the first-pass
+layout: 94,441 and 13.0%).
 
 Outline
 ~~~~~~~
@@ -702,7 +703,8 @@ pushed the muxes and the rest of the intake out of the band: 2,280 signals
 crossed with the bank cells held, 2,193 with their first logic level too, and
 1,921 with the whole context controller. The derivative is therefore placed
 without a region, and the check holds it to the tracks; with ``rxe``'s pin
-order (above) 1,541 signals cross (78%). A copy of the placed
+order (above) 1,541 signals crossed (78%) in the first-pass outline and
+1,542 in the final one. A copy of the placed
 layout with the tweak group's registers moved east gives 2,904 crossings and
 fails the check (``check-floorplan-group-bad``).
 
@@ -723,10 +725,11 @@ Clock tree, power and test
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is built by the 1.0 stage: ``core_clk`` from the southwest pin,
-trunks on M6 and M7, SRAMs on the register tree. On the routed layout it
-reaches 19,343 registers and 14 SRAMs with 288.5 ps of insertion and 27.0 ps
-of skew at SS (196.5 ps and 22.4 ps at FF), with 256 trunk nets and no trunk
-run longer than 0.3 um below M6. The power grid, padding, reserved tracks and
+trunks on M6 and M7, SRAMs on the register tree. On the routed layout of
+release 1.2 it reaches 19,343 registers and 14 SRAMs with 308.2 ps of
+insertion and 39.1 ps of skew at SS (207.4 ps and 28.0 ps at FF), with 243
+trunk nets and no trunk run longer than 0.3 um below M6; the first-pass
+outline gave 288.5 ps and 27.0 ps. The power grid, padding, reserved tracks and
 the M9 straps symmetric about the centre line are those of 1.0. Scan has 16
 chains stitched by location, 15 of 1,289 or 1,290 flops on ``core_clk`` and
 one of 449 on ``fab_clk``. Every limit of the specification holds unchanged

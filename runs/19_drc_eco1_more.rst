@@ -88,3 +88,14 @@ empty:
     ##SS##S###SS#SS################# 
     .S#S######S##SS################  
     .SS##SSS#SS###S##.. ###..##.#  ##
+
+Seeds 221 and 222
+-----------------
+
+Two more draws ran on the same layout beside the 1.2 work, on the same
+terms: 0 violations each (1,977 and 2,009 s). 221 read 138 distinct windows
+and added 5 (none with standard cells), 222 added 4 (1 with standard cells):
+511 of the 693 windows read over 23 draws. Of the 182 never read, 132 lie
+under the SRAMs, 17 hold standard cells and 33 none. Still not met: 13 of the
+20 seeds, and no three draws in a row without a new standard-cell window (the
+last three added 2, 0 and 1).

@@ -54,3 +54,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20_rxe_32g_closure,160f841,floorplan,,,,,,,first-pass die 313.632 x 197.664 um stopped by the new mirrored-pin rule: both sides put mirrored pins 0.024 um off the 0.048 um pin tracks
 20_rxe_32g_closure,3bb0285,final,8.2,0,15.5,,0,,die 313.888 x 197.408 um (61964.0 um2): insertion 308.2 ps; skew 39.1 ps; 2535 hold buffers; 1542 row crossings
 20_rxe_32g_closure,3bb0285,signoff,16.2,0,14.5,,0,15035,signoff run --record: SIGNOFF PASS 28 passed; payload 36.13 Gb/s; power 142.0 mW; IR 0.83%; port skew 23.0 ps
+21_release_1_2,3580e44,signoff,33.0,0,17.8,,0,18732,make release on a clean clone: rxe SIGNOFF PASS 30 passed (release 1.0 rebuilt; DEF 98ab763a... as released)
+21_release_1_2,3580e44,signoff,32.3,0,17.8,,0,18793,make release on a clean clone: rxe_eco1 SIGNOFF PASS 32 passed (release 1.1 rebuilt; DEF 99ac5438... as released)
+21_release_1_2,3580e44,signoff,16.2,0,14.5,,0,15035,make release on a clean clone: rxe_32g SIGNOFF PASS 29 passed; release 1.2; DEF 3ed74ed3...; all bad inputs fail; 3 h 35 min
+19_drc_eco1_more,9f74781,drc,,,,,0,,seeds 221 and 222 on the 1.1 layout: 0 violations each; 511 of 693 windows read over 23 draws; 17 unread windows with standard cells
+22_drc_rxe_32g,9f74781,drc,,,,,0,,drc alone on the rxe_32g layout with seeds 301 to 312: 0 violations each; 383 of 640 windows read with the default draw; 32 unread windows with standard cells
