@@ -119,3 +119,14 @@ equivalence``, ``eco1-equivalence`` and ``rxe_32g-equivalence``); sign-off's
 ``equiv`` and ``rtl`` checks passed at all three levels above. The DRC draws
 of other seeds are recorded in ``runs/19_drc_eco1_more.rst`` and
 ``runs/22_drc_rxe_32g.rst``; this run's drc check read one draw a level.
+
+CI after the guards
+-------------------
+
+A clean clone of 9f74781 (the guards; later commits touch only ``runs/``,
+``doc/`` and the README), with an empty ``HOME`` and a read-only copy of the
+locked limits beside it, ran ``.ci/run`` from 00:18 to 00:50 beside one DRC
+draw of 3 cores: ``ci: 14 passed, 0 failed`` in 31 minutes 47 seconds. In it
+the rebuilt 1.0 and 1.1 DEFs and the ``rxe_32g`` DEF matched
+``release/def_digests.txt``, and each comparison failed on its DEF with one
+pin moved by a track.

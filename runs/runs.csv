@@ -59,3 +59,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21_release_1_2,3580e44,signoff,16.2,0,14.5,,0,15035,make release on a clean clone: rxe_32g SIGNOFF PASS 29 passed; release 1.2; DEF 3ed74ed3...; all bad inputs fail; 3 h 35 min
 19_drc_eco1_more,9f74781,drc,,,,,0,,seeds 221 and 222 on the 1.1 layout: 0 violations each; 511 of 693 windows read over 23 draws; 17 unread windows with standard cells
 22_drc_rxe_32g,9f74781,drc,,,,,0,,drc alone on the rxe_32g layout with seeds 301 to 312: 0 violations each; 383 of 640 windows read with the default draw; 32 unread windows with standard cells
+21_release_1_2,9f74781,ci,,,,,,,clean clone with the 1.2 guards: ci: 14 passed, 0 failed in 31 min 47 s; all three DEF digests OK; each moved pin fails
