@@ -15,7 +15,9 @@ ENGINES ?=
 include tools/tools.mk
 
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-SDC := constraints/rxe_func.sdc constraints/rxe_shift.sdc constraints/rxe_common.sdc
+# the functional mode's constraints; a speed grade names its own, which sets the period and reads the rest
+FUNC_SDC ?= constraints/rxe_func.sdc
+SDC := $(sort constraints/rxe_func.sdc $(FUNC_SDC)) constraints/rxe_shift.sdc constraints/rxe_common.sdc
 # a derivative's own settings file, read over flow/settings.tcl
 FLOW_SETTINGS := flow/settings.tcl $(SETTINGS)
 SETTINGS_ARGS := $(foreach file,$(FLOW_SETTINGS),--settings $(file))
@@ -56,7 +58,7 @@ endef
 
 # $(call run_stage,SCRIPT) runs a layout script with its folder and input in the environment
 define run_stage
-STAGE_DIR=$(@D) INPUT_DB=$(INPUT_DB) NETLIST=$(NETLIST) SDC=constraints/rxe_func.sdc TOP=$(TOP) SETTINGS=$(SETTINGS) \
+STAGE_DIR=$(@D) INPUT_DB=$(INPUT_DB) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) TOP=$(TOP) SETTINGS=$(SETTINGS) \
   $(call lay_out,$(1)) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
 @grep -h '^[a-z]*:' $(@D)/log.txt | grep -v '^generated-by' || true
 endef
@@ -67,7 +69,7 @@ $(SYNTH)/inputs.sum: FORCE
 
 $(SYNTH)/$(TOP).v: $(SYNTH)/inputs.sum
 	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["files"]))' > $(@D)/files.f
-	$(call synthesize,$(@D)/files.f,constraints/rxe_func.sdc,$(@D),$(if $(ENGINES),ENGINES=$(ENGINES))) \
+	$(call synthesize,$(@D)/files.f,$(FUNC_SDC),$(@D),$(if $(ENGINES),ENGINES=$(ENGINES))) \
 	  > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/log.txt || true
 
@@ -292,5 +294,6 @@ clean:
 include tools/equivalence.mk
 include eco/eco1.mk
 include derivative/derivative.mk
+include speedgrade/grade.mk
 include ci.mk
 include scripts/checks.mk

@@ -224,6 +224,45 @@ if {[info exists pin_order_file]} {
     puts "floorplan: $moved pins in the released order of $pin_order_file"
 }
 
+# A speed grade is a drop-in for a released block: every pin takes the place, layer and size that the released abstract
+# gives it, and a signal pin that the abstract or the netlist lacks stops the stage. The clock and reset pins stay fixed, as
+# in the released layout, and the rest placed.
+if {[info exists pin_places_lef]} {
+    set channel [open $pin_places_lef]
+    set pins [dict create]
+    set name ""
+    foreach line [split [read $channel] \n] {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            PIN { set name [lindex $words 1] }
+            USE { if {[lindex $words 1] in {POWER GROUND}} { set name "" } }
+            LAYER { if {$name ne ""} { set layer [lindex $words 1] } }
+            RECT {
+                if {$name ne "" && ![dict exists $pins $name]} {
+                    lassign [lrange $words 1 4] x0 y0 x1 y1
+                    dict set pins $name [list $layer $x0 $y0 $x1 $y1]
+                }
+            }
+            END { if {[lindex $words 1] eq $name} { set name "" } }
+        }
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {![dict exists $pins [$bterm getName]]} { error "floorplan: pin [$bterm getName] is not in $pin_places_lef" }
+    }
+    dict for {name shape} $pins {
+        lassign $shape layer x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: the netlist has no pin $name of $pin_places_lef" }
+        place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+            -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        if {$name ni {core_clk core_rst_n}} {
+            foreach bpin [$bterm getBPins] { $bpin setPlacementStatus PLACED }
+        }
+    }
+    puts "floorplan: [dict size $pins] pins at the places of $pin_places_lef"
+}
+
 # reserved tracks
 # The first M6 and M7 track, 0.016 um from the die origin, and every fourth after it (0.016 + 0.256 k um) stay free
 # for the chip's own routing over the block. A narrow blockage on each keeps block wires off the track and leaves its

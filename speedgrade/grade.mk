@@ -1,0 +1,83 @@
+# rxe_1g5: the 64GFC block's 1.5 GHz speed grade, 1.1's function laid out anew in the 1.0 outline with 1.0's pins
+
+G15 := build/rxe_1g5
+G15_DESIGN := speedgrade/design.json
+G15_SETTINGS := speedgrade/settings.tcl
+G15_SDC := constraints/rxe_1g5_func.sdc
+# ECO 1 first (1.1's function), then the grade's name, then its own timing changes in the order that they were made
+G15_PATCHES := $(ECO1_PATCHES) speedgrade/rtl.patch $(sort $(wildcard speedgrade/rtl_*.patch)) speedgrade/tb.patch
+
+# the flow's own rules, run for this level
+G15_MAKE := $(MAKE) --no-print-directory BUILD=$(G15) TOP=rxe_1g5 DESIGN=$(G15_DESIGN) SETTINGS=$(G15_SETTINGS) \
+  FUNC_SDC=$(G15_SDC) FLOORPLAN_INPUTS=release/rxe_1.0.lef
+
+# patched copies of the released RTL and testbench
+.PHONY: rxe_1g5-source
+rxe_1g5-source: $(G15)/source.done
+
+$(G15)/source.sum: FORCE
+	$(call digest,$(wildcard rtl/* tb/*) $(G15_PATCHES))
+
+$(G15)/source.done: $(G15)/source.sum
+	rm -rf $(G15)/rtl $(G15)/tb
+	cp -r rtl tb $(G15)/
+	for patch in $(G15_PATCHES); do patch -d $(G15) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	touch $@
+
+# synthesis and layout through the flow's own stages
+.PHONY: rxe_1g5-synth rxe_1g5-place rxe_1g5-route rxe_1g5-gds
+rxe_1g5-synth: $(G15)/source.done
+	+$(G15_MAKE) synth
+
+rxe_1g5-place: $(G15)/source.done
+	+$(G15_MAKE) place
+
+rxe_1g5-route: $(G15)/source.done
+	+$(G15_MAKE) route
+
+rxe_1g5-gds: $(G15)/source.done
+	+$(G15_MAKE) gds
+
+# the final netlist against the patched RTL copy
+.PHONY: rxe_1g5-equivalence rxe_1g5-early
+rxe_1g5-equivalence: $(G15)/source.done
+	+$(G15_MAKE) equivalence
+
+# sign-off's checks before routing, on the placed database
+rxe_1g5-early: $(G15)/source.done
+	+$(G15_MAKE) place
+	$(SIGNOFF) run signoff/rxe_1g5.toml --early $(G15)/place/rxe_1g5.def --out $(G15)/early
+
+# The failing setup endpoints of the placed and the routed database at SS, by group of paths, for the run records
+G15_PATHS := $(G15)/paths
+
+.PHONY: rxe_1g5-paths
+rxe_1g5-paths: $(G15_PATHS)/place_groups.txt $(G15_PATHS)/final_groups.txt
+
+$(G15_PATHS)/place.csv: $(G15)/place/rxe_1g5.odb flow/paths.tcl scripts/path_table.tcl
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$< SDC=$(G15_SDC) OUT=$@ SETTINGS=$(G15_SETTINGS) $(call lay_out,flow/paths.tcl) \
+	  > $(@D)/place_log.txt 2>&1 || { tail -20 $(@D)/place_log.txt; exit 1; }
+	@grep '^paths:' $(@D)/place_log.txt
+
+$(G15_PATHS)/final.csv: $(G15)/final/rxe_1g5.odb flow/paths.tcl scripts/path_table.tcl
+	@mkdir -p $(@D)
+	STAGE_DIR=$(@D) INPUT_DB=$< SDC=$(G15_SDC) OUT=$@ ROUTED=1 SETTINGS=$(G15_SETTINGS) $(call lay_out,flow/paths.tcl) \
+	  > $(@D)/final_log.txt 2>&1 || { tail -20 $(@D)/final_log.txt; exit 1; }
+	@grep '^paths:' $(@D)/final_log.txt
+
+$(G15_PATHS)/%_groups.txt: $(G15_PATHS)/%.csv scripts/retime_groups.py
+	$(PYTHON) scripts/retime_groups.py $< > $@
+	@cat $@
+
+# The start layout of sign-off's [frozen] comparison: the 1.0 final DEF rebuilt from this checkout, under the grade's
+# design name so that the comparison reads it as the same block; nothing else in it changes.
+G15_FROZEN_START := $(G15)/frozen/rxe_1.0.def
+
+.PHONY: rxe_1g5-frozen-start
+rxe_1g5-frozen-start: $(G15_FROZEN_START)
+
+$(G15_FROZEN_START): $(FINAL)/rxe.odb
+	@mkdir -p $(@D)
+	sed '0,/^DESIGN rxe ;$$/s//DESIGN rxe_1g5 ;/' $(FINAL)/rxe.def > $@
+	grep -q '^DESIGN rxe_1g5 ;$$' $@
