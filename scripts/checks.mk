@@ -97,11 +97,17 @@ check-slvt-bad: $(FINAL)/$(TOP).odb
 # clock tree on the extracted routed layout, both modes, with the plan's limits on core_clk in ps
 CLOCK_INSERTION_LIMIT ?= 380
 CLOCK_SKEW_LIMIT ?= 60
+# A drop-in level names its released block's mean port-register arrivals by edge (edge,clock,mean_ps) and the bound
+# in ps that holds each edge to them; CLOCK_ARRIVAL_OUT writes the layout's own figures.
+CLOCK_ARRIVAL_REFERENCE ?=
+CLOCK_ARRIVAL_BOUND ?= 10
+CLOCK_ARRIVAL_OUT ?=
 
 # $(call clock_run,SDC,MODE,LOG) times the final database under one mode's constraints
 define clock_run
 CHECK_THREADS=4 INPUT_DB=$(FINAL)/$(TOP).odb SDC=$(1) MODE=$(2) INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
-  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) timeout $(CHECK_TIMEOUT) env $(call lay_out,scripts/clock_tree.tcl) > $(3) 2>&1; \
+  SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) ARRIVAL_REFERENCE=$(CLOCK_ARRIVAL_REFERENCE) ARRIVAL_BOUND=$(CLOCK_ARRIVAL_BOUND) \
+  ARRIVAL_OUT=$(CLOCK_ARRIVAL_OUT) timeout $(CHECK_TIMEOUT) env $(call lay_out,scripts/clock_tree.tcl) > $(3) 2>&1; \
   status=$$?; grep -E '^(clock|check-clock):' $(3); \
   if [ $$status -eq 124 ]; then echo "check-clock: FAIL, no end within $(CHECK_TIMEOUT) s ($(3))"; fi; \
   if ! grep -q '^check-clock: $(2) pass' $(3); then \
@@ -112,15 +118,15 @@ endef
 
 check-clock: $(FINAL)/$(TOP).odb
 	@mkdir -p $(CHECKS)/clock
-	@$(call clock_run,constraints/rxe_func.sdc,func,$(CHECKS)/clock/func.log)
+	@$(call clock_run,$(FUNC_SDC),func,$(CHECKS)/clock/func.log)
 	@$(call clock_run,constraints/rxe_shift.sdc,shift,$(CHECKS)/clock/shift.log)
 	@echo "check-clock: pass"
 
 # A 40 ps clock-path slew limit on core_clk, which the tree does not meet at SS, must fail the check.
 check-clock-bad: $(FINAL)/$(TOP).odb
 	@mkdir -p $(CHECKS)/clock-bad
-	cp constraints/rxe_func.sdc constraints/rxe_common.sdc $(CHECKS)/clock-bad/
+	cp $(FUNC_SDC) constraints/rxe_common.sdc $(CHECKS)/clock-bad/
 	echo 'set_max_transition -clock_path 40 [get_clocks core_clk]' >> $(CHECKS)/clock-bad/rxe_common.sdc
-	! ( $(call clock_run,$(CHECKS)/clock-bad/rxe_func.sdc,func,$(CHECKS)/clock-bad/func.log) )
+	! ( $(call clock_run,$(CHECKS)/clock-bad/$(notdir $(FUNC_SDC)),func,$(CHECKS)/clock-bad/func.log) )
 	grep -E '^check-clock: FAIL, core_clk slew over 40 ps' $(CHECKS)/clock-bad/func.log
 	@echo "check-clock-bad: pass, the check failed on the clock-path slew limit"

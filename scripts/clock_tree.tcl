@@ -114,6 +114,105 @@ if {$mode eq "func"} {
     }
 }
 
+# Registers that a port reaches through logic, or that reach it: a walk of the database's nets forward from an input
+# and backward from an output, through combinational cells, ending at registers; SRAMs and clock gates end it too.
+proc port_registers {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [$bterm getNet]]
+    set seen [dict create]
+    set found {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+            if {[$master isSequential]} {
+                lappend found $inst
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+# Mean clock arrival at the port registers of each edge, at SS: the registers that an input port of the edge reaches
+# and those that reach an output port of it, through logic, in this mode. The chip balances its neighbours to these
+# arrivals, so a drop-in level holds each within ARRIVAL_BOUND ps of its released block's, listed in ARRIVAL_REFERENCE
+# (edge,clock,mean_ps). ARRIVAL_OUT writes this layout's figures in that form.
+if {$mode eq "func"} {
+    set port_edges {west core_clk {link_*} east core_clk {dma_* sts_*} north fab_clk {ahb_*}}
+    set reference {}
+    if {[info exists ::env(ARRIVAL_REFERENCE)] && $::env(ARRIVAL_REFERENCE) ne ""} {
+        set channel [open $::env(ARRIVAL_REFERENCE)]
+        foreach line [split [read $channel] \n] {
+            if {$line eq "" || [string match #* $line] || [string match edge,* $line]} continue
+            if {![regexp {^(\w+),(\w+),([-\d.]+)$} $line -> edge clock mean]} {
+                fail "unread line of $::env(ARRIVAL_REFERENCE): $line"
+                continue
+            }
+            dict set reference $edge [list $clock $mean]
+        }
+        close $channel
+        if {![dict size $reference]} { fail "no edge in $::env(ARRIVAL_REFERENCE)" }
+    }
+    set figures {}
+    foreach {edge clock patterns} $port_edges {
+        set clock_pins [dict create]
+        foreach port [get_ports $patterns] {
+            foreach inst [port_registers [get_full_name $port]] {
+                foreach iterm [$inst getITerms] {
+                    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+                    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+                    dict set clock_pins [get_full_name $pin] $pin
+                }
+            }
+        }
+        set total 0.0
+        foreach pin [dict values $clock_pins] {
+            with_output_to_variable text { report_arrival -scene SS -digits 3 $pin }
+            lassign [rising $text "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $pin] early late
+            set total [expr {$total + $late}]
+        }
+        set count [dict size $clock_pins]
+        if {!$count} {
+            fail "no port register on the $edge edge"
+            continue
+        }
+        set mean [expr {$total / $count}]
+        lappend figures $edge $clock $mean
+        set text [format "clock: func SS %s edge, %d port registers on %s, mean late arrival %.1f ps" $edge $count $clock $mean]
+        if {[dict exists $reference $edge]} {
+            lassign [dict get $reference $edge] released_clock released
+            set gap [expr {$mean - $released}]
+            append text [format " (released %.1f ps, %+.1f ps)" $released $gap]
+            if {$released_clock ne $clock} {
+                fail "the $edge edge's port registers are on $clock, the released block's on $released_clock"
+            } elseif {abs($gap) > $::env(ARRIVAL_BOUND)} {
+                fail [format "the %s edge's mean port-register arrival is %+.1f ps from the released %.1f ps, over %s ps" \
+                    $edge $gap $released $::env(ARRIVAL_BOUND)]
+            }
+        } elseif {[dict size $reference]} {
+            fail "the $edge edge has no released arrival in $::env(ARRIVAL_REFERENCE)"
+        }
+        puts $text
+    }
+    if {[info exists ::env(ARRIVAL_OUT)] && $::env(ARRIVAL_OUT) ne ""} {
+        set channel [open $::env(ARRIVAL_OUT) w]
+        puts $channel "edge,clock,mean_ps"
+        foreach {edge clock mean} $figures { puts $channel [format "%s,%s,%.1f" $edge $clock $mean] }
+        close $channel
+    }
+}
+
 # slew along the trees
 foreach clock {core_clk fab_clk} {
     lassign [clock_tree $clock] pins ends
