@@ -1,27 +1,34 @@
-# Checks of every landing, in two lanes side by side. The first builds the released levels: sign-off's function
-# group, the unit testbenches, the 1.0 flow at full size through routing with its own checks, sign-off's early run
-# on the placed design, the equivalence of the last netlist with the RTL, the same for the ECO level from its stage
-# on the 1.0 database, and both final DEFs against the release runs' digests. The second does the same for the
-# derivative rxe_32g through detailed routing.
+# Checks of every landing, in three lanes side by side. The first builds the released levels 1.0 and 1.1: sign-off's
+# function group of rxe, the unit testbenches, the 1.0 flow at full size through routing with its own checks,
+# sign-off's early run on the placed design, the equivalence of the last netlist with the RTL, the same for the ECO
+# level from its stage on the 1.0 database, and both final DEFs against the release runs' digests. The second does
+# the same for the derivative rxe_32g through detailed routing. The third does the same for the speed grade rxe_1g5:
+# its function group with the locked bench and the grade's name patch, its flow at full size through detailed
+# routing with the gate, its early run and its equivalence.
 
 CI_OUT = $(BUILD)/ci
-CI_CORES ?= 8
-CI_DERIVATIVE_CORES ?= 7
+CI_CORES ?= 7
+CI_DERIVATIVE_CORES ?= 4
+CI_GRADE_CORES ?= 4
 CI_RELEASED := ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence \
   ci-digests
 CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
+CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence
 
-.PHONY: ci ci-released ci-derivative $(CI_RELEASED) $(CI_DERIVATIVE)
+.PHONY: ci ci-released ci-derivative ci-grade $(CI_RELEASED) $(CI_DERIVATIVE) $(CI_GRADE)
 
 ci:
-	$(MAKE) -j 2 --output-sync=recurse ci-released ci-derivative
-	@echo "ci: $(words $(CI_RELEASED) $(CI_DERIVATIVE)) passed, 0 failed"
+	$(MAKE) -j 3 --output-sync=recurse ci-released ci-derivative ci-grade
+	@echo "ci: $(words $(CI_RELEASED) $(CI_DERIVATIVE) $(CI_GRADE)) passed, 0 failed"
 
 ci-released:
 	$(MAKE) -j 1 $(CI_RELEASED)
 
 ci-derivative:
 	$(MAKE) -j 1 $(CI_DERIVATIVE)
+
+ci-grade:
+	$(MAKE) -j 1 $(CI_GRADE)
 
 ci-function:
 	$(SIGNOFF) run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/function
@@ -70,6 +77,21 @@ ci-32g-equivalence: ci-32g-flow
 
 ci-32g-digest: ci-32g-flow
 	$(MAKE) rxe_32g-release-digest rxe_32g-release-digest-bad
+
+ci-1g5-function:
+	$(MAKE) rxe_1g5-source
+	$(SIGNOFF) run signoff/rxe_1g5.toml --only lock,design,bench,mutants,coverage -j $(CI_GRADE_CORES) \
+	  --out $(CI_OUT)/1g5-function
+
+ci-1g5-flow:
+	$(MAKE) rxe_1g5-gds
+	$(MAKE) rxe_1g5-ci-checks
+
+ci-1g5-early: ci-1g5-flow
+	$(SIGNOFF) run signoff/rxe_1g5.toml --early $(G15)/place/rxe_1g5.def --out $(CI_OUT)/1g5-early
+
+ci-1g5-equivalence: ci-1g5-flow
+	$(MAKE) rxe_1g5-equivalence
 
 # Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
 # the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF. The

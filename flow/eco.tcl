@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+# a level may set how hard the repairs of this stage work (tools/hooks)
+hook repair_effort
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
@@ -24,11 +26,51 @@ proc show_figures {when figures} {
     puts [format "eco: %s, setup worst %.1f ps at SS, hold worst %.1f ps at FF and %.1f ps at SS" $when $setup $hold_ff $hold_ss]
 }
 
+# A level may close its last picoseconds by threshold voltage alone (eco_vt_swap_margin, ps): every LVT or RVT cell on
+# a path that ends under that slack at SS, timed on the extracted wires, takes the SLVT master of the same name,
+# footprint and pins, so no wire changes. Clock-tree cells keep theirs. Rounds repeat until no such path is left or
+# a round swaps nothing, at most five.
+proc swap_to_slvt {} {
+    if {![info exists ::eco_vt_swap_margin]} return
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set round 0} {$round < 5} {incr round} {
+        set now 0
+        set ends [find_timing_paths -path_delay max -corner SS -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $::eco_vt_swap_margin]
+        foreach end $ends {
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} continue
+                set name [get_full_name [get_property $pin instance]]
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} { error "eco: no instance $name in the database" }
+                set master [[$inst getMaster] getName]
+                if {![regexp {^(.*)_ASAP7_75t_[LR]$} $master -> base]} continue
+                set clock 0
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock 1 }
+                }
+                if {$clock} continue
+                set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+                if {$faster eq "NULL"} continue
+                $inst swapMaster $faster
+                incr now
+            }
+        }
+        if {!$now} break
+        incr swapped $now
+    }
+    puts [format "eco: %d cells swapped to SLVT in %d rounds on paths under %s ps at SS, worst setup now %.1f ps" \
+        $swapped $round $::eco_vt_swap_margin [worst_slack -max -corner SS]]
+}
+
 set before [slack_figures]
 show_figures "before the round" $before
 lassign $before setup hold_ff hold_ss
 if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin} {
-    puts "eco: no violation and hold slack of at least $eco_hold_margin ps, database written unchanged"
+    puts "eco: no violation and hold slack of at least $eco_hold_margin ps"
+    swap_to_slvt
     write_stage
     exit
 }
@@ -137,5 +179,7 @@ foreach corner {SS FF} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/hold_$corner.txt
 }
 if {$violations > 0} { error "eco: the round left $violations router violations ($::env(STAGE_DIR)/drc.rpt)" }
+swap_to_slvt
+if {[info exists eco_vt_swap_margin]} { show_figures "after the swap" [slack_figures] }
 
 write_stage

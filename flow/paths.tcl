@@ -17,6 +17,8 @@ if {$routed} {
 } else {
     estimate_parasitics -placement
 }
-set count [write_path_table $::env(OUT)]
-puts [format "paths: %s, %d failing endpoints at SS, worst %.1f ps, total %.1f ps" [file tail $::env(INPUT_DB)] $count \
+# SLACK_MAX lists the endpoints under that slack in ps as well, for the margins of the groups that pass.
+set slack_max [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0.0}]
+set count [write_path_table $::env(OUT) $slack_max]
+puts [format "paths: %s, %d endpoints under %s ps at SS, worst %.1f ps, total %.1f ps" [file tail $::env(INPUT_DB)] $count $slack_max \
     [worst_slack -max] [total_negative_slack -max]]

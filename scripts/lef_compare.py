@@ -197,6 +197,8 @@ def main():
     parser = argparse.ArgumentParser(description="LEF outline and pin comparison")
     parser.add_argument("first", metavar="A.lef")
     parser.add_argument("second", metavar="B.lef")
+    parser.add_argument("--rename", nargs=2, metavar=("A_NAME", "B_NAME"),
+                        help="compare A's macro A_NAME with B's macro B_NAME, as for a level that only renames a block")
     arguments = parser.parse_args()
 
     try:
@@ -205,6 +207,13 @@ def main():
     except (OSError, LefError, IndexError) as error:
         print(f"lef_compare: FAIL, {error}")
         return 1
+
+    if arguments.rename:
+        old, new = arguments.rename
+        if old not in first:
+            print(f"lef_compare: FAIL, no MACRO {old} in A")
+            return 1
+        first[new] = first.pop(old)
 
     # Coordinates are compared in database units, so both files must use the same grid.
     if first_scale != second_scale:
@@ -218,7 +227,8 @@ def main():
         print(f"lef_compare: FAIL, {len(differences)} differences")
         return 1
     pins = sum(len(macro["pins"]) for macro in first.values())
-    print(f"lef_compare: {pins} pins and the outline equal")
+    renamed = f", {arguments.rename[0]} named {arguments.rename[1]}" if arguments.rename else ""
+    print(f"lef_compare: {pins} pins and the outline equal{renamed}")
     return 0
 
 

@@ -1,11 +1,12 @@
-# Writes every setup endpoint with negative slack in the loaded design to a table: endpoint, startpoint, slack in ps,
+# Writes every setup endpoint with less slack than slack_max ps (negative slack by default) in the loaded design to a
+# table: endpoint, startpoint, slack in ps,
 # and the worst path's cells in LVT, RVT, SLVT and other masters (macros). Returns the number of lines written.
 # Sourced by scripts/retime_paths.tcl (OpenSTA, a routed layout with its parasitics) and flow/paths.tcl (a stage's
 # database in the flow).
-proc write_path_table {file_name} {
+proc write_path_table {file_name {slack_max 0.0}} {
     set out [open $file_name w]
     puts $out "endpoint,startpoint,slack_ps,lvt,rvt,slvt,other"
-    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 \
+    set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max \
         -sort_by_slack]
     set count 0
     foreach end $ends {

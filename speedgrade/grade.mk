@@ -81,3 +81,53 @@ $(G15_FROZEN_START): $(FINAL)/rxe.odb
 	@mkdir -p $(@D)
 	sed '0,/^DESIGN rxe ;$$/s//DESIGN rxe_1g5 ;/' $(FINAL)/rxe.def > $@
 	grep -q '^DESIGN rxe_1g5 ;$$' $@
+
+# The gate-level testbenches instantiate the top by the name that this file defines, and the clock check holds the
+# mean port-register arrival of each edge within 10 ps of 1.0's.
+G15_CHECK_VARS := CHECK_DEFINES=$(G15)/checks/top.svh CLOCK_ARRIVAL_REFERENCE=speedgrade/port_arrivals_1.0.csv \
+  CLOCK_ARRIVAL_BOUND=10
+
+$(G15)/checks/top.svh:
+	@mkdir -p $(@D)
+	echo '`define RXE_TOP rxe_1g5' > $@
+
+# the project's own checks on the grade's layout, and each one's planted bad input
+.PHONY: rxe_1g5-checks rxe_1g5-bad-inputs rxe_1g5-ci-checks
+rxe_1g5-checks: $(G15)/source.done $(G15)/checks/top.svh
+	+$(G15_MAKE) $(G15_CHECK_VARS) check-floorplan check-dfm check-flow checks
+	+$(MAKE) --no-print-directory rxe_1g5-lef rxe_1g5-pin-order
+
+rxe_1g5-bad-inputs: $(G15)/source.done $(G15)/checks/top.svh
+	+$(G15_MAKE) $(G15_CHECK_VARS) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad \
+	  check-dfm-trunk-bad check-flow-bad checks-bad check-clock-arrival-bad
+	+$(MAKE) --no-print-directory rxe_1g5-lef-bad
+
+# the checks that CI runs on the grade's layout
+rxe_1g5-ci-checks: $(G15)/source.done
+	+$(G15_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow
+	+$(MAKE) --no-print-directory rxe_1g5-pin-order
+
+# The grade's abstract against the released 1.0 LEF: outline and every pin equal, the macro's name apart. The
+# obstructions follow the grade's own wires and are not compared; the reserved tracks that the chip routes on are
+# the DFM report's.
+G15_HANDOFF := $(G15)/handoff
+
+.PHONY: rxe_1g5-lef rxe_1g5-lef-bad rxe_1g5-pin-order
+rxe_1g5-lef: $(G15)/source.done
+	+$(G15_MAKE) $(G15_HANDOFF)/rxe_1g5.lef
+	$(PYTHON) scripts/lef_compare.py release/rxe_1.0.lef $(G15_HANDOFF)/rxe_1g5.lef --rename rxe rxe_1g5
+
+# One pin moved by a track in a copy of the grade's LEF must fail the comparison.
+rxe_1g5-lef-bad: $(G15)/source.done
+	+$(G15_MAKE) $(G15_HANDOFF)/rxe_1g5.lef
+	@mkdir -p $(G15)/compare
+	$(PYTHON) tests/handoff/move_pin.py $(G15_HANDOFF)/rxe_1g5.lef $(G15)/compare/moved_pin.lef
+	! $(PYTHON) scripts/lef_compare.py release/rxe_1.0.lef $(G15)/compare/moved_pin.lef --rename rxe rxe_1g5 \
+	  > $(G15)/compare/moved_pin.txt
+	grep -q 'lef_compare: FAIL' $(G15)/compare/moved_pin.txt
+	@echo "rxe_1g5-lef-bad: pass, the comparison failed on the moved pin"
+
+# the link edge and the DMA and status edge in 1.0's order
+rxe_1g5-pin-order: $(G15)/source.done
+	+$(G15_MAKE) final
+	$(PYTHON) scripts/pin_order.py --same-as doc/pin_order.csv $(G15)/final/rxe_1g5.def
