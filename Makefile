@@ -270,9 +270,12 @@ check-floorplan-group-bad: $(PLACE)/$(TOP).odb
 bad-inputs: check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow-bad checks-bad
 	@echo "bad-inputs: every own check failed on its planted bad input"
 
-# CI gate on the route and final reports
+# CI gate on the route and final reports. A level whose ECO stage closes its last violations is gated on that stage's
+# figures and routing in place of the route stage's (FLOW_GATE_ARGS = --route $(ECO) --stage eco).
+FLOW_GATE_ARGS ?= --route $(ROUTE)
+
 check-flow: $(FINAL)/$(TOP).odb
-	$(PYTHON) scripts/check_flow.py --level $(TOP) --route $(ROUTE) --final $(FINAL)
+	$(PYTHON) scripts/check_flow.py --level $(TOP) $(FLOW_GATE_ARGS) --final $(FINAL)
 
 # A final report with a hold miss and a constraint that matches nothing must fail the gate on both.
 check-flow-bad: $(FINAL)/$(TOP).odb
@@ -280,7 +283,7 @@ check-flow-bad: $(FINAL)/$(TOP).odb
 	cp $(FINAL)/unconstrained.txt $(BUILD)/flow-bad/
 	sed -E 's/^(final: FF setup worst [-0-9.]+ ps, hold worst )[-0-9.]+/\1-3.0/' $(FINAL)/log.txt > $(BUILD)/flow-bad/log.txt
 	{ cat $(FINAL)/sdc_messages.txt; echo "[WARNING STA-0366] port 'link_spare' not found."; } > $(BUILD)/flow-bad/sdc_messages.txt
-	! $(PYTHON) scripts/check_flow.py --level $(TOP) --route $(ROUTE) --final $(BUILD)/flow-bad > $(BUILD)/flow-bad/check.txt
+	! $(PYTHON) scripts/check_flow.py --level $(TOP) $(FLOW_GATE_ARGS) --final $(BUILD)/flow-bad > $(BUILD)/flow-bad/check.txt
 	grep -E '^FAIL (hold|sdc):' $(BUILD)/flow-bad/check.txt
 	test $$(grep -cE '^FAIL (hold|sdc):' $(BUILD)/flow-bad/check.txt) -eq 2
 

@@ -83,9 +83,16 @@ def slack(kind):
         figures = []
         route_log = os.path.join(route, "log.txt")
         stage = STAGE[0]
-        pattern = rf"^{stage}: setup worst ([-\d.]+) ps, total [-\d.]+ ps; hold worst ([-\d.]+) ps"
-        for setup, hold in find(pattern, read(route_log), route_log)[-1:]:
-            figures.append((stage, float(setup if kind == "setup" else hold)))
+        if stage == "eco":
+            # the flow's ECO stage: its last figures, after the round or after its SLVT swap
+            pattern = (r"^eco: after the (?:round|swap), setup worst ([-\d.]+) ps at SS, hold worst ([-\d.]+) ps at FF "
+                       r"and ([-\d.]+) ps at SS")
+            for setup, hold_ff, hold_ss in find(pattern, read(route_log), route_log)[-1:]:
+                figures.append((stage, float(setup) if kind == "setup" else min(float(hold_ff), float(hold_ss))))
+        else:
+            pattern = rf"^{stage}: setup worst ([-\d.]+) ps, total [-\d.]+ ps; hold worst ([-\d.]+) ps"
+            for setup, hold in find(pattern, read(route_log), route_log)[-1:]:
+                figures.append((stage, float(setup if kind == "setup" else hold)))
         final_log = os.path.join(final, "log.txt")
         for corner, setup, hold in find(r"^final: (\w+) setup worst ([-\d.]+) ps, hold worst ([-\d.]+) ps", read(final_log), final_log):
             figures.append((f"final {corner}", float(setup if kind == "setup" else hold)))
@@ -94,7 +101,8 @@ def slack(kind):
     return check
 
 
-# the label of the routing stage's slack line, "route" for the flow and "eco1" for the ECO stage
+# the label of the routing stage's slack line: "route" for the flow, "eco" for the flow's ECO stage where a level's
+# last violations are closed there, and "eco1" for the ECO 1 stage
 STAGE = ["route"]
 
 CHECKS = [("unconstrained", unconstrained), ("sdc", sdc), ("macros", macros), ("supply", supply),
@@ -103,7 +111,7 @@ CHECKS = [("unconstrained", unconstrained), ("sdc", sdc), ("macros", macros), ("
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--route", required=True, help="route stage folder")
+    parser.add_argument("--route", required=True, help="folder of the stage that routed last (route, or eco)")
     parser.add_argument("--final", required=True, help="final stage folder")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--stage", default="route", help="label of the routing stage's slack line")

@@ -9,7 +9,7 @@ G15_PATCHES := $(ECO1_PATCHES) speedgrade/rtl.patch $(sort $(wildcard speedgrade
 
 # the flow's own rules, run for this level
 G15_MAKE := $(MAKE) --no-print-directory BUILD=$(G15) TOP=rxe_1g5 DESIGN=$(G15_DESIGN) SETTINGS=$(G15_SETTINGS) \
-  FUNC_SDC=$(G15_SDC) FLOORPLAN_INPUTS=release/rxe_1.0.lef
+  FUNC_SDC=$(G15_SDC) FLOORPLAN_INPUTS=release/rxe_1.0.lef FLOW_GATE_ARGS="--route $(G15)/eco --stage eco"
 
 # patched copies of the released RTL and testbench
 .PHONY: rxe_1g5-source
