@@ -119,16 +119,18 @@ $(RELEASE_LEF): $(HANDOFF)/rxe.lef
 	@mkdir -p $(@D)
 	grep -v '^# generated-by:' $< > $@
 
-# The whole sign-off of the three levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
-# run, and the project's own checks of each routed layout, 1.0 first, then the ECO on its database, then the
-# derivative, whose committed generated files are compared with their rebuilt copies last.
+# The whole sign-off of the four levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
+# run, and the project's own checks of each routed layout, 1.0 first (its clock check writes the port-register
+# arrivals that the speed grade is held to), then the ECO on its database, then the derivative, whose committed
+# generated files are compared with their rebuilt copies, and last the speed grade, with 1.0's arrivals compared
+# with the committed copy.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: gds handoff $(RELEASE_LEF)
 	$(SIGNOFF) run signoff/rxe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan check-dfm check-flow checks
+	$(MAKE) check-floorplan check-dfm check-flow checks CLOCK_ARRIVAL_OUT=build/rxe/checks/clock/arrivals.csv
 	$(MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
 	$(SIGNOFF) run signoff/rxe_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
@@ -136,6 +138,9 @@ signoff: gds handoff $(RELEASE_LEF)
 	$(SIGNOFF) run signoff/rxe_32g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) rxe_32g-checks
 	$(MAKE) rxe_32g-generated
+	$(MAKE) rxe_1g5-gds rxe_1g5-frozen-start
+	$(SIGNOFF) run signoff/rxe_1g5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) rxe_1g5-checks rxe_1g5-arrivals
 
 # Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
 UNIT_OUT = $(BUILD)/unit
@@ -161,4 +166,4 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) bad-inputs eco1-bad-inputs rxe_32g-bad-inputs
+	$(MAKE) bad-inputs eco1-bad-inputs rxe_32g-bad-inputs rxe_1g5-bad-inputs
