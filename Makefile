@@ -202,7 +202,8 @@ doc/model_compare.rst: $(addprefix $(HANDOFF)/$(TOP),.v _SS.lib _FF.lib _SS.spef
 	@cat $(BUILD)/compare/summary.txt
 
 # the key and block distribution of the routed layout: places, distances and slack at SS and FF
-distribution: $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef scripts/distribution.py scripts/distribution_slack.tcl
+distribution: $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef scripts/distribution.py scripts/distribution_slack.tcl \
+  scripts/sta_libraries.tcl
 	@mkdir -p $(BUILD)/distribution
 	$(PYTHON) scripts/distribution.py $(HANDOFF)/$(TOP).def > $(BUILD)/distribution/places.txt || { cat $(BUILD)/distribution/places.txt; exit 1; }
 	@cat $(BUILD)/distribution/places.txt

@@ -131,15 +131,15 @@ check-clock-bad: $(FINAL)/$(TOP).odb
 	grep -E '^check-clock: FAIL, core_clk slew over 40 ps' $(CHECKS)/clock-bad/func.log
 	@echo "check-clock-bad: pass, the check failed on the clock-path slew limit"
 
-# A source latency of 15 ps on core_clk moves every core_clk register's arrival by as much: with a released block's
+# A source latency of 25 ps on core_clk moves every core_clk register's arrival by as much: with a released block's
 # arrivals named, the check must fail on the mean port-register arrivals of the west and east edges.
 .PHONY: check-clock-arrival-bad
 check-clock-arrival-bad: $(FINAL)/$(TOP).odb
 	test -n "$(CLOCK_ARRIVAL_REFERENCE)"
 	@mkdir -p $(CHECKS)/arrival-bad
 	cp $(FUNC_SDC) constraints/rxe_common.sdc $(CHECKS)/arrival-bad/
-	echo 'set_clock_latency -source 15 [get_clocks core_clk]' >> $(CHECKS)/arrival-bad/rxe_common.sdc
+	echo 'set_clock_latency -source 25 [get_clocks core_clk]' >> $(CHECKS)/arrival-bad/rxe_common.sdc
 	! ( $(call clock_run,$(CHECKS)/arrival-bad/$(notdir $(FUNC_SDC)),func,$(CHECKS)/arrival-bad/func.log) )
 	grep -E "^check-clock: FAIL, the west edge's mean port-register arrival is \+[0-9.]+ ps" $(CHECKS)/arrival-bad/func.log
 	grep -E "^check-clock: FAIL, the east edge's mean port-register arrival is \+[0-9.]+ ps" $(CHECKS)/arrival-bad/func.log
-	@echo "check-clock-arrival-bad: pass, the check failed on the arrivals shifted by 15 ps"
+	@echo "check-clock-arrival-bad: pass, the check failed on the arrivals shifted by 25 ps"

@@ -6,15 +6,8 @@
 
 set corner $::env(CORNER)
 set handoff $::env(HANDOFF)
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty $nldm/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
-    }
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram7_256x256} { read_liberty $nldm/$macro.lib }
+source [file join [file dirname [info script]] sta_libraries.tcl]
+read_kit_libraries $corner
 read_verilog $handoff/rxe.v
 link_design rxe
 read_spef $handoff/rxe_$corner.spef

@@ -11,15 +11,8 @@ foreach name {CORNER NETLIST TOP SPEF SDC OUT} {
     if {![info exists ::env($name)]} { error "retime_paths: $name is not set" }
 }
 set corner $::env(CORNER)
-set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE} {
-        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty $nldm/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
-    }
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram7_256x256} { read_liberty $nldm/$macro.lib }
+source [file join [file dirname [info script]] sta_libraries.tcl]
+read_kit_libraries $corner
 read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_spef $::env(SPEF)

@@ -149,3 +149,21 @@ rxe_1g5-arrivals-bad:
 	sed 's/^west,core_clk,.*/west,core_clk,999.9/' speedgrade/port_arrivals_1.0.csv > $(G15)/compare/arrivals_changed.csv
 	! grep -v '^#' $(G15)/compare/arrivals_changed.csv | cmp -s - $(G15_ARRIVALS_BUILT)
 	@echo "rxe_1g5-arrivals-bad: pass, the comparison failed on a changed west figure"
+
+# the placed picture, coloured by unit as for rxe
+runs/rxe_1g5_placed.png: $(G15)/place/rxe_1g5.odb flow/picture.py
+	DEF=$(G15)/place/rxe_1g5.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
+
+# The released 1.1 layout (the ECO level's hand-off netlist and SS parasitics) re-timed at 666.7 ps, unchanged, in
+# both modes: its failing endpoints with their cells' VT and the table by group, for the closure record.
+G15_RETIME := $(G15)/retime_1.1
+
+.PHONY: rxe_1g5-retime
+rxe_1g5-retime: eco1-handoff
+	@mkdir -p $(G15_RETIME)
+	for mode in func shift; do sdc=$$([ $$mode = func ] && echo $(G15_SDC) || echo constraints/rxe_shift.sdc); \
+	  CORNER=SS NETLIST=$(ECO1)/handoff/rxe.v TOP=rxe SPEF=$(ECO1)/handoff/rxe_SS.spef SDC=$$sdc \
+	  OUT=$(G15_RETIME)/$$mode.csv sta -no_init -exit scripts/retime_paths.tcl > $(G15_RETIME)/$$mode.log 2>&1 \
+	  || { tail -5 $(G15_RETIME)/$$mode.log; exit 1; }; grep '^retime_paths:' $(G15_RETIME)/$$mode.log; \
+	  $(PYTHON) scripts/retime_groups.py --rst $(G15_RETIME)/$$mode.csv > $(G15_RETIME)/$${mode}_groups.txt || exit 1; done
+	@cat $(G15_RETIME)/func_groups.txt
