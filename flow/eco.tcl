@@ -65,10 +65,49 @@ proc swap_to_slvt {} {
         $swapped $round $::eco_vt_swap_margin [worst_slack -max -corner SS]]
 }
 
+# A level may mend its clock tree in the round, on the extracted wires: eco_clock_slew_limit (ps) gives the largest
+# tree buffer to every smaller one whose output slews over it at SS, and eco_clock_root_master swaps the root buffer
+# (the cell that the clock port drives), which moves every register's arrival alike. Both are chosen here and made
+# after the netlist is noted, so the round places and routes the changed cells again.
+proc clock_fixes {} {
+    set fixes {}
+    set block [ord::get_db_block]
+    if {[info exists ::eco_clock_slew_limit]} {
+        set largest [lindex $::clock_tree_buffers end]
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {$master ni [lrange $::clock_tree_buffers 0 end-1]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+            with_output_to_variable text { report_slews -corner SS -digits 3 [get_pins [$inst getName]/Y] }
+            if {![regexp {\^\s+([-\d.]+):([-\d.]+)\s+v\s+([-\d.]+):([-\d.]+)\s*$} $text -> low_rise high_rise low_fall high_fall]} {
+                error "eco: no slew at [$inst getName]/Y in: [string trim $text]"
+            }
+            set slew [expr {max($high_rise, $high_fall)}]
+            if {$slew > $::eco_clock_slew_limit} {
+                lappend fixes [$inst getName] $largest
+                puts [format "eco: clock buffer %s (%s) slews %.1f ps at SS, over %s ps: %s" [$inst getName] $master $slew \
+                    $::eco_clock_slew_limit $largest]
+            }
+        }
+    }
+    if {[info exists ::eco_clock_root_master]} {
+        set roots {}
+        foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend roots [[$iterm getInst] getName] }
+        }
+        if {[llength $roots] != 1} { error "eco: core_clk drives [llength $roots] cells, not one root buffer" }
+        lappend fixes [lindex $roots 0] $::eco_clock_root_master
+        puts "eco: clock root [lindex $roots 0] ([[[$block findInst [lindex $roots 0]] getMaster] getName]): $::eco_clock_root_master"
+    }
+    return $fixes
+}
+
 set before [slack_figures]
 show_figures "before the round" $before
 lassign $before setup hold_ff hold_ss
-if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin} {
+set clock_changes [clock_fixes]
+if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin && ![llength $clock_changes]} {
     puts "eco: no violation and hold slack of at least $eco_hold_margin ps"
     swap_to_slvt
     write_stage
@@ -94,6 +133,11 @@ foreach net [$block getNets] {
 
 # repair
 remove_fillers
+foreach {name master} $clock_changes {
+    set found [[ord::get_db] findMaster $master]
+    if {$found eq "NULL"} { error "eco: no master $master" }
+    [$block findInst $name] swapMaster $found
+}
 # The clock trunk keeps to M6 and M7 where the round routes its nets again.
 set trunk_nets [clock_trunk_nets]
 puts "eco: [llength $trunk_nets] clock trunk nets"

@@ -13,3 +13,10 @@ set pin_places_lef release/rxe_1.0.lef
 # engines' second round stage (sign-off +6.4 ps), and the ECO round's repair left it. Its cells go to SLVT on the
 # routed database, as on every path under 5 ps (plan, Speed grade rxe_1g5, closure).
 set eco_vt_swap_margin 5
+# The tree of the first layout reaches the link edge's port registers 9.2 ps earlier on average than 1.0's (limit
+# 10 ps), and a BUFx4 in it slewing 62 ps left 13 link boundary registers 34.5 ps after the mean arrival (sign-off's
+# port skew limit, 5% of the period, is 33.3 ps). The round gives that buffer, and any other tree buffer over 50 ps,
+# the largest tree buffer, and a root buffer of BUFx8 for BUFx16f, which delays every register alike by about 4 ps
+# (runs/23_rxe_1g5_closure.rst).
+set eco_clock_slew_limit 50
+set eco_clock_root_master BUFx8_ASAP7_75t_SL
