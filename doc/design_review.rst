@@ -470,3 +470,90 @@ derivative's outline, before its release.
        0.024 um off); sign-off of the new layout in
        ``runs/20_rxe_32g_closure.rst``
 
+
+Review of the speed grade rxe_1g5
+---------------------------------
+
+The plan's section on the speed grade was reviewed against the requirements
+and the whole plan, working the grade's budgets, limits and mode changes
+through (S1 to S6). The runs that cover them are recorded in
+``runs/23_rxe_1g5_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - SLVT cannot carry the engines: the 28% limit leaves about 14,000 more
+       SLVT cells over 1.0's 19,700, against about 40,000 cells of round
+       logic in five engines, and 1.0's worst path is probably SLVT already,
+       so a swap gains nothing where 40 ps are missing.
+     - serious
+     - The round-stage split is the planned remedy for the engines, and
+       SLVT goes to the paths still failing after it; the first step is the
+       1.0 layout (as 1.1) re-timed at 666.7 ps, by group, with the VT of
+       each failing path's cells. The re-timed layout had round stage two
+       at -46.4 ps with 44% SLVT on its failing paths; the grade's own
+       synthesis and repairs at the new period left one path 2.1 ps short
+       (round stage one +6.8 ps), so the split was not moved, and an ECO
+       swap of cells to SLVT on the paths under 5 ps closed it (25 cells on
+       the first layout, 22 on the final one).
+     - the re-timed 1.1 table and the first placement's in the record;
+       sign-off setup at SS; ``check-slvt`` on the grade's layout
+   * - S2
+     - A drop-in needs more from the chip than its clock: port budgets count
+       from the mean arrival at the port registers, which the chip balances
+       its neighbours to; a tree arriving 31 ps later takes 31 ps from the
+       DMA outputs' budget and the link inputs' hold, and restitched chains
+       change the test program.
+     - serious
+     - The mean port-register arrival of each edge is held within 10 ps of
+       1.0's by the project's clock check, which writes 1.0's figures and
+       fails on a shifted arrival; the integration notes issue a new chain
+       table and say the patterns are new.
+     - ``check-clock`` on the grade's layout with
+       ``speedgrade/port_arrivals_1.0.csv`` (after the ECO round's clock
+       mending, which the same bound shaped); ``check-clock-arrival-bad``
+       (core_clk shifted by 25 ps fails on the west and east edges);
+       sign-off's port-register skew
+   * - S3
+     - The start-utilisation gate contradicts the outline rule: in 1.0's
+       fixed core, 59.8% leaves 130 um2 before 60%, less than the ECO 1
+       logic and growth; 65% admits netlists past the sign-off's fit.
+     - serious
+     - Stated in the plan and the README as an exception to the outline
+       rule (the outline is the chip's), gated at 64%.
+     - the first synthesis (94,491 cells) and floorplan (60.2% at placement
+       start) in the record; ``check-floorplan`` (band 56% to 64%)
+   * - S4
+     - No remedy for tight stages with fixed latency: the realigner's merge
+       and select, the CRC step and the context forwarding compare can fail
+       at 666.7 ps, and the one-cycle realign and five-cycle turnaround
+       forbid a register there.
+     - serious
+     - Restructuring without added latency (controls a cycle early,
+       look-ahead CRC) is allowed with its report, and SLVT is shared with
+       every failing group. The re-timed 1.1 layout had no failing path in
+       the realigner or the CRC step and six in context forwarding
+       (-7.2 ps); the grade's first layout had none in any of the three, so
+       no such change was made.
+     - the re-timed table by group; sign-off setup at SS; the locked bench
+       passing with the name patch
+   * - S5
+     - The locked 1.1 bench instantiates ``rxe``, so gate simulation of the
+       ``rxe_1g5`` netlist fails to elaborate.
+     - minor
+     - ``speedgrade/tb.patch`` changes only the DUT's name and the period
+       from which the payload figure is computed.
+     - sign-off's function group and gate simulation of the grade
+   * - S6
+     - The power estimate was below frequency scaling (163.7 mW x 1.5 / 1.35
+       = 181.9 mW before netlist growth and SLVT).
+     - minor
+     - Restated as about 185 to 190 mW, IR drop about 0.95%.
+     - sign-off power and IR of the grade

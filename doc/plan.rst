@@ -734,3 +734,166 @@ the M9 straps symmetric about the centre line are those of 1.0. Scan has 16
 chains stitched by location, 15 of 1,289 or 1,290 flops on ``core_clk`` and
 one of 449 on ``fab_clk``. Every limit of the specification holds unchanged
 except the payload goal and the outline.
+
+Speed grade rxe_1g5: the 64GFC block at 1.5 GHz
+-----------------------------------------------
+
+A chip whose core clock runs at 1.5 GHz (666.7 ps) takes a faster grade of
+the 64GFC block as a drop-in for release 1.1: the same function (revision 2,
+five engines, ``ID`` as in 1.1), the 1.0 outline, pins, pin order, M9 straps
+and orientation rules, and 1.0's mean clock arrival at the port registers of
+each edge, so that the chip's placement, routing, power grid and clock
+balancing stay. It is a new layout in the 1.0 outline, not an ECO. It is the
+level ``rxe_1g5``, signed off by ``signoff/rxe_1g5.toml`` with the locked
+``signoff/rxe_1g5.limits.toml``, built in ``build/rxe_1g5/``, and named
+``rxe_1g5`` in every hand-off view. Its own files are in ``speedgrade/``;
+its functional constraints are ``constraints/rxe_1g5_func.sdc``, which sets
+the period and reads the shared ``rxe_common.sdc``. Releases 1.0, 1.1 and 1.2
+do not change: their DEFs are compared with the release runs' digests in CI,
+and the released LEFs are committed and locked.
+
+What the chip keeps and what it takes anew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================  ==============================================
+The chip keeps                          The chip takes anew
+======================================  ==============================================
+outline 326.944 x 206.368 um, core      the macro's name, ``rxe_1g5``
+every pin's place, layer and size       timing models of both modes at each corner
+the pin order of ``doc/pin_order.csv``  the scan chain table (lengths and order come
+                                        from this layout) and new test patterns
+M9 straps and legal orientations        the power figure for its grid and budget
+mean port-register arrival of each      the abstract's obstructions, which follow the
+edge, within 10 ps of 1.0's             grade's own wires (the reserved tracks stay)
+======================================  ==============================================
+
+The floorplan stage gives every pin the place, layer and size of the released
+1.0 abstract (``release/rxe_1.0.lef``) and stops on a pin that the abstract
+or the netlist lacks; sign-off's ``frozen`` check keeps ports, pins, pin order
+and outline against the 1.0 DEF rebuilt from this checkout; and
+``make rxe_1g5-lef`` compares the grade's abstract with the released 1.0 LEF,
+pins and outline equal, only the name apart.
+
+Why five engines
+~~~~~~~~~~~~~~~~
+
+An engine finishes an AES-256 block every 14 cycles (two blocks in flight,
+two stages a round, 14 rounds). The port needs 52.4 Gb/s of ciphertext
+(51.2 Gb/s of payload, 512/520 of it ciphertext, and about 4% for the tweak
+encryptions; see Throughput). At 1.5 GHz four engines give
+4 x 128 bits / 14 x 1.5 GHz = 54.9 Gb/s, 5% over the need, which a chip clock
+a little slower would take away, and a netlist with four engines has another
+``ID`` and would be no drop-in. Five give 68.6 Gb/s. The bench's sustained
+AES-256 workload measures the payload rate, whose goal in the grade's limits
+is 51.2 Gb/s; the cycle count is 1.1's (23,772 cycles), so the figure is
+66.1 Gb/s.
+
+Budgets
+~~~~~~~
+
+Every limit of ``rxe`` holds, with ``core_clk`` at 0.6667 ns in ``func``:
+
+* Period 666.7 ps (the flow's SDC and sign-off's alike); uncertainty 22 ps
+  for setup and 8 ps for hold; derates of 5% on cells and wires, 10% on the
+  typical-only SRAM views; driver ``BUFx4_ASAP7_75t_R`` and 4 fF on every port.
+* The port budgets stay the same absolute figures, measured from the mean
+  clock arrival at the port registers: link 300 ps in and out, placement and
+  status 300 ps in and 370 ps out, AHB-Lite 1.0 and 0.9 ns on ``fab_clk``.
+  The block's share of each core-clock port path shrinks by the 73.3 ps of
+  period that the grade gives up; the boundary registers stand beside the
+  pins as in 1.0. At 1.0's layout re-timed at 666.7 ps no port path failed
+  (``runs/23_rxe_1g5_closure.rst``).
+* The crossing bound of the command handshake and of the resets is the faster
+  period, now 666.7 ps: ``rxe_common.sdc`` takes the smaller of the two
+  periods. ``fab_clk`` (500 MHz) and scan shift (250 MHz) are unchanged.
+* Cells at most 196,000 synthesized, die area at most 67,500 um2 (the 1.0
+  outline, 67,470.8 um2), IR drop within 3%, insertion delay within 380 ps and
+  skew within 60 ps at SS, SLVT within 28% of the standard cells, each edge's
+  mean port-register arrival within 10 ps of 1.0's (the project's clock
+  check: west 306.6 ps, east 288.9 ps on ``core_clk``, north 118.4 ps on
+  ``fab_clk``, at SS, in ``speedgrade/port_arrivals_1.0.csv``).
+* No timing exception is added: the grade's SDC differs from ``rxe``'s in
+  the period alone.
+
+Utilisation, an exception to the outline rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 60% start utilisation is the rule that derived 1.0's outline (see
+Floorplan). Here the outline is the chip's and fixed, and 1.0 already started
+at 59.8%, so the grade's start utilisation follows from its netlist. It is
+gated at 64%, the top of the floorplan check's band, which is also about
+where the synthesized count reaches the size that sign-off fits on this
+machine (about 110,000 cells). The first synthesis at 666.7 ps gave 94,491
+cells (22,925 flip-flops; 1.1 at 740 ps: 93,861), and the floorplan stage
+read 60.2% at placement start with its tap estimate (the floorplan check,
+counting the taps placed: 59.9%).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power rises with the clock, the netlist's growth and the added SLVT: 1.0's
+163.7 mW scaled by the clock alone is 181.9 mW, and the estimate was 185 to
+190 mW at TT, with an IR drop of about 0.95% (limit 3%). Sign-off read
+178.0 mW and 0.88% on the final layout (``runs/23_rxe_1g5_closure.rst``); its
+figure counts the SRAMs twice (integration notes, Power), and without that
+the grade takes 132.0 mW.
+
+Closure order and what the paths chose
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The order was: synthesis at the new period; RTL for the engines (the round
+stages' split moved, two stages a round and the cycle counts kept, and a
+register on a distribution hop if needed); RTL for the stages of fixed
+latency (realigner, CRC step, context forwarding) without added latency;
+then SLVT on the paths still failing, in every group, within 28%. Each step
+was to be taken only where the paths call for it, and the paths were read
+first (``runs/23_rxe_1g5_closure.rst``):
+
+* The 1.1 routed layout re-timed at 666.7 ps, unchanged: 760 failing
+  endpoints at SS, worst -49.9 ps, total -12,184 ps. Round stage two held 588
+  of them (worst -46.4 ps), round stage one 96 (-26.1 ps), the ECO 1
+  counters 14 (-49.9 ps, the increment), the key schedule 27, distribution
+  and columns 28, context forwarding 6 (-7.2 ps); the realigner, the PI
+  checker's CRC step and the ports none. The shift mode had no failing path.
+* The first synthesis at 666.7 ps, placed: 869 failing endpoints (worst
+  -86.2 ps, ideal clocks, before the tree), 615 of them in round stage two.
+* The first layout through the flow: one endpoint 2.1 ps short at the flow's
+  final SS timing, in round stage two, with round stage one at +6.8 ps, and
+  sign-off's slack group passing at +6.4 ps. The repairs at the new period
+  had taken the standard cells to 21.9% SLVT (1.1: 16.3%).
+
+With the two round stages 2.1 ps short and 6.8 ps over, moving the split
+could gain at most a few picoseconds on the pair and would bring an RTL
+change into the engines with its own bench, mutants and proof; the realigner,
+CRC step and context forwarding did not fail, and the counters' event path
+closed in the whole synthesis. No RTL change was therefore made: the
+grade's RTL is 1.1's with the name. The last picoseconds were closed by the
+plan's last step alone, on the routed database: the ECO stage swaps every
+LVT or RVT cell on a path under 5 ps at SS to its SLVT twin of the same
+footprint, so no wire changes. Two other trials are recorded with their
+figures: a placement setup margin of 10 ps built another tree and missed by
+25.1 ps; higher repair effort in every stage met by 1.2 ps, but its tree put
+the west and east edges' port registers 15.3 ps and 11.6 ps earlier than
+1.0's, over the 10 ps that the chip allows.
+
+The first sign-off of the swapped layout failed on one item: a port register
+34.5 ps after the mean arrival, where sign-off allows 5% of the period
+(33.3 ps at 666.7 ps). Thirteen link boundary registers sat under one weak
+branch buffer (a BUFx4 slewing 62 ps). Sizing that buffer alone would have
+pulled the west edge's mean arrival more than 10 ps from 1.0's, since the
+grade's whole tree runs a little earlier than 1.0's. So the ECO round also
+mends the tree: every tree buffer that slews over 50 ps at SS takes the
+largest tree buffer (two did), and the root buffer is a BUFx8 for the
+BUFx16f, which delays every register alike by about 4 ps and changes no path
+inside the block and no port budget, both of which count from the mean
+arrival. The worst port register then lies 8.7 ps from the mean, and the
+west and east edges' means 6.2 ps before and 3.3 ps after 1.0's.
+
+Clock tree, DFM and test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is 1.0's stage unchanged: ``core_clk`` from the southwest pin,
+trunks on M6 and M7, clock gates sized before the tree, SRAMs on the register
+tree. Padding, reserved tracks and the DFM report are 1.0's. Scan has 16
+chains stitched by location, 15 on ``core_clk`` and one on ``fab_clk``; their
+lengths come from this layout and the chain table is issued anew.

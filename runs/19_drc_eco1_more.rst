@@ -99,3 +99,15 @@ and added 5 (none with standard cells), 222 added 4 (1 with standard cells):
 under the SRAMs, 17 hold standard cells and 33 none. Still not met: 13 of the
 20 seeds, and no three draws in a row without a new standard-cell window (the
 last three added 2, 0 and 1).
+
+Seeds 223 and 224
+-----------------
+
+Two more draws ran on the same layout beside the speed grade's runs, on the
+same terms: 0 violations each (3,230 and 3,273 s, slower beside sign-off and
+CI runs). 223 added 1 window (none with standard cells), 224 added 3 (2 with
+standard cells): 515 of the 693 windows read over 25 draws. Of the 178 never
+read, 130 lie under the SRAMs, 15 hold standard cells and 33 none. Still not
+met: 15 of the 20 seeds (210 to 224), and no three draws in a row without a
+new standard-cell window (the last three added 1, 0 and 2). No draw ran on
+the ``rxe_32g`` layout this time.

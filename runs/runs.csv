@@ -60,3 +60,15 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19_drc_eco1_more,9f74781,drc,,,,,0,,seeds 221 and 222 on the 1.1 layout: 0 violations each; 511 of 693 windows read over 23 draws; 17 unread windows with standard cells
 22_drc_rxe_32g,9f74781,drc,,,,,0,,drc alone on the rxe_32g layout with seeds 301 to 312: 0 violations each; 383 of 640 windows read with the default draw; 32 unread windows with standard cells
 21_release_1_2,9f74781,ci,,,,,,,clean clone with the 1.2 guards: ci: 14 passed, 0 failed in 31 min 47 s; all three DEF digests OK; each moved pin fails
+23_rxe_1g5_closure,a8ce35f,retime,-49.9,-12184,,,,,1.1 routed layout re-timed at 666.7 ps (SS func) unchanged: 760 failing endpoints; round stage two 588 (-46.4 ps); shift 0
+23_rxe_1g5_closure,c043db0,synth,,,,,,36684,rxe_1g5 first synthesis at 666.7 ps: 94491 cells; start utilisation 60.2% (gate 64%)
+23_rxe_1g5_closure,c043db0,place,-86.2,-28214,,,,,first placement: 869 failing endpoints (ideal clocks); round stage two 615
+23_rxe_1g5_closure,c043db0,final,-2.1,-2,18.9,,0,,first layout: one round-stage-two endpoint 2.1 ps short; insertion 331.9 ps skew 49.3 ps; SLVT 21.9%
+23_rxe_1g5_closure,c043db0,signoff,6.4,0,18.4,,,,--only slack electrical on the first layout: slack PASS 36 of 36
+23_rxe_1g5_closure,037be15,final,-25.1,-875,7.6,,0,,trial: setup margin 10 ps from placement on: another tree (308.5 ps; 34.4 ps); worse
+23_rxe_1g5_closure,037be15,final,1.2,0,17.5,,0,,trial: high repair effort in every stage (7 threads): tree 301.3 ps; port-register arrivals west -15.3 east -11.6 ps: clock check fails
+23_rxe_1g5_closure,037be15,final,-1.5,-2,18.9,,0,,trial: first pass with the ECO at high effort and area_per_period 20: 0.6 ps gained
+23_rxe_1g5_closure,cdfa917,final,6.1,0,14.1,,0,,first pass with the ECO's SLVT swap on paths under 5 ps: 25 cells; own checks pass; equivalence proved
+23_rxe_1g5_closure,e52a374,signoff,11.6,0,,,0,,record run on the swapped layout stopped: clocks FAIL port_skew 34.5 ps (limit 33.3 ps at 666.7 ps) on 12 link boundary registers under a BUFx4 branch; every other finished group passed
+23_rxe_1g5_closure,7f44aff,final,6.1,0,14.7,,0,,ECO round mends the tree (two branch buffers to BUFx12f; root BUFx8) and swaps 22 cells to SLVT: port-register skew 8.7 ps (flow); arrivals -6.2 +3.3 -7.7 ps of 1.0's; skew 54.5 ps
+23_rxe_1g5_closure,af04c1b,ci,,,,,,,clean clone beside sign-off runs and trial layouts: ci: 18 passed, 0 failed in 45 min 40 s; 1.0 1.1 1.2 DEF digests OK with the new flow scripts
