@@ -320,3 +320,42 @@ survivors are 1.1's: 1 and 97); 94,354 cells by sign-off's count; payload
 46.0 mW the limits' stated SRAM power counted a second time (the SRAMs'
 Liberty views give 59.1 mW at 1.5 GHz; integration notes, Power). The plan's
 estimate was 185 to 190 mW with the double count.
+
+CI
+--
+
+CI now runs three lanes side by side: the released levels 1.0 and 1.1 (sign-off
+runs at 7 cores), the derivative (4) and the speed grade (4). The flows keep
+their own thread counts (8, 7 and 8), since a layout repeats exactly only at
+a fixed count. The grade's lane runs its function group with the locked 1.1
+bench and the name patch, its flow at full size through detailed routing
+with the floorplan, DFM and flow-gate checks and its pin order, its early
+sign-off run on the placed design, and its equivalence.
+
+Clean clone of 7f44aff (the layout inputs and CI files of the landing
+commit; later commits touch only documents and run records), empty ``HOME``,
+a read-only copy of the locked limits beside it, the machine otherwise idle:
+"ci: 18 passed, 0 failed" in 36 min 8 s (05:37:21 to 06:13:29), with the
+1.0, 1.1 and 1.2 DEFs equal to their release runs' digests and each
+moved-pin copy failing. That is over the 30 minutes aimed at and the 35
+allowed without a record of where the time goes. The lanes ended after:
+
+==============  ==========  ============================================================
+Lane            Ended       Steps, minutes
+==============  ==========  ============================================================
+released        36.1        function 6.9, unit 2.0, 1.0 flow and checks 6.9, early 7.6,
+                            equivalence 0.7, 1.1 function 9.3, ECO flow 1.7, ECO
+                            equivalence 1.0, digests 0.1
+derivative      24.9        function 13.9, flow 5.4, early 5.1, equivalence 0.6,
+                            digest 0.1
+speed grade     28.8        function 15.0, flow 6.6, early 6.6, equivalence 0.6
+==============  ==========  ============================================================
+
+(minutes from the start, read from the times of each step's last file). The
+released lane carries two function groups, and the second, 1.1's, ran after
+the other lanes had finished their own; moved to the derivative's lane, which
+idles 11 minutes, it would bring CI to about 29 minutes, but both lanes would
+then make the ECO level's patched copies, which one make run must do before
+the lanes start. That change is not made here. An earlier run of af04c1b,
+beside the first sign-off run and trial layouts, took 45 min 40 s; one of
+7f44aff beside the final sign-off run and a DRC draw, 43 min 39 s.

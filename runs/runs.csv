@@ -72,3 +72,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23_rxe_1g5_closure,e52a374,signoff,11.6,0,,,0,,record run on the swapped layout stopped: clocks FAIL port_skew 34.5 ps (limit 33.3 ps at 666.7 ps) on 12 link boundary registers under a BUFx4 branch; every other finished group passed
 23_rxe_1g5_closure,7f44aff,final,6.1,0,14.7,,0,,ECO round mends the tree (two branch buffers to BUFx12f; root BUFx8) and swaps 22 cells to SLVT: port-register skew 8.7 ps (flow); arrivals -6.2 +3.3 -7.7 ps of 1.0's; skew 54.5 ps
 23_rxe_1g5_closure,af04c1b,ci,,,,,,,clean clone beside sign-off runs and trial layouts: ci: 18 passed, 0 failed in 45 min 40 s; 1.0 1.1 1.2 DEF digests OK with the new flow scripts
+23_rxe_1g5_closure,7f44aff,signoff,11.6,0,14.7,,0,19127,SIGNOFF PASS rxe_1g5 29 passed (record): port skew 10.8 ps; IR 0.88%; 66.13 Gb/s; 178.0 mW (132.0 without the SRAMs counted twice); 79 min 57 s at 8 cores
+23_rxe_1g5_closure,7f44aff,ci,,,,,,,clean clone with the machine idle: ci: 18 passed, 0 failed in 36 min 8 s (three lanes; released lane 36.1 min, derivative 24.9, grade 28.8); DEF digests of 1.0 1.1 1.2 OK
