@@ -352,8 +352,8 @@ speed grade     28.8        function 15.0, flow 6.6, early 6.6, equivalence 0.6
 ==============  ==========  ============================================================
 
 (minutes from the start, read from the times of each step's last file). The
-released lane carries two function groups, and the second, 1.1's, ran after
-the other lanes had finished their own; moved to the derivative's lane, which
+released lane carries two function groups, and the second, 1.1's, ran from
+minute 24 to 33, as the other lanes finished; moved to the derivative's lane, which
 idles 11 minutes, it would bring CI to about 29 minutes, but both lanes would
 then make the ECO level's patched copies, which one make run must do before
 the lanes start. That change is not made here. An earlier run of af04c1b,
