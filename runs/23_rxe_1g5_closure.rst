@@ -279,8 +279,8 @@ the clock check reads::
     pin_order: PASS west edge, 274 pins in the order of doc/pin_order.csv
 
 ``make rxe_1g5-equivalence`` proved the final netlist equal to the patched
-RTL (eqcheck: EQUIVALENT, exit 0, with scan held off and the scan outputs
-left out). ``make rxe_1g5-bad-inputs`` (on the build before the clock
+RTL (the checker's verdict EQUIVALENT, exit 0, with scan held off and the
+scan outputs left out). ``make rxe_1g5-bad-inputs`` (on the build before the clock
 mending, with the same scripts) saw every own check fail on its planted bad
 input: a turned macro, a context group moved east, a wire on a reserved
 track, widened pads, a low clock trunk run, a final report with a hold miss

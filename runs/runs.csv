@@ -67,7 +67,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23_rxe_1g5_closure,c043db0,signoff,6.4,0,18.4,,,,--only slack electrical on the first layout: slack PASS 36 of 36
 23_rxe_1g5_closure,037be15,final,-25.1,-875,7.6,,0,,trial: setup margin 10 ps from placement on: another tree (308.5 ps; 34.4 ps); worse
 23_rxe_1g5_closure,037be15,final,1.2,0,17.5,,0,,trial: high repair effort in every stage (7 threads): tree 301.3 ps; port-register arrivals west -15.3 east -11.6 ps: clock check fails
-23_rxe_1g5_closure,037be15,final,-1.5,-2,18.9,,0,,trial: first pass with the ECO at high effort and area_per_period 20: 0.6 ps gained
+23_rxe_1g5_closure,037be15,final,-1.5,-2,18.9,,0,,trial: first pass with the ECO at high repair effort and 20% of area worth a percent of period: 0.6 ps gained
 23_rxe_1g5_closure,cdfa917,final,6.1,0,14.1,,0,,first pass with the ECO's SLVT swap on paths under 5 ps: 25 cells; own checks pass; equivalence proved
 23_rxe_1g5_closure,e52a374,signoff,11.6,0,,,0,,record run on the swapped layout stopped: clocks FAIL port_skew 34.5 ps (limit 33.3 ps at 666.7 ps) on 12 link boundary registers under a BUFx4 branch; every other finished group passed
 23_rxe_1g5_closure,7f44aff,final,6.1,0,14.7,,0,,ECO round mends the tree (two branch buffers to BUFx12f; root BUFx8) and swaps 22 cells to SLVT: port-register skew 8.7 ps (flow); arrivals -6.2 +3.3 -7.7 ps of 1.0's; skew 54.5 ps
