@@ -8,8 +8,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-# a level may set how hard the repairs of this stage work (tools/hooks)
-hook repair_effort
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
