@@ -156,9 +156,11 @@ $(HANDOFF)/$(TOP).lef: $(FINAL)/$(TOP).odb flow/abstract.tcl $(FLOW_COMMON)
 	  > $(@D)/abstract_log.txt 2>&1 || { tail -40 $(@D)/abstract_log.txt; exit 1; }
 	@grep '^abstract:' $(@D)/abstract_log.txt
 
-$(HANDOFF)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb constraints/rxe_%.sdc constraints/rxe_common.sdc flow/port_constraints.tcl $(FLOW_COMMON)
+# the functional mode's constraints are the level's own (FUNC_SDC), the shift mode's rxe's
+$(HANDOFF)/$(TOP)_%.sdc: $(FINAL)/$(TOP).odb $(SDC) flow/port_constraints.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	STAGE_DIR=$(@D) INPUT_DB=$< SDC=constraints/rxe_$*.sdc MODE=$* $(call lay_out,flow/port_constraints.tcl) \
+	STAGE_DIR=$(@D) INPUT_DB=$< SDC=$(if $(filter func,$*),$(FUNC_SDC),constraints/rxe_$*.sdc) MODE=$* \
+	  $(call lay_out,flow/port_constraints.tcl) \
 	  > $(@D)/ports_$*_log.txt 2>&1 || { tail -40 $(@D)/ports_$*_log.txt; exit 1; }
 	@grep '^ports:' $(@D)/ports_$*_log.txt
 
@@ -200,6 +202,81 @@ doc/model_compare.rst: $(addprefix $(HANDOFF)/$(TOP),.v _SS.lib _FF.lib _SS.spef
 	$(PYTHON) scripts/model_compare.py --handoff $(HANDOFF) --corners SS FF --out $(BUILD)/compare/ports.csv \
 	  --summary $@ --work $(BUILD)/compare/work > $(BUILD)/compare/summary.txt || { cat $(BUILD)/compare/summary.txt; exit 1; }
 	@cat $(BUILD)/compare/summary.txt
+
+# $(call level_generated,VAR,TOP,SUFFIX,EXTRA) gives a level that the flow's own rules lay out (its build folder in
+# $(VAR), its views in $(VAR_HANDOFF) by the rule TOP-handoff) its committed generated files: the DFM report
+# (runs/dfm_SUFFIX.txt), every signal pin's place (doc/pins_SUFFIX.csv), the models against flat timing in both modes
+# with each port figure more than 10 ps apart listed, the bound of the 1.0 comparison (doc/model_compare_SUFFIX.rst),
+# and EXTRA, whose rebuilt copies the level's own rules write under $(VAR_GEN). Each is rebuilt under $(VAR_GEN);
+# TOP-generated compares the rebuilt copies with the committed ones (make signoff runs it), TOP-generated-update
+# copies them in, and TOP-generated-bad passes only if the comparison fails on a committed DFM report with one figure
+# changed.
+define level_generated
+$(1)_GEN := $$($(1))/generated
+$(1)_GENERATED := runs/dfm_$(3).txt doc/pins_$(3).csv doc/model_compare_$(3).rst $(4)
+$(1)_COMMITTED ?= .
+
+$$($(1)_GEN)/model_compare_$(3).rst: $$(addprefix $$($(1)_HANDOFF)/$(2),.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib \
+  _SS.spef _FF.spef) scripts/model_compare.py
+	@mkdir -p $$($(1))/compare $$(@D)
+	$$(PYTHON) scripts/model_compare.py --handoff $$($(1)_HANDOFF) --top $(2) --corners SS FF --modes func shift --bound 10 \
+	  --out $$($(1))/compare/ports.csv --summary $$@ --work $$($(1))/compare/work > $$($(1))/compare/summary.txt \
+	  || { cat $$($(1))/compare/summary.txt; exit 1; }
+	@cat $$($(1))/compare/summary.txt
+
+.PHONY: $(2)-generated-build $(2)-generated $(2)-generated-update $(2)-generated-bad
+$(2)-generated-build: $(2)-handoff
+	+$$(MAKE) --no-print-directory $$($(1)_GEN)/model_compare_$(3).rst $$(addprefix $$($(1)_GEN)/,$$(notdir $(4)))
+	cp $$($(1)_HANDOFF)/$(2)_dfm.txt $$($(1)_GEN)/dfm_$(3).txt
+	$$(PYTHON) scripts/pin_order.py --all $$($(1)_HANDOFF)/$(2).def > $$($(1)_GEN)/pins_$(3).csv
+
+$(2)-generated: $(2)-generated-build
+	@failed=0; for file in $$($(1)_GENERATED); do \
+	  if cmp -s $$($(1)_GEN)/$$$$(basename $$$$file) $$($(1)_COMMITTED)/$$$$file; then echo "generated: PASS $$$$file equals its rebuilt copy"; \
+	  else echo "generated: FAIL $$($(1)_COMMITTED)/$$$$file differs from its rebuilt copy $$($(1)_GEN)/$$$$(basename $$$$file)"; failed=1; fi; \
+	done; exit $$$$failed
+
+$(2)-generated-update: $(2)-generated-build
+	for file in $$($(1)_GENERATED); do cp $$($(1)_GEN)/$$$$(basename $$$$file) $$$$file; done
+
+$(2)-generated-bad: $(2)-generated-build
+	rm -rf $$($(1)_GEN)/planted
+	for file in $$($(1)_GENERATED); do mkdir -p $$($(1)_GEN)/planted/$$$$(dirname $$$$file); cp $$$$file $$($(1)_GEN)/planted/$$$$file; done
+	sed -i '0,/ [0-9][0-9]* /s// 999999 /' $$($(1)_GEN)/planted/runs/dfm_$(3).txt
+	! cmp -s runs/dfm_$(3).txt $$($(1)_GEN)/planted/runs/dfm_$(3).txt
+	! $$(MAKE) --no-print-directory $(2)-generated $(1)_COMMITTED=$$($(1)_GEN)/planted > $$($(1)_GEN)/planted/compare.txt 2>&1
+	grep -q '^generated: FAIL .*runs/dfm_$(3).txt differs' $$($(1)_GEN)/planted/compare.txt
+	@echo "$(2)-generated-bad: pass, the comparison failed on a changed DFM report"
+endef
+
+# $(call level_release,VAR,TOP) guards a released level that the flow's own rules lay out: TOP-release-digest
+# compares the rebuilt final DEF with the release run's digest in release/def_digests.txt, TOP-release-digest-bad
+# passes only if that comparison fails on the DEF with one pin moved by a track, and TOP-release-lef writes the LEF as
+# the chip places it, for sign-off's rebuilt check. The LEF writer's header line names the tool and is left out of
+# both copies of the LEF.
+define level_release
+$(1)_RELEASE_LEF := $$($(1))/release/$(2).lef
+
+.PHONY: $(2)-release-lef $(2)-release-digest $(2)-release-digest-bad
+$(2)-release-lef: $(2)-handoff
+	@mkdir -p $$(dir $$($(1)_RELEASE_LEF))
+	grep -v '^# generated-by:' $$($(1)_HANDOFF)/$(2).lef > $$($(1)_RELEASE_LEF)
+
+$(2)-release-digest: $(2)-gds
+	@mkdir -p $$($(1))/release
+	grep ' $$($(1))/final/$(2).def$$$$' release/def_digests.txt > $$($(1))/release/digest.txt
+	sha256sum --strict -c $$($(1))/release/digest.txt
+
+$(2)-release-digest-bad: $(2)-gds
+	@mkdir -p $$($(1))/release
+	$$(PYTHON) tests/handoff/move_def_pin.py $$($(1))/final/$(2).def $$($(1))/release/moved.def
+	grep ' $$($(1))/final/$(2).def$$$$' release/def_digests.txt | sed 's#  $$($(1))/final/$(2).def$$$$#  $$($(1))/release/moved.def#' \
+	  > $$($(1))/release/moved_digest.txt
+	grep -q 'moved.def$$$$' $$($(1))/release/moved_digest.txt
+	! sha256sum --strict -c $$($(1))/release/moved_digest.txt > $$($(1))/release/moved_check.txt 2>&1
+	grep -q 'moved.def: FAILED' $$($(1))/release/moved_check.txt
+	@echo "$(2)-release-digest-bad: the comparison failed on the moved pin"
+endef
 
 # the key and block distribution of the routed layout: places, distances and slack at SS and FF
 distribution: $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef scripts/distribution.py scripts/distribution_slack.tcl \

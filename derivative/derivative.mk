@@ -79,46 +79,8 @@ rxe_32g-ci-checks: $(D32)/source.done
 	+$(D32_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow
 	+$(MAKE) --no-print-directory rxe_32g-pin-order
 
-# Generated files of the derivative that are committed: its DFM report, every signal pin's place, and its models
-# against flat timing in both modes with each port figure more than 10 ps apart listed (the bound of the 1.0
-# comparison). Each is rebuilt under $(D32_GEN); rxe_32g-generated compares the rebuilt copies with the committed ones
-# (make signoff runs it), and rxe_32g-generated-update copies them in.
-D32_GEN := $(D32)/generated
-D32_GENERATED := runs/dfm_32g.txt doc/pins_32g.csv doc/model_compare_32g.rst
-D32_COMMITTED ?= .
-
-$(D32_GEN)/model_compare_32g.rst: $(addprefix $(D32_HANDOFF)/rxe_32g,.v _SS.lib _FF.lib _shift_SS.lib _shift_FF.lib _SS.spef \
-  _FF.spef) scripts/model_compare.py
-	@mkdir -p $(D32)/compare $(@D)
-	$(PYTHON) scripts/model_compare.py --handoff $(D32_HANDOFF) --top rxe_32g --corners SS FF --modes func shift --bound 10 \
-	  --out $(D32)/compare/ports.csv --summary $@ --work $(D32)/compare/work > $(D32)/compare/summary.txt \
-	  || { cat $(D32)/compare/summary.txt; exit 1; }
-	@cat $(D32)/compare/summary.txt
-
-.PHONY: rxe_32g-generated-build rxe_32g-generated rxe_32g-generated-update rxe_32g-generated-bad
-rxe_32g-generated-build: rxe_32g-handoff
-	+$(MAKE) --no-print-directory $(D32_GEN)/model_compare_32g.rst
-	cp $(D32_HANDOFF)/rxe_32g_dfm.txt $(D32_GEN)/dfm_32g.txt
-	$(PYTHON) scripts/pin_order.py --all $(D32_HANDOFF)/rxe_32g.def > $(D32_GEN)/pins_32g.csv
-
-rxe_32g-generated: rxe_32g-generated-build
-	@failed=0; for file in $(D32_GENERATED); do \
-	  if cmp -s $(D32_GEN)/$$(basename $$file) $(D32_COMMITTED)/$$file; then echo "generated: PASS $$file equals its rebuilt copy"; \
-	  else echo "generated: FAIL $(D32_COMMITTED)/$$file differs from its rebuilt copy $(D32_GEN)/$$(basename $$file)"; failed=1; fi; \
-	done; exit $$failed
-
-rxe_32g-generated-update: rxe_32g-generated-build
-	for file in $(D32_GENERATED); do cp $(D32_GEN)/$$(basename $$file) $$file; done
-
-# A committed DFM report with one figure changed must fail the comparison.
-rxe_32g-generated-bad: rxe_32g-generated-build
-	rm -rf $(D32_GEN)/planted
-	for file in $(D32_GENERATED); do mkdir -p $(D32_GEN)/planted/$$(dirname $$file); cp $$file $(D32_GEN)/planted/$$file; done
-	sed -i '0,/ [0-9][0-9]* /s// 999999 /' $(D32_GEN)/planted/runs/dfm_32g.txt
-	! cmp -s runs/dfm_32g.txt $(D32_GEN)/planted/runs/dfm_32g.txt
-	! $(MAKE) --no-print-directory rxe_32g-generated D32_COMMITTED=$(D32_GEN)/planted > $(D32_GEN)/planted/compare.txt 2>&1
-	grep -q '^generated: FAIL .*runs/dfm_32g.txt differs' $(D32_GEN)/planted/compare.txt
-	@echo "rxe_32g-generated-bad: pass, the comparison failed on a changed DFM report"
+# Generated files of the derivative that are committed, as level_generated gives them
+$(eval $(call level_generated,D32,rxe_32g,32g,))
 
 # The link edge and the DMA and status edge keep rxe's pin order, and a copy with two pins swapped must fail.
 .PHONY: rxe_32g-pin-order rxe_32g-pin-order-bad
@@ -135,26 +97,5 @@ rxe_32g-pin-order-bad: $(D32)/source.done
 	grep -q '^pin_order: FAIL west edge' $(D32)/final/swapped_order.txt
 	@echo "rxe_32g-pin-order-bad: pass, the check failed on two swapped pins"
 
-# Release 1.2 as released: the rebuilt final DEF against the release run's digest, and the LEF as the chip places it
-# (compared by sign-off's rebuilt check). The LEF writer's header line names the tool and is left out of both copies.
-D32_RELEASE_LEF := $(D32)/release/rxe_32g.lef
-
-.PHONY: rxe_32g-release-lef rxe_32g-release-digest rxe_32g-release-digest-bad
-rxe_32g-release-lef: rxe_32g-handoff
-	@mkdir -p $(dir $(D32_RELEASE_LEF))
-	grep -v '^# generated-by:' $(D32_HANDOFF)/rxe_32g.lef > $(D32_RELEASE_LEF)
-
-rxe_32g-release-digest: rxe_32g-gds
-	grep ' $(D32)/final/rxe_32g.def$$' release/def_digests.txt > $(D32)/release_digest.txt
-	sha256sum --strict -c $(D32)/release_digest.txt
-
-# The rxe_32g DEF with one pin moved by a track must fail the comparison.
-rxe_32g-release-digest-bad: rxe_32g-gds
-	@mkdir -p $(D32)/release
-	$(PYTHON) tests/handoff/move_def_pin.py $(D32)/final/rxe_32g.def $(D32)/release/moved.def
-	grep ' $(D32)/final/rxe_32g.def$$' release/def_digests.txt | sed 's#  $(D32)/final/rxe_32g.def$$#  $(D32)/release/moved.def#' \
-	  > $(D32)/release/moved_digest.txt
-	grep -q 'moved.def$$' $(D32)/release/moved_digest.txt
-	! sha256sum --strict -c $(D32)/release/moved_digest.txt > $(D32)/release/moved_check.txt 2>&1
-	grep -q 'moved.def: FAILED' $(D32)/release/moved_check.txt
-	@echo "rxe_32g-release-digest-bad: the comparison failed on the moved pin"
+# Release 1.2 as released, as level_release gives it
+$(eval $(call level_release,D32,rxe_32g))

@@ -91,6 +91,32 @@ $(G15)/checks/top.svh:
 	@mkdir -p $(@D)
 	echo '`define RXE_TOP rxe_1g5' > $@
 
+# views for the chip, as for rxe, each named rxe_1g5, with the tables of the chains, which are stitched anew: one
+# line a chain, and one line a flop in shift order from scan_in
+G15_HANDOFF := $(G15)/handoff
+G15_VIEWS := $(addprefix $(G15_HANDOFF)/rxe_1g5,.odb .gds .def .v .lef $(foreach mode,$(MODES),_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef _shift_$(corner).lib)) $(G15_HANDOFF)/rxe_1g5_dfm.txt
+G15_CHAINS := $(G15_HANDOFF)/rxe_1g5_scan_chains.csv
+
+.PHONY: rxe_1g5-handoff
+rxe_1g5-handoff: $(G15)/source.done
+	+$(G15_MAKE) $(G15_VIEWS)
+	+$(MAKE) --no-print-directory $(G15_CHAINS)
+
+$(G15_CHAINS): $(G15)/final/rxe_1g5.odb scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_chains.py $(G15)/final/rxe_1g5.v --models $(KIT_MODEL_FILES) $(SRAM_MODELS) \
+	  --record $(G15)/place/log.txt --table $@ $(G15_HANDOFF)/rxe_1g5_scan_flops.csv > $(G15_HANDOFF)/scan_chains.txt \
+	  || { cat $(G15_HANDOFF)/scan_chains.txt; exit 1; }
+	@tail -1 $(G15_HANDOFF)/scan_chains.txt
+
+# Generated files of the grade that are committed, as level_generated gives them, and the chain table
+$(eval $(call level_generated,G15,rxe_1g5,1g5,doc/scan_chains_1g5.csv))
+
+$(G15_GEN)/scan_chains_1g5.csv: $(G15_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # the project's own checks on the grade's layout, and each one's planted bad input
 .PHONY: rxe_1g5-checks rxe_1g5-bad-inputs rxe_1g5-ci-checks
 rxe_1g5-checks: $(G15)/source.done $(G15)/checks/top.svh
@@ -100,7 +126,7 @@ rxe_1g5-checks: $(G15)/source.done $(G15)/checks/top.svh
 rxe_1g5-bad-inputs: $(G15)/source.done $(G15)/checks/top.svh
 	+$(G15_MAKE) $(G15_CHECK_VARS) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad \
 	  check-dfm-trunk-bad check-flow-bad checks-bad check-clock-arrival-bad
-	+$(MAKE) --no-print-directory rxe_1g5-lef-bad rxe_1g5-arrivals-bad
+	+$(MAKE) --no-print-directory rxe_1g5-lef-bad rxe_1g5-arrivals-bad rxe_1g5-generated-bad
 
 # the checks that CI runs on the grade's layout
 rxe_1g5-ci-checks: $(G15)/source.done
@@ -108,9 +134,7 @@ rxe_1g5-ci-checks: $(G15)/source.done
 	+$(MAKE) --no-print-directory rxe_1g5-pin-order
 
 # The grade's abstract against the released 1.0 LEF: outline and every pin equal, the macro's name apart. The
-# obstructions follow the grade's own wires and are not compared; the reserved tracks that the chip routes on are
-# the DFM report's.
-G15_HANDOFF := $(G15)/handoff
+# obstructions follow the grade's own wires and are not compared here; lef-tracks holds them off the reserved tracks.
 
 .PHONY: rxe_1g5-lef rxe_1g5-lef-bad rxe_1g5-pin-order
 rxe_1g5-lef: $(G15)/source.done
@@ -167,3 +191,6 @@ rxe_1g5-retime: eco1-handoff
 	  || { tail -5 $(G15_RETIME)/$$mode.log; exit 1; }; grep '^retime_paths:' $(G15_RETIME)/$$mode.log; \
 	  $(PYTHON) scripts/retime_groups.py --rst $(G15_RETIME)/$$mode.csv > $(G15_RETIME)/$${mode}_groups.txt || exit 1; done
 	@cat $(G15_RETIME)/func_groups.txt
+
+# Release 1.3 as released, as level_release gives it
+$(eval $(call level_release,G15,rxe_1g5))
