@@ -49,11 +49,11 @@ eco: $(ECO)/$(TOP).odb
 final: $(FINAL)/$(TOP).odb
 gds: $(FINAL)/$(TOP).gds
 
-# $(call digest,FILES,WORDS) writes the target only when the files' content or the words change
+# $(call digest,FILES,WORDS) writes the target only when the files' content or the words change. The new sum goes to a
+# file of the shell's own, so that two makes reading one up-to-date build side by side leave it as it is.
 define digest
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # $(call run_stage,SCRIPT) runs a layout script with its folder and input in the environment
@@ -377,4 +377,5 @@ include eco/eco1.mk
 include derivative/derivative.mk
 include speedgrade/grade.mk
 include ci.mk
+include signoff.mk
 include scripts/checks.mk

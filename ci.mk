@@ -1,23 +1,25 @@
 # Checks of every landing, in three lanes side by side. The first builds the released levels 1.0 and 1.1: sign-off's
 # function group of rxe, the unit testbenches, the 1.0 flow at full size through routing with its own checks,
 # sign-off's early run on the placed design, the equivalence of the last netlist with the RTL, the same for the ECO
-# level from its stage on the 1.0 database, and both final DEFs against the release runs' digests. The second does
-# the same for the derivative rxe_32g through detailed routing. The third does the same for the speed grade rxe_1g5:
-# its function group with the locked bench and the grade's name patch, its flow at full size through detailed
-# routing with the gate, its early run and its equivalence.
+# level from its stage on the 1.0 database (but its function group), and both final DEFs against the release runs'
+# digests. The second runs the ECO level's function group with the locked 1.1 bench, then does the same as the first
+# for the derivative rxe_32g through detailed routing. The third does the same for the speed grade rxe_1g5: its
+# function group with the locked bench and the grade's name patch, its flow at full size through detailed routing
+# with the gate, its early run and its equivalence. The ECO level's patched copies are made once before the lanes,
+# since two lanes read them.
 
 CI_OUT = $(BUILD)/ci
 CI_CORES ?= 7
 CI_DERIVATIVE_CORES ?= 4
 CI_GRADE_CORES ?= 4
-CI_RELEASED := ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-function ci-eco1-flow ci-eco1-equivalence \
-  ci-digests
-CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
+CI_RELEASED := ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-flow ci-eco1-equivalence ci-digests
+CI_DERIVATIVE := ci-eco1-function ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
 CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence
 
 .PHONY: ci ci-released ci-derivative ci-grade $(CI_RELEASED) $(CI_DERIVATIVE) $(CI_GRADE)
 
 ci:
+	$(MAKE) eco1-source
 	$(MAKE) -j 3 --output-sync=recurse ci-released ci-derivative ci-grade
 	@echo "ci: $(words $(CI_RELEASED) $(CI_DERIVATIVE) $(CI_GRADE)) passed, 0 failed"
 
@@ -47,8 +49,9 @@ ci-equivalence: ci-flow
 	$(MAKE) equivalence
 
 ci-eco1-function:
-	$(MAKE) eco1-source eco1-unit
-	$(SIGNOFF) run signoff/rxe_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/eco1-function
+	$(MAKE) eco1-unit
+	$(SIGNOFF) run signoff/rxe_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_DERIVATIVE_CORES) \
+	  --out $(CI_OUT)/eco1-function
 
 ci-eco1-flow: ci-flow
 	$(MAKE) eco1-gds
@@ -119,29 +122,6 @@ $(RELEASE_LEF): $(HANDOFF)/rxe.lef
 	@mkdir -p $(@D)
 	grep -v '^# generated-by:' $< > $@
 
-# The whole sign-off of the four levels: every result rebuilt to GDS and the hand-off views, the sign-off command's
-# run, and the project's own checks of each routed layout, 1.0 first (its clock check writes the port-register
-# arrivals that the speed grade is held to), then the ECO on its database, then the derivative, whose committed
-# generated files are compared with their rebuilt copies, and last the speed grade, with 1.0's arrivals compared
-# with the committed copy.
-SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?=
-
-.PHONY: signoff
-signoff: gds handoff $(RELEASE_LEF)
-	$(SIGNOFF) run signoff/rxe.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) check-floorplan check-dfm check-flow checks CLOCK_ARRIVAL_OUT=build/rxe/checks/clock/arrivals.csv
-	$(MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
-	$(SIGNOFF) run signoff/rxe_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
-	$(MAKE) rxe_32g-gds rxe_32g-handoff rxe_32g-release-lef
-	$(SIGNOFF) run signoff/rxe_32g.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) rxe_32g-checks
-	$(MAKE) rxe_32g-generated
-	$(MAKE) rxe_1g5-gds rxe_1g5-frozen-start
-	$(SIGNOFF) run signoff/rxe_1g5.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-	$(MAKE) rxe_1g5-checks rxe_1g5-arrivals
-
 # Unit testbenches, each built with Verilator and run once; each must end in BENCH PASS.
 UNIT_OUT = $(BUILD)/unit
 UNIT_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN)"))["files"] if not f.endswith("/rxe.sv")))')
@@ -160,10 +140,3 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@grep -q '^BENCH PASS' $(UNIT_OUT)/$*/run.log && ! grep -q 'BENCH FAIL' $(UNIT_OUT)/$*/run.log \
 	  || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
 	@echo "unit: $* passed"
-
-# Release: the whole sign-off with the release bars (nothing may be open), the project's own checks, and each own
-# check seen failing on its planted bad input, all on the same build.
-.PHONY: release
-release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release
-	$(MAKE) bad-inputs eco1-bad-inputs rxe_32g-bad-inputs rxe_1g5-bad-inputs

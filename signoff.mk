@@ -1,0 +1,80 @@
+# The whole sign-off of the four levels, in four lanes side by side, each with SIGNOFF_CORES for its sign-off run and
+# one make job at a time inside it: every result rebuilt to GDS and the hand-off views, the sign-off command's run,
+# and the project's own checks of each routed layout (and with SIGNOFF_BAD = 1 each own check on its planted bad
+# input). 1.0 is laid out first, since the ECO level starts from its database and the speed grade's frozen check reads
+# it; the derivative's and the grade's layouts start beside it. The derivative's and the grade's committed generated
+# files are compared with their rebuilt copies. The grade's check of 1.0's port-register arrivals against the
+# committed copy waits for 1.0's clock check, which writes them; last, every hand-off LEF is held off the reserved
+# tracks.
+SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_BAD ?=
+SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+LANE_MAKE = $(MAKE) --no-print-directory -j 1
+
+.PHONY: signoff signoff-lanes signoff-rxe-layout signoff-rxe signoff-eco1 signoff-32g signoff-1g5-layout signoff-1g5 \
+  signoff-1g5-arrivals
+signoff:
+	$(MAKE) --no-print-directory -j 4 signoff-lanes
+
+signoff-lanes: signoff-rxe signoff-eco1 signoff-32g signoff-1g5-arrivals
+	$(LANE_MAKE) lef-tracks
+
+signoff-rxe-layout:
+	$(LANE_MAKE) gds handoff $(RELEASE_LEF)
+
+signoff-rxe: signoff-rxe-layout
+	$(SIGNOFF_RUN) signoff/rxe.toml
+	$(LANE_MAKE) check-floorplan check-dfm check-flow checks CLOCK_ARRIVAL_OUT=build/rxe/checks/clock/arrivals.csv
+	$(if $(SIGNOFF_BAD),$(LANE_MAKE) bad-inputs)
+
+signoff-eco1: signoff-rxe-layout
+	$(LANE_MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
+	$(SIGNOFF_RUN) signoff/rxe_eco1.toml
+	$(LANE_MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
+	$(if $(SIGNOFF_BAD),$(LANE_MAKE) eco1-bad-inputs)
+
+signoff-32g:
+	$(LANE_MAKE) rxe_32g-gds rxe_32g-handoff rxe_32g-release-lef
+	$(SIGNOFF_RUN) signoff/rxe_32g.toml
+	$(LANE_MAKE) rxe_32g-checks rxe_32g-generated
+	$(if $(SIGNOFF_BAD),$(LANE_MAKE) rxe_32g-bad-inputs)
+
+signoff-1g5-layout:
+	$(LANE_MAKE) rxe_1g5-gds rxe_1g5-handoff rxe_1g5-release-lef
+
+signoff-1g5: signoff-1g5-layout signoff-rxe-layout
+	$(LANE_MAKE) rxe_1g5-frozen-start
+	$(SIGNOFF_RUN) signoff/rxe_1g5.toml
+	$(LANE_MAKE) rxe_1g5-checks rxe_1g5-generated
+	$(if $(SIGNOFF_BAD),$(LANE_MAKE) rxe_1g5-bad-inputs)
+
+signoff-1g5-arrivals: signoff-rxe signoff-1g5
+	$(LANE_MAKE) rxe_1g5-arrivals $(if $(SIGNOFF_BAD),rxe_1g5-arrivals-bad)
+
+# The hand-off LEF of every level keeps the reserved M6 and M7 tracks free for the chip's other port: no obstruction
+# or pin shape covers one or comes within the layer's spacing of the wire on it. The released LEFs are the committed
+# copies (1.1's equals 1.0's, as eco1-compare shows), and the grade's is its hand-off view.
+LEF_TRACKS := release/rxe_1.0.lef release/rxe_32g_1.2.lef $(G15)/handoff/rxe_1g5.lef
+
+.PHONY: lef-tracks lef-tracks-bad
+lef-tracks:
+	@failed=0; for lef in $(LEF_TRACKS); do $(PYTHON) scripts/lef_tracks.py --settings flow/settings.tcl $$lef || failed=1; done; \
+	  exit $$failed
+
+# An M6 obstruction laid over a reserved track in a copy of the 1.0 LEF must fail the check.
+lef-tracks-bad:
+	@mkdir -p $(BUILD)/release
+	awk '{ print } /^  OBS/ { obs = 1 } obs && /^    LAYER M6 ;/ && !done { print "     RECT  10.000 100.000 20.000 100.200 ;"; done = 1 }' \
+	  release/rxe_1.0.lef > $(BUILD)/release/track_obstructed.lef
+	! $(PYTHON) scripts/lef_tracks.py --settings flow/settings.tcl $(BUILD)/release/track_obstructed.lef \
+	  > $(BUILD)/release/track_obstructed.txt
+	grep -q '^lef_tracks: FAIL rxe M6: 807 reserved tracks, 807 shapes, 1 tracks covered' $(BUILD)/release/track_obstructed.txt
+	@echo "lef-tracks-bad: pass, the check failed on the obstruction over a reserved track"
+
+# Release: the whole sign-off with the release bars (nothing may be open), the project's own checks, and each own
+# check seen failing on its planted bad input, all on the same build.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_BAD=1
+	$(LANE_MAKE) lef-tracks-bad
