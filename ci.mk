@@ -1,36 +1,46 @@
-# Checks of every landing, in three lanes side by side. The first builds the released levels 1.0 and 1.1: sign-off's
-# function group of rxe, the unit testbenches, the 1.0 flow at full size through routing with its own checks,
-# sign-off's early run on the placed design, the equivalence of the last netlist with the RTL, the same for the ECO
-# level from its stage on the 1.0 database (but its function group), and both final DEFs against the release runs'
-# digests. The second runs the ECO level's function group with the locked 1.1 bench, then does the same as the first
-# for the derivative rxe_32g through detailed routing. The third does the same for the speed grade rxe_1g5: its
-# function group with the locked bench and the grade's name patch, its flow at full size through detailed routing
-# with the gate, its early run and its equivalence. The ECO level's patched copies are made once before the lanes,
-# since two lanes read them.
+# Checks of every landing, in four lanes side by side, each running two steps at a time where its steps allow. The
+# first builds the released level 1.0 and the ECO level 1.1 on its database: sign-off's function group of rxe, the
+# 1.0 flow at full size through routing with its own checks, then beside each other sign-off's early run on the placed
+# design and the equivalence of the last netlist with the RTL, the ECO stage with its gate and equivalence, and both
+# final DEFs against the release runs' digests. The second runs the unit testbenches and the ECO level's function
+# group with the locked 1.1 bench. The third does the same as the first for the derivative rxe_32g and the fourth for
+# the speed grade rxe_1g5, each through detailed routing with its gate: function group, flow, early run, equivalence.
+# The ECO level's patched copies are made once before the lanes, since two lanes read them.
 
 CI_OUT = $(BUILD)/ci
-CI_CORES ?= 7
+CI_CORES ?= 5
+CI_ECO1_CORES ?= 3
 CI_DERIVATIVE_CORES ?= 4
 CI_GRADE_CORES ?= 4
-CI_RELEASED := ci-function ci-unit ci-flow ci-early ci-equivalence ci-eco1-flow ci-eco1-equivalence ci-digests
-CI_DERIVATIVE := ci-eco1-function ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
+CI_RELEASED := ci-function ci-flow ci-early ci-equivalence ci-eco1-flow ci-eco1-equivalence ci-digests
+CI_ECO1 := ci-unit ci-eco1-function
+CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
 CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence
+CI_LANES := ci-released ci-eco1 ci-derivative ci-grade
 
-.PHONY: ci ci-released ci-derivative ci-grade $(CI_RELEASED) $(CI_DERIVATIVE) $(CI_GRADE)
+.PHONY: ci $(CI_LANES) $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE)
 
 ci:
 	$(MAKE) eco1-source
-	$(MAKE) -j 3 --output-sync=recurse ci-released ci-derivative ci-grade
-	@echo "ci: $(words $(CI_RELEASED) $(CI_DERIVATIVE) $(CI_GRADE)) passed, 0 failed"
+	$(MAKE) -j 4 --output-sync=recurse $(CI_LANES)
+	@echo "ci: $(words $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE)) passed, 0 failed"
 
+# Each lane runs its function group and then its flow; the steps after the flow run two at a time, with the flow
+# held as done (-o) so that the second make does not run it again.
 ci-released:
-	$(MAKE) -j 1 $(CI_RELEASED)
+	$(MAKE) -j 1 ci-function ci-flow
+	$(MAKE) -j 2 --output-sync=recurse -o ci-flow $(filter-out ci-function ci-flow,$(CI_RELEASED))
+
+ci-eco1:
+	$(MAKE) -j 1 $(CI_ECO1)
 
 ci-derivative:
-	$(MAKE) -j 1 $(CI_DERIVATIVE)
+	$(MAKE) -j 1 ci-32g-function ci-32g-flow
+	$(MAKE) -j 2 --output-sync=recurse -o ci-32g-flow $(filter-out ci-32g-function ci-32g-flow,$(CI_DERIVATIVE))
 
 ci-grade:
-	$(MAKE) -j 1 $(CI_GRADE)
+	$(MAKE) -j 1 ci-1g5-function ci-1g5-flow
+	$(MAKE) -j 2 --output-sync=recurse -o ci-1g5-flow $(filter-out ci-1g5-function ci-1g5-flow,$(CI_GRADE))
 
 ci-function:
 	$(SIGNOFF) run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/function
@@ -50,7 +60,7 @@ ci-equivalence: ci-flow
 
 ci-eco1-function:
 	$(MAKE) eco1-unit
-	$(SIGNOFF) run signoff/rxe_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_DERIVATIVE_CORES) \
+	$(SIGNOFF) run signoff/rxe_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_ECO1_CORES) \
 	  --out $(CI_OUT)/eco1-function
 
 ci-eco1-flow: ci-flow
