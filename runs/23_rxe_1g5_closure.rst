@@ -182,6 +182,14 @@ the west edge and 11.6 ps early on the east edge (north 6.9 ps), over the
 -9.2, -1.2 and -7.7 ps. The ECO trials keep the first pass's placement, tree and
 wires: high effort there gained 0.6 ps, the SLVT swap 8.2 ps.
 
+The trials of high effort set it through a hook of the layout stages (commit
+4644353, in ``tools/hooks``), which no level set after them. The hook and its
+calls were removed later, since flow code that no build runs does not ship;
+the trials repeat from that commit. After the removal the four levels were
+laid out again in the working tree, and their final DEFs came out as before
+(1.0, 1.1 and 1.2 equal to ``release/def_digests.txt``, the grade equal to
+this record's build, ``814fdddc95af...``).
+
 Closure: the SLVT swap on the routed database
 ----------------------------------------------
 
