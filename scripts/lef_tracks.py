@@ -103,7 +103,7 @@ def main():
         detail = ", ".join(f"{count} {kind} shapes" for kind, count in sorted(owners.items())) or "none near a track"
         print(f"lef_tracks: {verdict} {name} {layer}: {len(tracks)} reserved tracks, {len(mine)} shapes, "
               f"{len(covered)} tracks covered and {len(near)} more within {spacing:g} um of a shape ({detail}); "
-              f"nearest shape {nearest:.3f} um from a track's wire")
+              f"nearest shape {nearest:.3f} um from a track's wire, in {arguments.lef}")
     return 1 if failed else 0
 
 
