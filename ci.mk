@@ -4,7 +4,8 @@
 # design and the equivalence of the last netlist with the RTL, the ECO stage with its gate and equivalence, and both
 # final DEFs against the release runs' digests. The second runs the unit testbenches and the ECO level's function
 # group with the locked 1.1 bench. The third does the same as the first for the derivative rxe_32g and the fourth for
-# the speed grade rxe_1g5, each through detailed routing with its gate: function group, flow, early run, equivalence.
+# the speed grade rxe_1g5, each through detailed routing with its gate: function group, flow, early run, equivalence
+# and the release digest.
 # The ECO level's patched copies are made once before the lanes, since two lanes read them.
 
 CI_OUT = $(BUILD)/ci
@@ -15,7 +16,7 @@ CI_GRADE_CORES ?= 4
 CI_RELEASED := ci-function ci-flow ci-early ci-equivalence ci-eco1-flow ci-eco1-equivalence ci-digests
 CI_ECO1 := ci-unit ci-eco1-function
 CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
-CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence
+CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence ci-1g5-digest
 CI_LANES := ci-released ci-eco1 ci-derivative ci-grade
 
 .PHONY: ci $(CI_LANES) $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE)
@@ -106,15 +107,19 @@ ci-1g5-early: ci-1g5-flow
 ci-1g5-equivalence: ci-1g5-flow
 	$(MAKE) rxe_1g5-equivalence
 
+ci-1g5-digest: ci-1g5-flow
+	$(MAKE) rxe_1g5-release-digest rxe_1g5-release-digest-bad
+
 # Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
 # the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF. The
-# rxe_32g digest (release 1.2) is compared in the derivative's lane (rxe_32g-release-digest).
+# rxe_32g digest (release 1.2) is compared in the derivative's lane and the rxe_1g5 digest (release 1.3) in the
+# grade's (LEVEL-release-digest).
 RELEASE_LEF := $(BUILD)/release/rxe.lef
 
 .PHONY: release-digests release-digests-bad
 release-digests: $(FINAL)/rxe.odb $(ECO1_FINAL)/rxe.odb
 	@mkdir -p $(BUILD)/release
-	grep -v ' build/rxe_32g/' release/def_digests.txt > $(BUILD)/release/digests.txt
+	grep -E ' build/rxe(_eco1)?/final/rxe.def$$' release/def_digests.txt > $(BUILD)/release/digests.txt
 	test $$(wc -l < $(BUILD)/release/digests.txt) -eq 2
 	sha256sum --strict -c $(BUILD)/release/digests.txt
 
@@ -122,7 +127,7 @@ release-digests: $(FINAL)/rxe.odb $(ECO1_FINAL)/rxe.odb
 release-digests-bad: $(FINAL)/rxe.odb
 	@mkdir -p $(BUILD)/release
 	$(PYTHON) tests/handoff/move_def_pin.py $(FINAL)/rxe.def $(BUILD)/release/moved.def
-	grep -v ' build/rxe_32g/' release/def_digests.txt \
+	grep -E ' build/rxe(_eco1)?/final/rxe.def$$' release/def_digests.txt \
 	  | sed 's#  build/rxe/final/rxe.def$$#  $(BUILD)/release/moved.def#' > $(BUILD)/release/moved_digests.txt
 	! sha256sum --strict -c $(BUILD)/release/moved_digests.txt > $(BUILD)/release/moved_check.txt 2>&1
 	grep -q 'moved.def: FAILED' $(BUILD)/release/moved_check.txt

@@ -54,8 +54,8 @@ signoff-1g5-arrivals: signoff-rxe signoff-1g5
 
 # The hand-off LEF of every level keeps the reserved M6 and M7 tracks free for the chip's other port: no obstruction
 # or pin shape covers one or comes within the layer's spacing of the wire on it. The released LEFs are the committed
-# copies (1.1's equals 1.0's, as eco1-compare shows), and the grade's is its hand-off view.
-LEF_TRACKS := release/rxe_1.0.lef release/rxe_32g_1.2.lef $(G15)/handoff/rxe_1g5.lef
+# copies (1.1's equals 1.0's, as eco1-compare shows), and the grade's hand-off view is read beside its released copy.
+LEF_TRACKS := release/rxe_1.0.lef release/rxe_32g_1.2.lef release/rxe_1g5_1.3.lef $(G15)/handoff/rxe_1g5.lef
 
 .PHONY: lef-tracks lef-tracks-bad
 lef-tracks:
