@@ -1,0 +1,183 @@
+Releases, commands and open items
+=================================
+
+The README gives the design, its levels, the targets against the results and
+the status in short. This document holds the rest: the release history with
+the guards that hold each release, the ``make`` commands, the sign-off checks
+that do not apply, and the full list of what is open or weak.
+
+Releases
+--------
+
+====  ============  ==========  ==============================================  ==================================
+Name  Level         Commit      What                                            Release run
+====  ============  ==========  ==============================================  ==================================
+1.0   ``rxe``       09c284b     the 64GFC block, five engines                   ``runs/13_release.rst``
+1.1   ``rxe_eco1``  a7b1da1     PI error statistics as an ECO on 1.0's layout   ``runs/15_release_1_1.rst``
+1.2   ``rxe_32g``   3580e44     the 32GFC block, three engines, own outline     ``runs/21_release_1_2.rst``
+1.3   ``rxe_1g5``   0118e2e     1.1's function at 1.5 GHz in 1.0's outline      ``runs/24_release_1_3.rst``
+====  ============  ==========  ==============================================  ==================================
+
+Each release run was made in a clean clone of its commit (empty build folder
+and ``HOME``, a read-only copy of the locked limits beside it): ``make
+release`` ended in SIGNOFF PASS with the release bars at every level that the
+commit held, the project's own checks passed on every layout, and each own
+check failed on its planted bad input. Release 1.3's run built and signed off
+all four levels, in four lanes side by side, and took three ``make``
+invocations in the same build, since two sign-off runs were killed for want
+of memory.
+
+Every later checkout still rebuilds the released levels and holds them to
+their releases:
+
+* ``release/def_digests.txt`` holds the release runs' final DEF digests of
+  all four levels. CI compares the rebuilt DEFs with them (``make
+  release-digests``, ``rxe_32g-release-digest``, ``rxe_1g5-release-digest``),
+  and each comparison is seen failing on its DEF with one pin moved by a
+  track.
+* ``release/rxe_1.0.lef`` (which 1.1 shares), ``release/rxe_32g_1.2.lef`` and
+  ``release/rxe_1g5_1.3.lef`` are the LEFs as the chips place them; sign-off's
+  ``rebuilt`` check compares each with its rebuilt copy in every full
+  sign-off run. The LEF writer's header line names the tool and is left out
+  of both copies.
+* ``make lef-tracks`` holds every released LEF's M6 and M7 shapes off the
+  reserved tracks.
+
+Commands
+--------
+
+================================  ==============================================================
+Command                           Result
+================================  ==============================================================
+``make ci``                       the checks of every landing, all four levels in four lanes (the test command of CI)
+``make signoff``                  all four levels in four lanes, two at a time: flow, hand-off, the sign-off runs and the own checks
+``make release``                  ``make signoff`` with the release bars and every level's bad inputs
+``make synth``                    the synthesized netlist
+``make place``                    floorplan, power grid, scan and placement
+``make gds``                      clock tree, routing, the ECO round, the routed database and the GDS
+``make handoff``                  the hand-off views of the integration notes
+``make checks``                   the project's own checks of the routed layout
+``make bad-inputs``               each own check on its planted bad input, where it must fail
+``make unit``                     the unit testbenches of the AES engine, the front, the back and the register port
+``make model-compare``            the timing models against flat timing on the port paths
+``make distribution``             the key and block distribution's places, distances and slack
+``make lef-tracks``               every released LEF and the grade's hand-off LEF off the reserved tracks (``-bad``: a planted obstruction)
+``make release-digests``          the rebuilt 1.0 and 1.1 DEFs against the release runs' digests
+``make eco1-gds``                 the patched copies, the ECO stage on the 1.0 database, its final views and GDS
+``make eco1-handoff``             the 1.1 hand-off views
+``make eco1-compare``             the 1.1 LEF and models against 1.0's, and the 1.1 models against flat timing
+``make eco1-checks``              the project's own checks of the ECO layout (also ``eco1-check-dfm`` and others)
+``make eco1-equivalence``         the ECO netlist against the patched RTL
+``make eco1-unit``                the unit testbench of the counters' wrap
+``make eco1-bad-inputs``          each own check on its planted bad input, on the ECO layout
+``make LEVEL-gds``                for ``rxe_32g`` and ``rxe_1g5``: the patched copies, synthesis and flow to GDS
+``make LEVEL-handoff``            the level's hand-off views, named after it (the grade's with its chain tables)
+``make LEVEL-checks``             the project's own checks of the level's layout (pin order; the grade's LEF against 1.0's)
+``make LEVEL-bad-inputs``         each own check on its planted bad input, on the level's layout
+``make LEVEL-equivalence``        the level's netlist against its patched RTL
+``make LEVEL-generated``          the level's committed DFM report, pin list, model comparison (and the grade's chain table) against rebuilt copies
+``make LEVEL-release-digest``     the level's rebuilt DEF against its release run's digest
+``make rxe_1g5-paths``            the grade's failing paths by group at placement and after routing
+``make rxe_1g5-retime``           the 1.1 layout re-timed at 666.7 ps, by group of paths
+================================  ==============================================================
+
+Sign-off checks that do not apply
+---------------------------------
+
+=============  ===============================  ============================================================
+Check          Levels                           Reason
+=============  ===============================  ============================================================
+``antenna``    all four                         the ASAP7 kit has no antenna rules
+``levels``     all four                         no macro is a hardened block of this project; the SRAMs are
+                                                the kit's
+``faults``     ``rxe``, ``rxe_32g``,            no fault is planted there; ``rxe_eco1`` plants seven in the
+               ``rxe_1g5``                      counters' bench checks
+``frozen``     ``rxe``, ``rxe_32g``             each is a layout of its own; ``rxe_eco1`` freezes the 1.0
+                                                layout it is made on, and ``rxe_1g5`` 1.0's ports, pins,
+                                                pin order and outline
+``rebuilt``    ``rxe_32g`` in the 1.2 release   a level's released LEF is its release run's own; it is
+               run, ``rxe_1g5`` in the 1.3      committed after that run and compared by every later
+               release run                      sign-off
+=============  ===============================  ============================================================
+
+``record`` compares a run's figures with ``runs/signoff.csv`` and does not
+apply to a run that writes them (``--record``).
+
+Open and weak
+-------------
+
+What the runs leave out or could not settle is listed, not hidden.
+
+``rxe_1g5``:
+
+* Its margins are thin: setup +11.6 ps at sign-off and +6.1 ps in the flow's
+  final timing, reached by swapping 22 cells to SLVT on the routed database;
+  hold +14.7 ps at FF; the clock check's skew 54.5 ps of 60 ps; the edges'
+  port-register arrivals within 7.7 ps of the 10 ps allowed. Its clock tree
+  was mended in the ECO round (two branch buffers upsized, a smaller root
+  buffer) to meet sign-off's port-register skew (``runs/23_rxe_1g5_closure.rst``).
+* Its abstract's obstructions follow its own wires and differ from 1.0's, so
+  the chip routes and extracts over it anew; ``make rxe_1g5-lef`` compares
+  outline and pins, and ``make lef-tracks`` the reserved tracks, but nothing
+  compares the rest of the obstructions with 1.0's.
+* Its DRC windows: see the DRC item below.
+
+Every level:
+
+* Sign-off's power figure counts the SRAMs twice: it adds the limits' stated
+  macro power (46.0 mW) to the SRAM Liberty views' own (53.3 mW), two
+  estimates of the same power. Without the double count ``rxe`` takes
+  117.7 mW, release 1.1 117.9 mW, ``rxe_32g`` 96.0 mW and ``rxe_1g5``
+  132.0 mW (integration notes, "SRAM power counted twice"). The tables give
+  sign-off's figures.
+* The SRAM timing and power views are typical only, so every figure through
+  them (paths, the timing models' arcs into and out of them, power, IR drop)
+  is an estimate.
+* ASAP7 has no LVS deck: sign-off traces the GDS's metal and vias to the
+  cells' pins and extracts no device.
+* DRC windows never read. The deck reads about a fifth of the die's windows a
+  draw, and the project draws more seeds until three draws in a row add no
+  window that holds standard cells, or for 20 draws. None of the layouts has
+  met that: on the 1.1 layout 25 draws read 515 of 693 windows, 15 unread
+  ones holding standard cells (``runs/19_drc_eco1_more.rst``); on
+  ``rxe_32g`` 13 draws read 383 of 640, 32 unread ones with standard cells
+  (``runs/22_drc_rxe_32g.rst``); on ``rxe_1g5`` see
+  ``runs/25_drc_rxe_1g5.rst``. Every draw so far found 0 violations.
+* Static IR drop is fed over all M9 straps as ideal supplies; the chip's grid
+  above adds its own drop.
+* Two mutants survive at every level (``rxe``'s 1 and 97, ``rxe_32g``'s 1 and
+  95, the same two faults) with no port effect found, and mutant 20 of 1.0 is
+  caught by one seed only (``runs/07_signoff.rst``).
+* The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
+  80,000: five engines are the fewest that carry the AES-256 throughput
+  (``runs/01_first_synthesis.rst``).
+* ``make check-clock`` takes the skew as the spread of late arrivals; from
+  the earliest early arrival to the latest late one it is over the plan's
+  60 ps (76.6 ps on ``rxe``, 75.5 ps on ``rxe_32g``), since the 5% variation
+  alone separates a pin's early and late arrivals by about 10% of its
+  insertion delay.
+* The engines form one cluster, not the plan's two columns
+  (``runs/04_engine_columns.rst``).
+* In a mirrored copy, the pins on the mirrored edges lie 0.008 um off the
+  chip's tracks of their layer, on every level (integration notes).
+* ``rxe_32g``: the record group's read registers lie mostly east of the band
+  between the macro rows (57 of 512 in it), since four units read the record
+  through bank muxes of their own; the floorplan check holds the row
+  crossings to the free tracks instead (1,542 of 1,969).
+* The timing models: 1.1's differ from 1.0's on a few AHB-Lite and status
+  arcs; the ``shift`` models have no usable hold figure on the resets at any
+  level (take the flat ones of the integration notes); the ``rxe_32g``
+  ``shift`` models give ``dma_valid`` an earliest output 13.8 ps earlier than
+  flat timing, on the design's arc from ``core_rst_n`` through the reset
+  bypass and the output stage's valid gate. The 1.0 ``shift`` models were not
+  compared port by port.
+* The ECO netlist is proved equal to the patched RTL only without synthesis
+  hints and with a longer budget than 1.0's (``runs/14_eco1.rst``).
+* A dropped frame held in the link queue was found there by 10 of 14
+  ``READ_COUNTERS`` reads and counted by none; the rounds in which the count
+  included it had released the frame first. The held frame's length (584
+  bytes for ``rxe_eco1`` and ``rxe_1g5``, 488 for ``rxe_32g``) was found by
+  trial (``runs/18_bench_1_1.rst``).
+* ``duplicates``: the make includes of the derivative and the grade still
+  repeat each other's shape in their patched-copy, layout and check rules;
+  their generated files and release guards are one template each.
