@@ -74,3 +74,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23_rxe_1g5_closure,af04c1b,ci,,,,,,,clean clone beside sign-off runs and trial layouts: ci: 18 passed, 0 failed in 45 min 40 s; 1.0 1.1 1.2 DEF digests OK with the new flow scripts
 23_rxe_1g5_closure,7f44aff,signoff,11.6,0,14.7,,0,19127,SIGNOFF PASS rxe_1g5 29 passed (record): port skew 10.8 ps; IR 0.88%; 66.13 Gb/s; 178.0 mW (132.0 without the SRAMs counted twice); 79 min 57 s at 8 cores
 23_rxe_1g5_closure,7f44aff,ci,,,,,,,clean clone with the machine idle: ci: 18 passed, 0 failed in 36 min 8 s (three lanes; released lane 36.1 min, derivative 24.9, grade 28.8); DEF digests of 1.0 1.1 1.2 OK
+24_release_1_3,0118e2e,signoff,33.0,0,17.8,,0,18732,release run first invocation (four lanes at 4 cores; two DRC draws beside): rxe SIGNOFF PASS 30 and rxe_32g SIGNOFF PASS 30 with own checks and bad inputs; rxe_1g5 and rxe_eco1 sign-off runs killed for want of memory at 08:17
+24_release_1_3,0118e2e,signoff,32.3,0,17.8,,0,18793,release run second invocation (two lanes at 6 cores): rxe_eco1 SIGNOFF PASS 32 with own checks and bad inputs; rxe_1g5 killed again at 09:29 (48.1 GB in use); 16 GB swap added
+24_release_1_3,0118e2e,signoff,11.6,0,14.7,,0,19127,release run third invocation (grade lane at 10 cores): rxe_1g5 SIGNOFF PASS 30 with --release; own checks; generated files; 1.0 arrivals; lef-tracks and every bad input pass; four DEF digests as released
+24_release_1_3,feaefc4,ci,,,,,,,clean clone beside the release run's last lane: ci: 19 passed; 0 failed in 27 min 25 s (four lanes)
+25_drc_rxe_1g5,66c4342,drc,,,,,0,,seeds 401 and 402 on the grade's final layout: 0 violations each; 274 of 693 windows read with the default draw; 154 unread windows hold standard cells
