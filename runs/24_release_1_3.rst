@@ -160,4 +160,27 @@ check read one draw a level.
 CI after the guards
 -------------------
 
-CIRESULT
+A clean clone of feaefc4 (the guards and the four CI lanes; later commits
+touch only documents and run records), with an empty ``HOME`` and a
+read-only copy of the locked limits beside it, ran ``.ci/run`` from 11:52:42
+to 12:17:47 with the machine otherwise idle: "ci: 19 passed, 0 failed" in
+25 min 5 s. In it the rebuilt 1.0, 1.1, 1.2 and 1.3 DEFs matched
+``release/def_digests.txt``, and each comparison failed on its DEF with one
+pin moved by a track. The lanes ended after:
+
+==============  ==========  ============================================================
+Lane            Ended       Steps, minutes from the start
+==============  ==========  ============================================================
+released        20.8        function 7.3, flow and checks 16.0, then side by side
+                            equivalence 16.7, ECO flow 18.4, ECO equivalence 19.3,
+                            digests 19.4, early 20.8
+ECO function    17.4        unit 2.3, 1.1 function 17.4
+derivative      21.8        function 12.0, flow 18.2, then equivalence 18.7, digest
+                            18.8, early 21.8
+speed grade     25.1        function 12.8, flow 20.3, then equivalence 21.0, digest
+                            21.1, early 25.1
+==============  ==========  ============================================================
+
+(minutes from the start, read from the times of each step's last file). The
+part 1 run took 36 min 8 s with three lanes. An earlier clone of the same
+commit, beside the last lane of this release run, took 27 min 25 s.

@@ -79,3 +79,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24_release_1_3,0118e2e,signoff,11.6,0,14.7,,0,19127,release run third invocation (grade lane at 10 cores): rxe_1g5 SIGNOFF PASS 30 with --release; own checks; generated files; 1.0 arrivals; lef-tracks and every bad input pass; four DEF digests as released
 24_release_1_3,feaefc4,ci,,,,,,,clean clone beside the release run's last lane: ci: 19 passed; 0 failed in 27 min 25 s (four lanes)
 25_drc_rxe_1g5,66c4342,drc,,,,,0,,seeds 401 and 402 on the grade's final layout: 0 violations each; 274 of 693 windows read with the default draw; 154 unread windows hold standard cells
+24_release_1_3,feaefc4,ci,,,,,,,clean clone with the machine idle: ci: 19 passed; 0 failed in 25 min 5 s (four lanes: released 20.8; ECO function 17.4; derivative 21.8; grade 25.1 min); four DEF digests OK and each moved-pin copy fails
