@@ -557,3 +557,101 @@ through (S1 to S6). The runs that cover them are recorded in
      - minor
      - Restated as about 185 to 190 mW, IR drop about 0.95%.
      - sign-off power and IR of the grade
+
+Revision B of the speed grade
+-----------------------------
+
+The plan's section on revision B (``rxe_1g5b``, release 1.4) was reviewed
+against the requirements and the whole plan, and read against the grade's
+settings, ECO stage, floorplan script, scan scripts and run records (B1 to
+B5). The runs that cover them are recorded in
+``runs/26_rxe_1g5b_spares.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The grade's ECO round would add and resize 1.3 cells. It takes the
+       root-buffer swap on every run and so never ends clean, its 15 ps hold
+       margin lies above 1.3's 14.7 ps at FF and adds hold buffers on 1.3
+       nets, and its 5 ps SLVT swap turns the cells of the +6.1 ps path SLVT
+       once the spares cost a picosecond or two. Its rewire step also
+       rebuilds the whole wire of each leaf net that gains a flop.
+     - serious
+     - Revision B has a spare stage of its own that places, ties, connects
+       the flops' clock pins, routes the new nets and fills. It runs no
+       timing repair, VT swap or clock mending and takes none of the grade's
+       ECO settings. A leaf net keeps its wires and gains a branch. The
+       configuration's own goals hold cells moved, resized and removed at 0
+       and cells added at the spare count.
+     - sign-off's ``frozen`` check (netlist, placement, clock tree) and the
+       goals in ``signoff/rxe_1g5b.toml``; the count of rerouted 1.3 nets in
+       ``runs/26_rxe_1g5b_spares.rst``
+   * - B2
+     - The distance rule fails in the SRAM pin channels. They hold the
+       macros' hold and repair buffers beside pins from y = 0.05 to
+       83.6 um, and with no group allowed there a buffer at (43, 20) um is
+       67 um from the nearest site in the band. The SRAM interface, whose
+       timing rests on typical-only views, is the likeliest place for a fix.
+     - serious
+     - Each channel gets a small group (two buffers, two inverters, a NAND2,
+       a NOR2 and a tie pair) at a quarter and at three quarters of the row
+       height, counting as complete for the cells of its channel.
+     - the spare check's distance rule on revision B
+       (``make rxe_1g5b-spare-check``)
+   * - B3
+     - A 30 um square grid can neither meet 35 um nor show a missing group.
+       The centre of a square is 30 um from its four points, and a 10 um
+       box puts the far members 40 um away. With one group removed, a cell
+       at its point is still 30 um from the neighbours' points, so the check
+       passes or fails by box offsets.
+     - medium
+     - A staggered grid, rows 21 um apart, groups 42 um apart along a row,
+       alternate rows shifted by 21 um (one group per 882 um2). The worst
+       case is about 31 um, a removed group leaves its point 42 um from each
+       neighbour, and distance is measured to a group's farthest member.
+     - ``make rxe_1g5b-spare-check`` on revision B (passes) and
+       ``make rxe_1g5b-spare-check-bad`` on the layout with one interior
+       group removed (fails)
+   * - B4
+     - Plain spare flops break full scan at the first fix that uses one. A
+       plain flop used for a register stage is a functional register in no
+       chain, and the chain script counts only scan masters, so it still
+       passes.
+     - medium
+     - The spare flops are the design's scan master with D, scan enable and
+       scan input tied low, padded. A fix that uses one stitches it into a
+       chain of its clock and issues a new chain table. The scan check fails
+       on any flop with a loaded output in no chain, the reset synchronisers
+       aside.
+     - the scan check on revision B; ``make rxe_1g5b-scan-bad`` (a spare
+       flop's output loaded outside every chain, fails)
+   * - B5
+     - Two sign-off lanes at 4 cores can fill the machine's memory. By the
+       project's own figures they take 2 x (12 + 4 x 2.7) = 45.6 GB of
+       47 GB with no swap, and the two-lane default has not yet run a whole
+       release.
+     - medium
+     - Lanes and cores are scheduled from measured peak memory with room
+       kept, and release 1.4 is made in one ``make release`` at its
+       defaults.
+     - the peak memory of sign-off runs and the lane schedule in
+       ``runs/26_rxe_1g5b_spares.rst``; the release 1.4 record
+
+The review found the following sound. About 100 um2 for 55 groups with
+padding is 0.7% of the 126,099 placed cells, the SLVT share falls from 21.9%
+to about 21.7%, and the spares leak about 2 uW at TT. The 1.3 LEF's M6 and
+M7 obstructions already lie between the reserved bands, and the floorplan's
+routing blockages stay in the database. Sign-off needs no entry for tied
+spares, since a tie-driven data pin is a constant and not an unconstrained
+endpoint. A flop and its branch add about 3 fF to a leaf net, a picosecond
+or two against the grade's skew (54.5 of 60 ps) and its edge arrivals. The
+west and north edges arrive 6.2 ps and 7.7 ps before 1.0's, and the added
+load moves them toward 1.0's. CI with revision B's lane should take about 27
+to 29 minutes.

@@ -897,3 +897,146 @@ trunks on M6 and M7, clock gates sized before the tree, SRAMs on the register
 tree. Padding, reserved tracks and the DFM report are 1.0's. Scan has 16
 chains stitched by location, 15 on ``core_clk`` and one on ``fab_clk``; their
 lengths come from this layout and the chain table is issued anew.
+
+Revision B of the speed grade rxe_1g5b
+--------------------------------------
+
+No released level carries spare cells, so a fix after the chip's first
+silicon would need a full mask set. Revision B of the grade (release 1.4) is
+release 1.3 with small groups of spare cells placed and tied in its free
+sites, so that a later fix can be made in metal and vias alone. The spares
+are added as an ECO on the 1.3 routed database, and no 1.3 cell is moved,
+resized or removed, which keeps the chip's floorplan, pins, straps, clock
+balance and timing as released. The function, RTL, bench, ``ID``, scan
+chains and test program are 1.3's. The level is ``rxe_1g5b``, signed off by
+``signoff/rxe_1g5b.toml`` with the grade's limits unchanged, and built in
+``build/rxe_1g5b/``. The macro keeps the name ``rxe_1g5`` in every view,
+because revision B replaces 1.3 in the chip's netlist as 1.1 replaced 1.0.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the smallest LVT masters that the flow allows, enough for the
+usual small fix: an added enable or qualifying term, a multiplexer (the AOI22
+and an inverter), one more register stage or an inverted polarity. LVT keeps
+their leakage small and adds nothing to the SLVT count, since a metal fix is
+expected on a path with slack.
+
+==============  ========================  ========================  ====================
+Function        Master                    Interior group            Channel group
+==============  ========================  ========================  ====================
+inverter        ``INVx1_ASAP7_75t_L``     ``inv1``, ``inv2``        ``inv1``, ``inv2``
+buffer          ``BUFx2_ASAP7_75t_L``     ``buf``                   ``buf1``, ``buf2``
+NAND2           ``NAND2x1_ASAP7_75t_L``   ``nand2a``, ``nand2b``    ``nand2``
+NOR2            ``NOR2x1_ASAP7_75t_L``    ``nor2a``, ``nor2b``      ``nor2``
+AOI21           ``AOI21x1_ASAP7_75t_L``   ``aoi21``
+OAI21           ``OAI21x1_ASAP7_75t_L``   ``oai21``
+AOI22           ``AOI22x1_ASAP7_75t_L``   ``aoi22``
+XOR2            ``XOR2x1_ASAP7_75t_L``    ``xor2``
+scan flop       ``SDFHx1_ASAP7_75t_L``    ``flop1``, ``flop2``
+tie-low         ``TIELOx1_ASAP7_75t_L``   ``tielo``                 ``tielo``
+tie-high        ``TIEHIx1_ASAP7_75t_L``   ``tiehi``                 ``tiehi``
+cells                                     15                        8
+==============  ========================  ========================  ====================
+
+A spare is named ``spare_<group>_<kind>``, an interior group
+``g<row>_<column>`` after its grid point (``spare_g3_5_nand2b``) and a
+channel group ``ch<channel><s|n>_q<1|3>`` (``spare_ch2s_q1_buf1``). Channel 0
+is the westmost and the count runs east, ``s`` and ``n`` are the south and
+north SRAM rows, and ``q1`` and ``q3`` a quarter and three quarters of the
+row's height. Every input, the flops' D, scan enable and scan input
+included, is on the group's tie-low net ``spare_<group>_low``, and every
+output is left open. Padding applies by master, so the AOI22 and the scan
+flops (five signal pins) are padded, and no spare takes a 1.3 cell's padding
+site.
+
+The spare flops are the design's scan master. Every functional register is a
+scan flop, and a plain spare flop used as a register stage would be a
+functional register in no chain, which a script counting scan masters misses.
+A spare flop takes the clock of the registers around it (``core_clk``, or
+``fab_clk`` near the register port) from the nearest leaf net of the tree,
+ungated where one is near, so it is a timed register and a fix needs no
+change to the tree. Unused, the spare flops stay out of the chains, and the
+chain table and test patterns remain 1.3's. A fix that uses one stitches it
+into a chain of its clock and issues a new chain table. The scan check fails
+on any flop with a loaded output in no chain, the reset synchronisers aside.
+
+Places and the distance rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each standard cell of 1.3 other than taps and fill must lie within 35 um
+(Manhattan) of the farthest member of a complete group, and a channel group
+counts as complete for the cells of its channel. Interior groups sit on a
+staggered grid whose rows are 21 um apart and whose points are 42 um apart
+along a row, with every other row shifted by 21 um. A group takes the free
+sites nearest its point, within a box of about 10 um. That is one group per
+42 x 21 = 882 um2, or about 50 to 60 groups. The points' Manhattan diamonds
+of radius 21 um tile the plane, so no cell is more than about 21 um from a
+point, and a member at the far side of its box adds up to 10 um, about 31 um
+against the rule's 35. A square grid of 30 um leaves about 40 um at the
+centre of a square, and without one group a cell at its point is still 30 um
+from the neighbours' points, so a check passes or fails by box offsets. On
+the staggered grid a removed group leaves its point 42 um from each
+neighbour, and the spare check sees it.
+
+The SRAM pin channels are the 5 um gaps in x between adjacent macros of a
+row, and between the core's west edge and the westmost macro, four a row.
+They hold the hold and repair buffers of the macros' pins, about 34 to 67 um
+from the nearest grid site (a buffer at (43, 20) um is 67 um from the band).
+The SRAM interface is also where a fix after silicon is likeliest, because
+its timing rests on typical-only views. Each channel therefore gets two small
+groups, at a quarter and three quarters of the row height.
+
+The spare stage
+~~~~~~~~~~~~~~~
+
+Revision B's stage reads the 1.3 routed database, places and ties the
+groups, connects the spare flops' clock pins, routes only the new nets and
+fills again. It runs no timing repair, VT swap or clock mending and takes
+none of the grade's ECO round settings, each of which would add or resize 1.3
+cells. The root-buffer swap is taken on every run, the 15 ps hold margin
+lies above 1.3's 14.7 ps and would buffer 1.3 nets, and the 5 ps SLVT swap
+would catch 1.3's +6.1 ps flow path once the spares cost a picosecond or two.
+A leaf net that gains a spare flop keeps its wires and gains a branch, where
+the grade's rewire step would rebuild the whole net. The 1.3 nets that the
+router does reroute are listed in ``runs/26_rxe_1g5b_spares.rst`` with the
+measured figures.
+
+The ties start no timing path. What moves timing is coupling, the detours of
+moved wires and about 3 fF (a flop and its branch) on each leaf net that
+gains a flop. A path that fails is fixed at its cause
+(a spare flop moved to another leaf, a tie net rerouted), not by general
+repair.
+
+======================================  ======================  ============================
+Figure                                  Release 1.3             Revision B, estimate
+======================================  ======================  ============================
+spare cells                             none                    800 to 1,000 (under 1%)
+spare cell area                         none                    about 100 to 120 um2
+spare leakage at TT                     none                    about 2 uW
+SLVT share of the standard cells        21.9%                   about 21.7%
+setup at SS, hold at FF                 +11.6 ps, +14.7 ps      1 or 2 ps either way
+skew and insertion delay at SS          54.5 ps, 330.9 ps       1 or 2 ps either way
+each edge's port-register arrival       within 7.7 ps of 1.0's  1 or 2 ps either way
+======================================  ======================  ============================
+
+Checks and hand-off
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``frozen`` table compares revision B with the 1.3 DEF rebuilt
+from this checkout, whose digest is first compared with the release's. It
+keeps the netlist, placement, clock tree, pins, pin order and outline, with
+the spares, their nets and the leaf nets that gain a flop as exceptions. The
+configuration's own goals hold cells moved, resized and removed at 0 and
+cells added at the spare count. The grade's checks run as they are, with the
+chain table compared with 1.3's. The spare check adds the inventory by group
+and kind, open outputs, no spare flop in a chain and the distance rule, and
+is seen failing on the layout with one interior group removed. ``lef-tracks``
+holds the LEF's new M6 and M7 obstructions off the reserved tracks.
+
+The chip keeps the outline, pins, pin order, straps, chain table, test
+patterns and the macro name ``rxe_1g5``, and takes anew the views, the LEF's
+obstructions and a spare table for metal ECOs (instance, master, group,
+place, and each flop's clock net and gate). Release 1.4 is made in one
+``make release``, its sign-off lanes scheduled from measured peak memory,
+since two runs at 4 cores can reach 45.6 GB of the machine's 47 GB.
