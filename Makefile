@@ -376,6 +376,7 @@ include tools/equivalence.mk
 include eco/eco1.mk
 include derivative/derivative.mk
 include speedgrade/grade.mk
+include spare/spare.mk
 include ci.mk
 include signoff.mk
 include scripts/checks.mk
