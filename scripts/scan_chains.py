@@ -1,4 +1,5 @@
-"""Scan chains of a flat netlist, traced from each scan_in through the SI pins to its scan_out."""
+"""Scan chains of a flat netlist, traced from each scan_in through the SI pins to its scan_out. A flop outside every
+chain must have its outputs open, unless it is a reset synchroniser."""
 
 import argparse
 import json
@@ -10,7 +11,9 @@ from netlist import Connectivity, Netlist, NetlistError, model_outputs
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+SEQUENTIAL = re.compile(r"^(SDF|DFF|ASYNC_DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
+RESET_PORT = re.compile(r"rst_n$")
 
 
 class ChainError(Exception):
@@ -60,6 +63,34 @@ def clock_port(connectivity, instance):
         else:
             raise ChainError(f"clock of {instance.name} comes from {driver.name} ({driver.cell})")
     raise ChainError(f"clock of {instance.name} runs through more than 200 cells")
+
+
+def behind_buffers(connectivity, net):
+    for _ in range(200):
+        driver, pin = connectivity.driver.get(net, (None, None))
+        if driver is None or not (BUFFER.match(driver.cell) or INVERTER.match(driver.cell)):
+            return driver, pin
+        net = driver.pins["A"][0]
+    raise ChainError(f"{net} is driven through more than 200 buffers")
+
+
+def reset_synchronisers(netlist, connectivity):
+    """Flops without scan whose D comes, through buffers and inverters only, from an input port named *rst_n or from
+    the output of another reset synchroniser."""
+    candidates = [instance for instance in netlist.instances
+                  if SEQUENTIAL.match(instance.cell) and not SCAN_FLOP.match(instance.cell) and instance.pins.get("D")]
+    found = set()
+    grown = True
+    while grown:
+        grown = False
+        for instance in candidates:
+            if instance.name in found:
+                continue
+            driver, pin = behind_buffers(connectivity, instance.pins["D"][0])
+            if (driver is None and pin and RESET_PORT.search(pin)) or (driver is not None and driver.name in found):
+                found.add(instance.name)
+                grown = True
+    return found
 
 
 def trace(connectivity, index):
@@ -164,8 +195,10 @@ def main():
 
     try:
         netlist = Netlist(args.netlist)
-        connectivity = Connectivity(netlist, model_outputs(args.models))
+        outputs = model_outputs(args.models)
+        connectivity = Connectivity(netlist, outputs)
         chains = [trace(connectivity, index) for index in range(args.chains)]
+        synchronisers = reset_synchronisers(netlist, connectivity)
         record = flow_record(args.record) if args.record else None
     except (NetlistError, ChainError, OSError) as error:
         print(f"check-scan: FAIL, {error}")
@@ -184,9 +217,24 @@ def main():
     chained = sum(chain["length"] for chain in chains)
     scan_flops = sum(1 for instance in netlist.instances if SCAN_FLOP.match(instance.cell))
     print(f"scan: {chained} of {scan_flops} scan flops in {len(chains)} chains")
-    if chained != scan_flops:
-        print(f"check-scan: FAIL, {scan_flops - chained} scan flops are on no chain")
-        failed = True
+
+    # flops outside every chain
+    members = {member for chain in chains for member in chain["members"]}
+    unused = 0
+    for instance in netlist.instances:
+        if not SEQUENTIAL.match(instance.cell) or instance.name in members:
+            continue
+        loads = [(pin, reader) for pin in sorted(outputs[instance.cell]) for bit in instance.pins.get(pin, [])
+                 for reader in connectivity.readers.get(bit, [])]
+        if not loads:
+            unused += 1
+        elif instance.name not in synchronisers:
+            pin, (reader, reader_pin) = loads[0]
+            where = reader_pin if reader is None else f"{reader.name}/{reader_pin}"
+            print(f"check-scan: FAIL, {instance.name} ({instance.cell}) is on no chain and its {pin} is read by {where}")
+            failed = True
+    if unused:
+        print(f"scan: {unused} flops on no chain with their outputs open")
 
     if args.json:
         with open(args.json, "w") as file:
