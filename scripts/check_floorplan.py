@@ -551,7 +551,24 @@ def check_chains(report, settings, layout, lef):
         good = bool(members) and ended == f"scan_out[{index}]" and domains == {wanted}
         chains += good
         report.check(good, f"chain {index}: {len(members)} flops on {sorted(str(d) for d in domains)}, ends at {ended}")
-    report.check(chains == count and seen == scan_flops, f"{chains} of {count} chains whole, {len(seen)} of {len(scan_flops)} scan flops in them")
+    # A scan flop outside every chain passes only while nothing reads it, as an unused spare.
+    def loaded(inst):
+        for member, pin in layout.nets.get(net_of.get((inst, "QN")), []):
+            if member == "PIN":
+                if layout.directions.get(pin) == "OUTPUT":
+                    return True
+            elif lef.pins[layout.components[member][0]].get(pin) == "INPUT":
+                return True
+        return False
+
+    outside = sorted(scan_flops - seen)
+    stray = [inst for inst in outside if loaded(inst)]
+    text = f"{chains} of {count} chains whole, {len(seen)} of {len(scan_flops)} scan flops in them"
+    if outside:
+        text += f", {len(outside) - len(stray)} unused with open outputs"
+    if stray:
+        text += f", {len(stray)} read outside every chain (first {stray[0]})"
+    report.check(chains == count and not stray, text)
 
 
 def route_shapes(layout, tech, net):

@@ -10,6 +10,9 @@ set spare_grid_offset 10.5
 set spare_edge_reach 21.0
 # Two points closer than this, after moving, are one group.
 set spare_merge_distance 15.0
+# A cell farther than this from every grid point gets a group at its place: the rule's 35 um less about 7 um from a
+# group's point to its farthest member.
+set spare_cover_distance 28.0
 
 # groups: kind and master, every master LVT
 set spare_group_cells {

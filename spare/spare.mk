@@ -69,3 +69,104 @@ rxe_1g5b-paths: $(G15B_PATHS)/rxe_1g5.csv $(G15B_PATHS)/rxe_1g5b.csv spare/path_
 rxe_1g5b-rerouted: $(G15B_FINAL)/rxe_1g5.def spare/rerouted.py
 	$(PYTHON) spare/rerouted.py $(G15)/final/rxe_1g5.def $(G15B_FINAL)/rxe_1g5.def --list $(G15B)/rerouted.csv \
 	  | tee $(G15B)/rerouted.txt
+
+# The grade's own checks on revision B, by the flow's rules with revision B's final database held as built. The
+# chains are 1.3's, so the scan check reads 1.3's stitching record.
+G15B_MAKE := $(MAKE) --no-print-directory BUILD=$(G15B) TOP=rxe_1g5 DESIGN=$(G15_DESIGN) SETTINGS=$(G15B_SETTINGS) \
+  FUNC_SDC=$(G15_SDC) SYNTH=$(G15)/synth SCAN=$(G15)/scan PLACE=$(G15)/place SCAN_RECORD=$(G15)/place/log.txt \
+  FLOW_GATE_ARGS="--route $(G15B_SPARE) --stage spare" -o $(G15B_FINAL)/inputs.sum -o $(G15)/synth/rxe_1g5.v
+G15B_HANDOFF := $(G15B)/handoff
+
+.PHONY: rxe_1g5b-checks rxe_1g5b-bad-inputs rxe_1g5b-ci-checks
+rxe_1g5b-checks: $(G15B_FINAL)/rxe_1g5.odb $(G15)/checks/top.svh
+	+$(G15B_MAKE) $(G15_CHECK_VARS) check-dfm check-flow checks
+	+$(MAKE) --no-print-directory rxe_1g5b-spare-check rxe_1g5b-chains rxe_1g5b-lef rxe_1g5b-lef-tracks \
+	  rxe_1g5b-pin-order
+
+rxe_1g5b-bad-inputs: $(G15B_FINAL)/rxe_1g5.odb $(G15)/checks/top.svh
+	+$(G15B_MAKE) $(G15_CHECK_VARS) check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad check-flow-bad checks-bad \
+	  check-clock-arrival-bad
+	+$(MAKE) --no-print-directory rxe_1g5b-spare-check-bad rxe_1g5b-scan-bad rxe_1g5b-chains-bad rxe_1g5b-lef-bad \
+	  rxe_1g5b-lef-tracks-bad rxe_1g5b-pin-order-bad
+
+# the checks that CI runs on revision B
+rxe_1g5b-ci-checks: $(G15B_FINAL)/rxe_1g5.odb
+	+$(G15B_MAKE) check-dfm check-flow
+	+$(MAKE) --no-print-directory rxe_1g5b-spare-check rxe_1g5b-pin-order
+
+# The unused spare flops stay out of the chains, so the chain table equals 1.3's.
+.PHONY: rxe_1g5b-chains
+rxe_1g5b-chains: $(G15B_FINAL)/rxe_1g5.odb scripts/scan_chains.py scripts/netlist.py
+	@mkdir -p $(G15B_HANDOFF)
+	$(PYTHON) scripts/scan_chains.py $(G15B_FINAL)/rxe_1g5.v --models $(KIT_MODEL_FILES) $(SRAM_MODELS) \
+	  --record $(G15)/place/log.txt --table $(G15B_HANDOFF)/rxe_1g5_scan_chains.csv $(G15B_HANDOFF)/rxe_1g5_scan_flops.csv \
+	  > $(G15B_HANDOFF)/scan_chains.txt || { cat $(G15B_HANDOFF)/scan_chains.txt; exit 1; }
+	cmp $(G15B_HANDOFF)/rxe_1g5_scan_chains.csv doc/scan_chains_1g5.csv
+	@echo "rxe_1g5b-chains: pass, the chain table equals 1.3's"
+
+# The floorplan check's chain item passes a scan flop outside every chain only while nothing reads it: a copy with a
+# spare flop's QN driving a spare inverter must fail it.
+.PHONY: rxe_1g5b-chains-bad
+rxe_1g5b-chains-bad: $(G15B_FINAL)/rxe_1g5.odb
+	@mkdir -p $(G15B)/compare
+	$(PYTHON) tests/floorplan/read_spare_flop.py $(G15B_FINAL)/rxe_1g5.def $(G15B)/compare/read_spare.def
+	! $(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --settings $(G15B_SETTINGS) --start $(G15)/scan/rxe_1g5.def \
+	  $(G15B)/compare/read_spare.def > $(G15B)/compare/read_spare.txt
+	grep -E '^FAIL 16 of 16 chains whole, .* 1 read outside every chain' $(G15B)/compare/read_spare.txt
+	@echo "rxe_1g5b-chains-bad: pass, the floorplan check failed on the spare flop read outside every chain"
+
+# revision B's abstract: pins and outline equal to 1.0's, its obstructions off the reserved tracks
+.PHONY: rxe_1g5b-lef rxe_1g5b-lef-bad rxe_1g5b-lef-tracks rxe_1g5b-lef-tracks-bad
+# The LEF is written by the flow's own rule, which the sub-make alone holds.
+.PHONY: rxe_1g5b-abstract
+rxe_1g5b-abstract: $(G15B_FINAL)/rxe_1g5.odb
+	+$(G15B_MAKE) $(G15B_HANDOFF)/rxe_1g5.lef
+
+rxe_1g5b-lef: rxe_1g5b-abstract
+	$(PYTHON) scripts/lef_compare.py release/rxe_1.0.lef $(G15B_HANDOFF)/rxe_1g5.lef --rename rxe rxe_1g5
+
+rxe_1g5b-lef-bad: rxe_1g5b-abstract
+	@mkdir -p $(G15B)/compare
+	$(PYTHON) tests/handoff/move_pin.py $(G15B_HANDOFF)/rxe_1g5.lef $(G15B)/compare/moved_pin.lef
+	! $(PYTHON) scripts/lef_compare.py release/rxe_1.0.lef $(G15B)/compare/moved_pin.lef --rename rxe rxe_1g5 \
+	  > $(G15B)/compare/moved_pin.txt
+	grep -q 'lef_compare: FAIL' $(G15B)/compare/moved_pin.txt
+	@echo "rxe_1g5b-lef-bad: pass, the comparison failed on the moved pin"
+
+rxe_1g5b-lef-tracks: rxe_1g5b-abstract
+	$(PYTHON) scripts/lef_tracks.py --settings flow/settings.tcl $(G15B_HANDOFF)/rxe_1g5.lef
+
+# An M6 obstruction laid over a reserved track in a copy of revision B's LEF must fail the check.
+rxe_1g5b-lef-tracks-bad: rxe_1g5b-abstract
+	@mkdir -p $(G15B)/compare
+	awk '{ print } /^  OBS/ { obs = 1 } obs && /^    LAYER M6 ;/ && !done { print "     RECT  10.000 100.000 20.000 100.200 ;"; done = 1 }' \
+	  $(G15B_HANDOFF)/rxe_1g5.lef > $(G15B)/compare/track_obstructed.lef
+	! $(PYTHON) scripts/lef_tracks.py --settings flow/settings.tcl $(G15B)/compare/track_obstructed.lef \
+	  > $(G15B)/compare/track_obstructed.txt
+	grep -q '^lef_tracks: FAIL rxe_1g5 M6: .* 1 tracks covered' $(G15B)/compare/track_obstructed.txt
+	@echo "rxe_1g5b-lef-tracks-bad: pass, the check failed on the obstruction over a reserved track"
+
+# the link edge and the DMA and status edge in 1.0's order, and a copy with two pins swapped must fail
+.PHONY: rxe_1g5b-pin-order rxe_1g5b-pin-order-bad
+rxe_1g5b-pin-order: $(G15B_FINAL)/rxe_1g5.odb
+	$(PYTHON) scripts/pin_order.py --same-as doc/pin_order.csv $(G15B_FINAL)/rxe_1g5.def
+
+rxe_1g5b-pin-order-bad: $(G15B_FINAL)/rxe_1g5.odb
+	@mkdir -p $(G15B)/compare
+	sed -e 's/^\(    - \)link_data\[99\] + NET link_data\[99\] /\1SWAP + NET SWAP /' \
+	  -e 's/^\(    - \)link_data\[85\] + NET link_data\[85\] /\1link_data[99] + NET link_data[99] /' \
+	  -e 's/^\(    - \)SWAP + NET SWAP /\1link_data[85] + NET link_data[85] /' $(G15B_FINAL)/rxe_1g5.def > $(G15B)/compare/swapped.def
+	! $(PYTHON) scripts/pin_order.py --same-as doc/pin_order.csv $(G15B)/compare/swapped.def > $(G15B)/compare/swapped_order.txt
+	grep -q '^pin_order: FAIL west edge' $(G15B)/compare/swapped_order.txt
+	@echo "rxe_1g5b-pin-order-bad: pass, the check failed on two swapped pins"
+
+# the final netlist against the grade's patched RTL, with the grade's synthesis stages as hints
+.PHONY: rxe_1g5b-equivalence rxe_1g5b-early
+rxe_1g5b-equivalence: $(G15B_FINAL)/rxe_1g5.odb $(G15)/source.done
+	+$(G15B_MAKE) -o $(G15B_FINAL)/rxe_1g5.v equivalence
+
+# sign-off's checks before routing, on the spare stage's database
+rxe_1g5b-early: $(G15B_FINAL)/rxe_1g5.odb
+	$(SIGNOFF) run signoff/rxe_1g5b.toml --early $(G15B_FINAL)/rxe_1g5.def --out $(G15B)/early
+
+include spare/checks.mk

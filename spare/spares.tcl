@@ -33,6 +33,7 @@ foreach inst [macros] {
 }
 set sram_rows {}
 set channels {}
+set channel_boxes {}
 foreach row_y [lsort -integer [dict keys $rows]] {
     set row [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} [dict get $rows $row_y]]
     set y0 1e9
@@ -51,6 +52,7 @@ foreach row_y [lsort -integer [dict keys $rows]] {
     foreach inst $row {
         set box [$inst getBBox]
         if {[microns [$box xMin]] - $left > 2 * $macro_halo} {
+            lappend channel_boxes [list $left $y0 [microns [$box xMin]] $y1]
             foreach height $spare_channel_heights {
                 set y [expr {$y0 + $height * ($y1 - $y0)}]
                 lappend channels [list ch$index${side}_q[expr {round($height * 4)}] [expr {($left + [microns [$box xMin]]) / 2}] $y]
@@ -102,6 +104,46 @@ for {set row 0} {$core_y0 + $spare_grid_offset + $row * $spare_row_pitch <= $cor
         if {$keep} { lappend points [list $row $x $y] }
     }
 }
+# Where the grid meets the SRAM rows and the core's edges, a cell can lie farther than the cover distance from
+# every grid point. The farthest such cell gets a group of its own, until none is left.
+proc in_box {x y box} {
+    lassign $box x0 y0 x1 y1
+    expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
+}
+proc nearest_point {x y points} {
+    set best 1e9
+    foreach point $points {
+        set best [expr {min($best, abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y))}]
+    }
+    return $best
+}
+set far {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    lassign [place_of $inst] x y
+    set in_channel 0
+    foreach box $channel_boxes {
+        if {[in_box $x $y $box]} { set in_channel 1 }
+    }
+    if {$in_channel} continue
+    set distance [nearest_point $x $y $points]
+    if {$distance > $spare_cover_distance} { lappend far [list $x $y $distance] }
+}
+set added_points 0
+while {[llength $far]} {
+    lassign [lindex [lsort -real -decreasing -index 2 $far] 0] x y
+    set row [expr {max(0, round(($y - $core_y0 - $spare_grid_offset) / $spare_row_pitch))}]
+    lappend points [list $row $x $y]
+    incr added_points
+    set far [lmap cell $far {
+        lassign $cell cx cy
+        if {abs($cx - $x) + abs($cy - $y) <= $spare_cover_distance} continue
+        set cell
+    }]
+}
+puts "spare: [llength $points] grid points, $added_points of them added where the grid left cells over $spare_cover_distance um away"
+
 set groups {}
 foreach row [lsort -unique [lmap point $points { lindex $point 0 }]] {
     set column 0

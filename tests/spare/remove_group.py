@@ -1,6 +1,7 @@
-"""Copy of a DEF with one complete interior spare group gone, its cells and its tie-low net: the one whose centre is
-nearest the centre of the standard-cell logic. Placement origins stand for centres, the cells being at most a few
-sites wide."""
+"""Copy of a DEF with one complete interior spare group gone, its cells and its tie-low net: the one farthest from
+its nearest neighbour group, since the grid's other groups lie closer together where the grid meets the SRAM rows,
+and the one nearest the centre of the standard-cell logic among equals. Placement origins stand for centres, the
+cells being at most a few sites wide."""
 
 import argparse
 import os
@@ -54,11 +55,16 @@ def main():
         sys.exit(f"remove-group: no complete interior group or no logic in {args.layout}")
     x, y = logic[0] / logic[2], logic[1] / logic[2]
 
-    def distance(group):
-        places = complete[group].values()
-        return abs(sum(place[0] for place in places) / len(places) - x) + abs(sum(place[1] for place in places) / len(places) - y)
+    def centre(group):
+        places = list(members[group].values())
+        return sum(place[0] for place in places) / len(places), sum(place[1] for place in places) / len(places)
 
-    group = min(sorted(complete), key=distance)
+    def isolation(group):
+        gx, gy = centre(group)
+        nearest = min(abs(ox - gx) + abs(oy - gy) for ox, oy in (centre(other) for other in members if other != group))
+        return round(nearest / 1000), -(abs(gx - x) + abs(gy - y))
+
+    group = max(sorted(complete), key=isolation)
     prefix = f"spare_{group}_"
     pin = re.compile(r"\( " + re.escape(prefix) + r"[a-z0-9]+ \S+ \) ?")
 
@@ -87,8 +93,7 @@ def main():
             output.write(line)
     if removed_cells != len(INTERIOR_KINDS):
         sys.exit(f"remove-group: {removed_cells} cells of {group} removed, {len(INTERIOR_KINDS)} wanted")
-    print(f"remove-group: {group} removed with net {prefix}low, {distance(group) / 1000:.1f} um from the logic's centre "
-          f"({x / 1000:.1f}, {y / 1000:.1f}) um")
+    print(f"remove-group: {group} removed with net {prefix}low, its nearest neighbour group {isolation(group)[0]} um away")
 
 
 if __name__ == "__main__":
