@@ -62,6 +62,7 @@ $(G15B_PATHS)/rxe_1g5b.csv: $(G15B_FINAL)/rxe_1g5.odb flow/paths.tcl scripts/pat
 .PHONY: rxe_1g5b-paths
 rxe_1g5b-paths: $(G15B_PATHS)/rxe_1g5.csv $(G15B_PATHS)/rxe_1g5b.csv spare/path_compare.py
 	$(PYTHON) spare/path_compare.py $(G15B_PATHS)/rxe_1g5.csv $(G15B_PATHS)/rxe_1g5b.csv --bound $(G15B_PATH_BOUND) \
+	  --spares $(G15B_SPARE)/spares.csv $(G15B_FINAL)/rxe_1g5.def \
 	  | tee $(G15B_PATHS)/compare.txt
 
 # the 1.3 nets whose wires the stage changed, by kind
