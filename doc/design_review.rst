@@ -558,8 +558,8 @@ through (S1 to S6). The runs that cover them are recorded in
      - Restated as about 185 to 190 mW, IR drop about 0.95%.
      - sign-off power and IR of the grade
 
-Revision B of the speed grade
------------------------------
+Review of revision B of the speed grade rxe_1g5b
+------------------------------------------------
 
 The plan's section on revision B (``rxe_1g5b``, release 1.4) was reviewed
 against the requirements and the whole plan, and read against the grade's
@@ -616,6 +616,9 @@ B5). The runs that cover them are recorded in
        alternate rows shifted by 21 um (one group per 882 um2). The worst
        case is about 31 um, a removed group leaves its point 42 um from each
        neighbour, and distance is measured to a group's farthest member.
+       Where the grid meets the SRAM rows and the core's edges, a cover pass
+       adds a group at any cell left over 28 um from every point (six on
+       revision B).
      - ``make rxe_1g5b-spare-check`` on revision B (passes) and
        ``make rxe_1g5b-spare-check-bad`` on the layout with one interior
        group removed (fails)

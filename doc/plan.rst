@@ -955,8 +955,9 @@ scan flop, and a plain spare flop used as a register stage would be a
 functional register in no chain, which a script counting scan masters misses.
 A spare flop takes the clock of the registers around it (``core_clk``, or
 ``fab_clk`` near the register port) from the nearest leaf net of the tree,
-ungated where one is near, so it is a timed register and a fix needs no
-change to the tree. Unused, the spare flops stay out of the chains, and the
+ungated where one lies within 20 um, so it is a timed register and a fix
+needs no change to the tree. A leaf takes one spare flop at most, so that no
+leaf gains more than one flop's load. Unused, the spare flops stay out of the chains, and the
 chain table and test patterns remain 1.3's. A fix that uses one stitches it
 into a chain of its clock and issues a new chain table. The scan check fails
 on any flop with a loaded output in no chain, the reset synchronisers aside.
@@ -979,8 +980,23 @@ from the neighbours' points, so a check passes or fails by box offsets. On
 the staggered grid a removed group leaves its point 42 um from each
 neighbour, and the spare check sees it.
 
+The grid is laid from 10.5 um inside the core's southwest corner. A point
+that falls on an SRAM row moves to the row's nearest edge, 4 um outside it,
+if that edge is within 21 um, and is dropped otherwise, so the cells along the
+rows' edges keep a group close by. Two points closer than 15 um after moving
+are one group. On the first layout the spare check found one cell 35.05 um
+from the farthest member of its nearest group: a repair buffer at
+(157.0, 2.3) um, east of the south key SRAM, whose grid point lay 22.1 um
+inside the SRAM row and was dropped. So the stage now ends the grid with a
+cover pass: every cell farther than 28 um (the rule's 35 um less about 7 um
+from a group's point to its farthest member) from every point gets a group at
+its own place, the farthest first, until none is left. That added six groups,
+at the SRAM rows' east ends and along the core's edges, for 62 interior
+groups in all.
+
 The SRAM pin channels are the 5 um gaps in x between adjacent macros of a
-row, and between the core's west edge and the westmost macro, four a row.
+row, and between the core's west edge and the westmost macro, four a row,
+each as tall as its row of SRAMs (84 um).
 They hold the hold and repair buffers of the macros' pins, about 34 to 67 um
 from the nearest grid site (a buffer at (43, 20) um is 67 um from the band).
 The SRAM interface is also where a fix after silicon is likeliest, because
@@ -1025,11 +1041,14 @@ Checks and hand-off
 
 Sign-off's ``frozen`` table compares revision B with the 1.3 DEF rebuilt
 from this checkout, whose digest is first compared with the release's. It
-keeps the netlist, placement, clock tree, pins, pin order and outline, with
-the spares, their nets and the leaf nets that gain a flop as exceptions. The
-configuration's own goals hold cells moved, resized and removed at 0 and
-cells added at the spare count. The grade's checks run as they are, with the
-chain table compared with 1.3's. The spare check adds the inventory by group
+keeps the netlist, placement, clock tree, pins, pin order and outline. The
+comparison names every change by the spare cell that makes it, the spare's
+tie net and the sink that a spare flop adds to a leaf net included, so the
+one exception is ``spare_*``. The configuration's own goals hold cells moved,
+resized and removed at 0 and cells added at the spare count, which sign-off
+takes without the tie cells. The netlist is proved equal to the grade's RTL,
+and the bench and gate simulation are 1.3's. The grade's checks run as they
+are, with the chain table compared with 1.3's. The spare check adds the inventory by group
 and kind, open outputs, no spare flop in a chain and the distance rule, and
 is seen failing on the layout with one interior group removed. ``lef-tracks``
 holds the LEF's new M6 and M7 obstructions off the reserved tracks.
