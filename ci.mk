@@ -5,7 +5,8 @@
 # final DEFs against the release runs' digests. The second runs the unit testbenches and the ECO level's function
 # group with the locked 1.1 bench. The third does the same as the first for the derivative rxe_32g and the fourth for
 # the speed grade rxe_1g5, each through detailed routing with its gate: function group, flow, early run, equivalence
-# and the release digest.
+# and the release digest. The fifth starts once the grade's flow is done: revision B's spare stage on the grade's
+# rebuilt database, with its gate, spare check and pin order, then its early run and equivalence.
 # The ECO level's patched copies are made once before the lanes, since two lanes read them.
 
 CI_OUT = $(BUILD)/ci
@@ -17,14 +18,15 @@ CI_RELEASED := ci-function ci-flow ci-early ci-equivalence ci-eco1-flow ci-eco1-
 CI_ECO1 := ci-unit ci-eco1-function
 CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
 CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence ci-1g5-digest
-CI_LANES := ci-released ci-eco1 ci-derivative ci-grade
+CI_REVISION_B := ci-1g5b-flow ci-1g5b-early ci-1g5b-equivalence
+CI_LANES := ci-released ci-eco1 ci-derivative ci-grade ci-revision-b
 
-.PHONY: ci $(CI_LANES) $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE)
+.PHONY: ci ci-grade-flow $(CI_LANES) $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) $(CI_REVISION_B)
 
 ci:
 	$(MAKE) eco1-source
-	$(MAKE) -j 4 --output-sync=recurse $(CI_LANES)
-	@echo "ci: $(words $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE)) passed, 0 failed"
+	$(MAKE) -j 5 --output-sync=recurse $(CI_LANES)
+	@echo "ci: $(words $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) $(CI_REVISION_B)) passed, 0 failed"
 
 # Each lane runs its function group and then its flow; the steps after the flow run two at a time, with the flow
 # held as done (-o) so that the second make does not run it again.
@@ -39,9 +41,16 @@ ci-derivative:
 	$(MAKE) -j 1 ci-32g-function ci-32g-flow
 	$(MAKE) -j 2 --output-sync=recurse -o ci-32g-flow $(filter-out ci-32g-function ci-32g-flow,$(CI_DERIVATIVE))
 
-ci-grade:
+# The grade's lane and revision B's both start from the grade's flow, which the top make runs once.
+ci-grade-flow:
 	$(MAKE) -j 1 ci-1g5-function ci-1g5-flow
+
+ci-grade: ci-grade-flow
 	$(MAKE) -j 2 --output-sync=recurse -o ci-1g5-flow $(filter-out ci-1g5-function ci-1g5-flow,$(CI_GRADE))
+
+ci-revision-b: ci-grade-flow
+	$(MAKE) -j 1 -o ci-1g5-flow ci-1g5b-flow
+	$(MAKE) -j 2 --output-sync=recurse -o ci-1g5-flow -o ci-1g5b-flow ci-1g5b-early ci-1g5b-equivalence
 
 ci-function:
 	$(SIGNOFF) run signoff/rxe.toml --only lock,design,bench,mutants,coverage -j $(CI_CORES) --out $(CI_OUT)/function
@@ -109,6 +118,16 @@ ci-1g5-equivalence: ci-1g5-flow
 
 ci-1g5-digest: ci-1g5-flow
 	$(MAKE) rxe_1g5-release-digest rxe_1g5-release-digest-bad
+
+ci-1g5b-flow: ci-1g5-flow
+	$(MAKE) rxe_1g5b-gds
+	$(MAKE) rxe_1g5b-ci-checks
+
+ci-1g5b-early: ci-1g5b-flow
+	$(SIGNOFF) run signoff/rxe_1g5b.toml --early $(G15B)/final/rxe_1g5.def --out $(CI_OUT)/1g5b-early
+
+ci-1g5b-equivalence: ci-1g5b-flow
+	$(MAKE) rxe_1g5b-equivalence
 
 # Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
 # the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF. The

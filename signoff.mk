@@ -1,8 +1,9 @@
-# The whole sign-off of the four levels, in four lanes, SIGNOFF_LANES of them side by side, each with SIGNOFF_CORES
+# The whole sign-off of the five levels, in five lanes, SIGNOFF_LANES of them side by side, each with SIGNOFF_CORES
 # for its sign-off run and one make job at a time inside it: every result rebuilt to GDS and the hand-off views, the
 # sign-off command's run, and the project's own checks of each routed layout (and with SIGNOFF_BAD = 1 each own check
 # on its planted bad input). 1.0 is laid out first, since the ECO level starts from its database and the speed grade's
-# frozen check reads it; the derivative's and the grade's layouts start beside it. The derivative's and the grade's
+# frozen check reads it; the derivative's and the grade's layouts start beside it, and revision B of the grade follows
+# the grade's layout. The derivative's and the grade's
 # committed generated files are compared with their rebuilt copies. The grade's check of 1.0's port-register arrivals
 # against the committed copy waits for 1.0's clock check, which writes them; last, every hand-off LEF is held off the
 # reserved tracks.
@@ -18,11 +19,11 @@ SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 LANE_MAKE = $(MAKE) --no-print-directory -j 1
 
 .PHONY: signoff signoff-lanes signoff-rxe-layout signoff-rxe signoff-eco1 signoff-32g signoff-1g5-layout signoff-1g5 \
-  signoff-1g5-arrivals
+  signoff-1g5-arrivals signoff-1g5b
 signoff:
 	$(MAKE) --no-print-directory -j $(SIGNOFF_LANES) signoff-lanes
 
-signoff-lanes: signoff-rxe signoff-eco1 signoff-32g signoff-1g5-arrivals
+signoff-lanes: signoff-rxe signoff-eco1 signoff-32g signoff-1g5-arrivals signoff-1g5b
 	$(LANE_MAKE) lef-tracks
 
 signoff-rxe-layout:
@@ -57,10 +58,17 @@ signoff-1g5: signoff-1g5-layout signoff-rxe-layout
 signoff-1g5-arrivals: signoff-rxe signoff-1g5
 	$(LANE_MAKE) rxe_1g5-arrivals $(if $(SIGNOFF_BAD),rxe_1g5-arrivals-bad)
 
+signoff-1g5b: signoff-1g5-layout
+	$(LANE_MAKE) rxe_1g5b-gds rxe_1g5b-abstract
+	$(SIGNOFF_RUN) signoff/rxe_1g5b.toml
+	$(LANE_MAKE) rxe_1g5b-checks
+	$(if $(SIGNOFF_BAD),$(LANE_MAKE) rxe_1g5b-bad-inputs)
+
 # The hand-off LEF of every level keeps the reserved M6 and M7 tracks free for the chip's other port: no obstruction
 # or pin shape covers one or comes within the layer's spacing of the wire on it. The released LEFs are the committed
 # copies (1.1's equals 1.0's, as eco1-compare shows), and the grade's hand-off view is read beside its released copy.
-LEF_TRACKS := release/rxe_1.0.lef release/rxe_32g_1.2.lef release/rxe_1g5_1.3.lef $(G15)/handoff/rxe_1g5.lef
+LEF_TRACKS := release/rxe_1.0.lef release/rxe_32g_1.2.lef release/rxe_1g5_1.3.lef $(G15)/handoff/rxe_1g5.lef \
+  $(G15B)/handoff/rxe_1g5.lef
 
 .PHONY: lef-tracks lef-tracks-bad
 lef-tracks:

@@ -170,4 +170,8 @@ rxe_1g5b-equivalence: $(G15B_FINAL)/rxe_1g5.odb $(G15)/source.done
 rxe_1g5b-early: $(G15B_FINAL)/rxe_1g5.odb
 	$(SIGNOFF) run signoff/rxe_1g5b.toml --early $(G15B_FINAL)/rxe_1g5.def --out $(G15B)/early
 
+# revision B's picture, with the spares in black
+runs/rxe_1g5b_placed.png: $(G15B_FINAL)/rxe_1g5.odb flow/picture.py
+	DEF=$(G15B_FINAL)/rxe_1g5.def IMAGE=$@ MARKED=$(G15B_SPARE)/added.txt $(KLAYOUT) -zz -r flow/picture.py
+
 include spare/checks.mk
