@@ -953,11 +953,16 @@ site.
 The spare flops are the design's scan master. Every functional register is a
 scan flop, and a plain spare flop used as a register stage would be a
 functional register in no chain, which a script counting scan masters misses.
-A spare flop takes the clock of the registers around it (``core_clk``, or
-``fab_clk`` near the register port) from the nearest leaf net of the tree,
-ungated where one lies within 20 um, so it is a timed register and a fix
-needs no change to the tree. A leaf takes one spare flop at most, so that no
-leaf gains more than one flop's load. Unused, the spare flops stay out of the chains, and the
+A spare flop takes the clock of the registers within 10 um of it
+(``core_clk``, or ``fab_clk`` near the register port) from the nearest leaf
+net of the tree, ungated where one lies within 20 um, so it is a timed
+register and a fix needs no change to the tree. The register port's area
+mixes ``core_clk`` and ``fab_clk`` registers, and taking the nearest leaf
+alone gave every one of the 124 spare flops a ``core_clk`` leaf, even in the
+three groups that lie 3 to 9 um from ``fab_clk`` registers. So where both
+clocks are around, a group's second flop takes the clock that fewer of them
+have. A leaf takes one spare flop at most, so that no leaf gains more than
+one flop's load. Unused, the spare flops stay out of the chains, and the
 chain table and test patterns remain 1.3's. A fix that uses one stitches it
 into a chain of its clock and issues a new chain table. The scan check fails
 on any flop with a loaded output in no chain, the reset synchronisers aside.

@@ -45,6 +45,7 @@ set spare_channel_cells {
 # channel groups at these fractions of the SRAM row's height
 set spare_channel_heights {0.25 0.75}
 
-# A spare flop takes an ungated leaf within this distance (um) of it, and the nearest leaf otherwise. A leaf takes
-# one spare flop at most.
+# A spare flop takes the clock of the registers within the first distance (um) of it, and an ungated leaf of that
+# clock within the second, the nearest leaf otherwise. A leaf takes one spare flop at most.
+set spare_clock_reach 10.0
 set spare_ungated_reach 20.0

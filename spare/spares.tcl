@@ -239,6 +239,7 @@ puts [format "spare: largest group box %.1f by %.1f um (%s)" {*}$largest]
 
 # clock leaves, each with its clock, whether a clock gate lies above it, and its pins' places
 set leaves {}
+set register_places {}
 foreach clock {core_clk fab_clk} {
     set nets [list [list [[$block findBTerm $clock] getNet] 0]]
     while {[llength $nets]} {
@@ -257,6 +258,7 @@ foreach clock {core_clk fab_clk} {
                 lappend nets [list [[$inst findITerm Y] getNet] $gated]
             } elseif {[$master isSequential] && ![$master isBlock]} {
                 incr registers
+                dict lappend register_places $clock [place_of $inst]
             }
         }
         if {$registers} { dict set leaves [$net getName] [list $clock $gated $places 0] }
@@ -273,18 +275,32 @@ proc distance_to {places x y} {
 }
 
 # Each spare flop takes the clock of the registers around it, from the nearest free leaf, ungated where one is near.
+# The register port's area mixes core_clk and fab_clk registers, and there a group's second flop takes the clock
+# that fewer of them have, so that a fix in either domain finds a spare flop of its clock.
 set table {}
 foreach inst $flops {
     lassign [place_of $inst] x y
-    set clock ""
-    set nearest 1e9
-    dict for {name leaf} $leaves {
-        set distance [distance_to [lindex $leaf 2] $x $y]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set clock [lindex $leaf 0]
+    set counts {}
+    dict for {clock places} $register_places {
+        set count 0
+        foreach place $places {
+            if {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y) <= $spare_clock_reach} { incr count }
+        }
+        if {$count} { lappend counts [list $clock $count] }
+    }
+    if {![llength $counts]} {
+        set nearest 1e9
+        dict for {name leaf} $leaves {
+            set distance [distance_to [lindex $leaf 2] $x $y]
+            if {$distance < $nearest} {
+                set nearest $distance
+                set counts [list [list [lindex $leaf 0] 1]]
+            }
         }
     }
+    set counts [lsort -integer -decreasing -index 1 $counts]
+    set clock [lindex $counts 0 0]
+    if {[string match *_flop2 [$inst getName]] && [llength $counts] > 1} { set clock [lindex $counts 1 0] }
     set choice ""
     foreach want_ungated {1 0} {
         set best_distance 1e9
@@ -307,7 +323,9 @@ foreach inst $flops {
     lappend table [list [$inst getName] $clock $choice $gate [format %.1f $best_distance]]
 }
 set gated [llength [lsearch -all -index 3 $table gated]]
-puts "spare: [llength $flops] spare flops on as many leaves, [expr {[llength $flops] - $gated}] ungated and $gated gated"
+set fabric [llength [lsearch -all -index 1 $table fab_clk]]
+puts "spare: [llength $flops] spare flops on as many leaves, [expr {[llength $flops] - $gated}] ungated and $gated gated,\
+    $fabric of them on fab_clk"
 
 # only the new nets and the leaves that gained a pin are routed
 global_route -end_incremental
