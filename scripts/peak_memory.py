@@ -1,5 +1,6 @@
-"""Runs a command and samples the resident memory of its whole process tree, for the sign-off schedule by memory.
-The sum of every process's resident set counts shared pages once a process, so it bounds the use from above."""
+"""Runs a command and samples the memory of its whole process tree, for the sign-off schedule by memory: the sum of
+the processes' resident sets, which counts a shared page once for each process that maps it and so bounds the use
+from above, and the sum of their proportional sets, which shares such a page out among them."""
 
 import argparse
 import os
@@ -23,15 +24,19 @@ def children():
     return parents
 
 
-def resident_kb(pid):
+def memory_kb(pid):
+    """Resident and proportional set of a process, kB."""
+    resident = proportional = 0
     try:
-        with open(f"/proc/{pid}/status") as status:
-            for line in status:
-                if line.startswith("VmRSS:"):
-                    return int(line.split()[1])
+        with open(f"/proc/{pid}/smaps_rollup") as rollup:
+            for line in rollup:
+                if line.startswith("Rss:"):
+                    resident = int(line.split()[1])
+                elif line.startswith("Pss:"):
+                    proportional = int(line.split()[1])
     except OSError:
         pass
-    return 0
+    return resident, proportional
 
 
 def tree(root, parents):
@@ -48,7 +53,7 @@ def tree(root, parents):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", required=True, help="CSV of the samples: seconds, resident GB, processes")
+    parser.add_argument("--out", required=True, help="CSV of the samples: seconds, resident and proportional GB, processes")
     parser.add_argument("--every", type=float, default=2.0, help="seconds between samples")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     arguments = parser.parse_args()
@@ -58,20 +63,24 @@ def main():
 
     start = time.time()
     process = subprocess.Popen(command)
-    peak = (0.0, 0.0)
+    peaks = {"resident": (0.0, 0.0), "proportional": (0.0, 0.0)}
     with open(arguments.out, "w") as out:
-        out.write("seconds,resident_gb,processes\n")
+        out.write("seconds,resident_gb,proportional_gb,processes\n")
         while process.poll() is None:
             members = tree(process.pid, children())
-            total = sum(resident_kb(pid) for pid in members) / 1024 / 1024
+            sets = [memory_kb(pid) for pid in members]
+            resident = sum(pair[0] for pair in sets) / 1024 / 1024
+            proportional = sum(pair[1] for pair in sets) / 1024 / 1024
             now = time.time() - start
-            out.write(f"{now:.0f},{total:.2f},{len(members)}\n")
+            out.write(f"{now:.0f},{resident:.2f},{proportional:.2f},{len(members)}\n")
             out.flush()
-            if total > peak[1]:
-                peak = (now, total)
+            for kind, value in (("resident", resident), ("proportional", proportional)):
+                if value > peaks[kind][1]:
+                    peaks[kind] = (now, value)
             time.sleep(arguments.every)
-    print(f"peak_memory: {peak[1]:.1f} GB resident at {peak[0] / 60:.1f} min, exit {process.returncode} after "
-          f"{(time.time() - start) / 60:.1f} min: {' '.join(command)}")
+    print(f"peak_memory: {peaks['resident'][1]:.1f} GB resident at {peaks['resident'][0] / 60:.1f} min, "
+          f"{peaks['proportional'][1]:.1f} GB proportional at {peaks['proportional'][0] / 60:.1f} min, "
+          f"exit {process.returncode} after {(time.time() - start) / 60:.1f} min: {' '.join(command)}")
     return process.returncode
 
 

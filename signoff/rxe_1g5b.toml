@@ -72,8 +72,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and treats NONSEQ and SEQ alike"
 
-# The spare stage's own targets: nothing of 1.3 moves, changes or goes, and only the spares are added. Sign-off counts
-# cells without tie cells, so the 1,058 spares count as 902 (78 groups each have a tie-low and a tie-high cell).
+# The spare stage's own targets: nothing of 1.3 moves, changes or goes, and only the spares are added. Sign-off's
+# count leaves out the 78 tie-high cells, whose one pin is left open, so the 1,058 spares count as 980.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -88,5 +88,5 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 902
-max = 902
+min = 980
+max = 980
