@@ -1,21 +1,21 @@
-# The whole sign-off of the five levels, in five lanes, SIGNOFF_LANES of them side by side, each with SIGNOFF_CORES
-# for its sign-off run and one make job at a time inside it: every result rebuilt to GDS and the hand-off views, the
-# sign-off command's run, and the project's own checks of each routed layout (and with SIGNOFF_BAD = 1 each own check
-# on its planted bad input). 1.0 is laid out first, since the ECO level starts from its database and the speed grade's
-# frozen check reads it; the derivative's and the grade's layouts start beside it, and revision B of the grade follows
-# the grade's layout. The derivative's and the grade's
-# committed generated files are compared with their rebuilt copies. The grade's check of 1.0's port-register arrivals
-# against the committed copy waits for 1.0's clock check, which writes them; last, every hand-off LEF is held off the
-# reserved tracks.
-# Memory sets how many lanes may run at once: a sign-off run holds up to about 12 GB itself and about 2.7 GB for each
-# timing session. On a machine of 47 GB, four lanes at 4 cores beside two DRC draws, and then two lanes at 6 cores,
-# each had a sign-off run killed for want of memory (runs/24_release_1_3.rst), so two lanes at 4 cores run at once by
-# default.
+# The whole sign-off of the five levels, in five lanes, SIGNOFF_LANES of them side by side, each with one make job at a
+# time inside it: every result rebuilt to GDS and the hand-off views, the sign-off command's run, and the project's
+# own checks of each routed layout (and with SIGNOFF_BAD = 1 each own check on its planted bad input). 1.0 is laid out
+# first, since the ECO level starts from its database and the speed grade's frozen check reads it; the derivative's
+# and the grade's layouts start beside it, and revision B of the grade follows the grade's layout. The derivative's
+# and the grade's committed generated files are compared with their rebuilt copies. The grade's check of 1.0's
+# port-register arrivals against the committed copy waits for 1.0's clock check, which writes them; last, every
+# hand-off LEF is held off the reserved tracks.
+# Memory sets the schedule. One sign-off run of revision B held up to 23.6 GB at 4 cores and up to 29.4 GB at 8
+# (runs/26_rxe_1g5b_spares.rst), so two runs side by side could fill the machine's 47 GB, as they did in the release
+# 1.3 run. The lanes' layouts, views and own checks take a few GB each, so two lanes run side by side, but their
+# sign-off runs take one lock and run one at a time, at 8 cores: about 29 GB and two lanes' other steps beside it.
 SIGNOFF_LANES ?= 2
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
+SIGNOFF_LOCK ?= build/signoff.lock
 SIGNOFF_FLAGS ?=
 SIGNOFF_BAD ?=
-SIGNOFF_RUN = $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+SIGNOFF_RUN = flock $(SIGNOFF_LOCK) $(SIGNOFF) run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 LANE_MAKE = $(MAKE) --no-print-directory -j 1
 
 .PHONY: signoff signoff-lanes signoff-rxe-layout signoff-rxe signoff-eco1 signoff-32g signoff-1g5-layout signoff-1g5 \

@@ -49,8 +49,8 @@ Commands
 ================================  ==============================================================
 Command                           Result
 ================================  ==============================================================
-``make ci``                       the checks of every landing, all four levels in four lanes (the test command of CI)
-``make signoff``                  all four levels in four lanes, two at a time: flow, hand-off, the sign-off runs and the own checks
+``make ci``                       the checks of every landing, all five levels in five lanes (the test command of CI)
+``make signoff``                  all five levels in five lanes, two at a time, their sign-off runs one at a time: flow, hand-off, the sign-off runs and the own checks
 ``make release``                  ``make signoff`` with the release bars and every level's bad inputs
 ``make synth``                    the synthesized netlist
 ``make place``                    floorplan, power grid, scan and placement
@@ -61,7 +61,7 @@ Command                           Result
 ``make unit``                     the unit testbenches of the AES engine, the front, the back and the register port
 ``make model-compare``            the timing models against flat timing on the port paths
 ``make distribution``             the key and block distribution's places, distances and slack
-``make lef-tracks``               every released LEF and the grade's hand-off LEF off the reserved tracks (``-bad``: a planted obstruction)
+``make lef-tracks``               every released LEF and the hand-off LEFs of the grade and revision B off the reserved tracks (``-bad``: a planted obstruction)
 ``make release-digests``          the rebuilt 1.0 and 1.1 DEFs against the release runs' digests
 ``make eco1-gds``                 the patched copies, the ECO stage on the 1.0 database, its final views and GDS
 ``make eco1-handoff``             the 1.1 hand-off views
@@ -79,6 +79,12 @@ Command                           Result
 ``make LEVEL-release-digest``     the level's rebuilt DEF against its release run's digest
 ``make rxe_1g5-paths``            the grade's failing paths by group at placement and after routing
 ``make rxe_1g5-retime``           the 1.1 layout re-timed at 666.7 ps, by group of paths
+``make rxe_1g5b-gds``             revision B: the 1.3 DEF against its digest, the spare stage on it, final views and GDS
+``make rxe_1g5b-checks``          the grade's own checks on revision B, the spare check, the chain table against 1.3's
+``make rxe_1g5b-bad-inputs``      each of those on its planted bad input (a group removed, a spare flop read, ...)
+``make rxe_1g5b-equivalence``     revision B's netlist against the grade's patched RTL
+``make rxe_1g5b-rerouted``        the 1.3 nets whose wires the spare stage changed, by kind
+``make rxe_1g5b-paths``           setup endpoints under 30 ps in 1.3 and revision B, with the leaves that took spare flops
 ================================  ==============================================================
 
 Sign-off checks that do not apply
@@ -87,17 +93,18 @@ Sign-off checks that do not apply
 =============  ===============================  ============================================================
 Check          Levels                           Reason
 =============  ===============================  ============================================================
-``antenna``    all four                         the ASAP7 kit has no antenna rules
-``levels``     all four                         no macro is a hardened block of this project; the SRAMs are
+``antenna``    every level                      the ASAP7 kit has no antenna rules
+``levels``     every level                      no macro is a hardened block of this project; the SRAMs are
                                                 the kit's
 ``faults``     ``rxe``, ``rxe_32g``,            no fault is planted there; ``rxe_eco1`` plants seven in the
-               ``rxe_1g5``                      counters' bench checks
+               ``rxe_1g5``, ``rxe_1g5b``        counters' bench checks
 ``frozen``     ``rxe``, ``rxe_32g``             each is a layout of its own; ``rxe_eco1`` freezes the 1.0
                                                 layout it is made on, and ``rxe_1g5`` 1.0's ports, pins,
                                                 pin order and outline
 ``rebuilt``    ``rxe_32g`` in the 1.2 release   a level's released LEF is its release run's own; it is
                run, ``rxe_1g5`` in the 1.3      committed after that run and compared by every later
-               release run                      sign-off
+               release run, ``rxe_1g5b``        sign-off; revision B has no released LEF before release 1.4
+               until release 1.4
 =============  ===============================  ============================================================
 
 ``record`` compares a run's figures with ``runs/signoff.csv`` and does not
