@@ -129,6 +129,29 @@ What the runs leave out or could not settle is listed, not hidden.
   compares the rest of the obstructions with 1.0's.
 * Its DRC windows: see the DRC item below.
 
+``rxe_1g5b``:
+
+* Revision B is signed off but not handed off or released: its hand-off
+  views, the spare table in the integration notes, release 1.4, and the
+  guards of its LEF and DEF digest are still to come.
+* Sign-off's setup slack is +10.2 ps, 1.4 ps under 1.3's, and the flow's
+  final timing +4.6 ps. Every endpoint that lost more than 2 ps (seven, up to
+  3.6 ps) lost it at a launch register whose leaf took a spare flop
+  (``runs/26_rxe_1g5b_spares.rst``).
+* The router changed part of the wire of 489 of 1.3's 128,709 nets: 471
+  signal nets, 14 leaf nets (13 of them with a spare flop) and 4 trunk nets;
+  sign-off counts 684 nets rerouted. Those nets' masks are not 1.3's.
+* 18 of the 124 spare flops are on gated leaves, since no ungated leaf lay
+  within 20 um; only the register port's three groups have a ``fab_clk``
+  flop.
+* The removed-group test takes the most isolated interior group. Groups
+  where the grid meets the SRAM rows lie closer together, so removing one of
+  them would leave fewer cells over 35 um.
+* Some grid groups lie where the core holds no logic, as the grid places
+  them.
+* The spares' own leakage is not separated from sign-off's total (2.20 mW at
+  TT).
+
 Every level:
 
 * Sign-off's power figure counts the SRAMs twice: it adds the limits' stated
@@ -149,7 +172,8 @@ Every level:
   ones holding standard cells (``runs/19_drc_eco1_more.rst``); on
   ``rxe_32g`` 13 draws read 383 of 640, 32 unread ones with standard cells
   (``runs/22_drc_rxe_32g.rst``); on ``rxe_1g5`` see
-  ``runs/25_drc_rxe_1g5.rst``. Every draw so far found 0 violations.
+  ``runs/25_drc_rxe_1g5.rst``; on ``rxe_1g5b`` only sign-off's default draw
+  has run. Every draw so far found 0 violations.
 * Static IR drop is fed over all M9 straps as ideal supplies; the chip's grid
   above adds its own drop.
 * Two mutants survive at every level (``rxe``'s 1 and 97, ``rxe_32g``'s 1 and
