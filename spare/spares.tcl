@@ -110,13 +110,14 @@ proc in_box {x y box} {
     lassign $box x0 y0 x1 y1
     expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
 }
-proc nearest_point {x y points} {
+proc distance_to {places x y} {
     set best 1e9
-    foreach point $points {
-        set best [expr {min($best, abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y))}]
+    foreach place $places {
+        set best [expr {min($best, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
     }
     return $best
 }
+set point_places [lmap point $points { lrange $point 1 2 }]
 set far {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -127,7 +128,7 @@ foreach inst [$block getInsts] {
         if {[in_box $x $y $box]} { set in_channel 1 }
     }
     if {$in_channel} continue
-    set distance [nearest_point $x $y $points]
+    set distance [distance_to $point_places $x $y]
     if {$distance > $spare_cover_distance} { lappend far [list $x $y $distance] }
 }
 set added_points 0
@@ -265,14 +266,6 @@ foreach clock {core_clk fab_clk} {
     }
 }
 puts "spare: [dict size $leaves] clock leaves"
-
-proc distance_to {places x y} {
-    set best 1e9
-    foreach place $places {
-        set best [expr {min($best, abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y))}]
-    }
-    return $best
-}
 
 # Each spare flop takes the clock of the registers around it, from the nearest free leaf, ungated where one is near.
 # The register port's area mixes core_clk and fab_clk registers, and there a group's second flop takes the clock
