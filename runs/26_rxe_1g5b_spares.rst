@@ -229,6 +229,31 @@ LEF against 1.0                         701 pins and outline equal              
 pin order                               west and east edges as 1.0's                      two link pins swapped
 ======================================  ===============================================  ==========================================
 
+CI
+--
+
+``make ci`` on a clean clone of e0f20b9 (empty ``HOME``, a read-only copy of
+the locked limits beside it, the machine otherwise idle): ``ci: 22 passed, 0
+failed`` in 20 min 30 s (15:47:36 to 16:08:06). Revision B's lane starts once
+the grade's flow is done, runs the spare stage and its checks in 2.5 min and
+ends with its early sign-off run. Each lane's last step ended, in minutes from
+the start:
+
+==============  ====================================================  ======
+Lane            Steps                                                 End
+==============  ====================================================  ======
+released        function group, 1.0 flow, early run, equivalence,     14.2
+                ECO stage and equivalence, digests
+ECO function    unit benches, 1.1 function group                      11.9
+derivative      function group, flow, early run, equivalence, digest  14.1
+grade           function group, flow, early run, equivalence, digest  16.8
+revision B      spare stage, gate, spare check, pin order (15.2),     20.5
+                equivalence (15.7), early run
+==============  ====================================================  ======
+
+Revision B's DEF digest in the clone was ``ddd48bfa27b3...``, as in the
+signed-off build.
+
 Sign-off memory and the schedule for five levels
 ------------------------------------------------
 

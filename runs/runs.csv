@@ -80,3 +80,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24_release_1_3,feaefc4,ci,,,,,,,clean clone beside the release run's last lane: ci: 19 passed; 0 failed in 27 min 25 s (four lanes)
 25_drc_rxe_1g5,66c4342,drc,,,,,0,,seeds 401 and 402 on the grade's final layout: 0 violations each; 274 of 693 windows read with the default draw; 154 unread windows hold standard cells
 24_release_1_3,feaefc4,ci,,,,,,,clean clone with the machine idle: ci: 19 passed; 0 failed in 25 min 5 s (four lanes: released 20.8; ECO function 17.4; derivative 21.8; grade 25.1 min); four DEF digests OK and each moved-pin copy fails
+26_rxe_1g5b_spares,c237165,spare,,,,,0,,first spare stage: 72 groups and 968 cells; spare flops could take SRAM tap nets (macros counted as register sinks); spare check failed distance at one cell 35.05 um
+26_rxe_1g5b_spares,09efa81,spare,4.6,0,14.7,,0,,cover pass: 78 groups and 1058 cells; spare check worst 29.81 um; 0 1.3 cells changed; flow setup +4.6 ps (1.3 +6.1) hold +14.7 ps
+26_rxe_1g5b_spares,db1a9f9,signoff,10.2,0,14.7,,0,19252,signoff -j 4 on the 09efa81 layout: 28 passed; failed goals cells_added 980 (goal 902 left out both tie cells); 83.2 min; peak 23.6 GB resident
+26_rxe_1g5b_spares,95369d3,signoff,10.2,0,14.7,,0,19252,signoff --record -j 8 on the final layout (3 fab_clk spare flops): SIGNOFF PASS 29; 42.8 min; peak 29.4 GB resident; frozen 0 moved resized removed; 980 added; nets_rerouted 684
+26_rxe_1g5b_spares,e0f20b9,ci,,,,,,,clean clone with the machine idle: ci: 22 passed; 0 failed in 20 min 30 s (five lanes: released 14.2; ECO function 11.9; derivative 14.1; grade 16.8; revision B 20.5 min)
