@@ -172,8 +172,10 @@ Every level:
   ones holding standard cells (``runs/19_drc_eco1_more.rst``); on
   ``rxe_32g`` 13 draws read 383 of 640, 32 unread ones with standard cells
   (``runs/22_drc_rxe_32g.rst``); on ``rxe_1g5`` see
-  ``runs/25_drc_rxe_1g5.rst``; on ``rxe_1g5b`` only sign-off's default draw
-  has run. Every draw so far found 0 violations.
+  ``runs/25_drc_rxe_1g5.rst`` (5 draws, 348 read, 96 unread with standard
+  cells); on ``rxe_1g5b`` 3 draws read 280, 161 unread ones with standard
+  cells (``runs/26_rxe_1g5b_spares.rst``). Every draw so far found 0
+  violations.
 * Static IR drop is fed over all M9 straps as ideal supplies; the chip's grid
   above adds its own drop.
 * Two mutants survive at every level (``rxe``'s 1 and 97, ``rxe_32g``'s 1 and

@@ -26,10 +26,17 @@ Draw      New windows  New with std. cells   Read so far
 default   139          131                   139
 401       84           77                    223
 402       51           46                    274
+403       45           35                    319
+404       29           23                    348
 ========  ===========  ====================  ===========
 
-Not met: three draws, not twenty, and each added windows with standard cells.
-The three draws read 274 of the 693 windows; of the 419 never read, 225 lie
-half or more under the SRAMs, which have no layout, 40 hold no cell, and 154
+Seeds 403 and 404 ran later, side by side with revision B's seeds 501 and
+502, each at 3 cores, in 1,605 and 1,630 s; both passed with 0 violations. A
+first start of all four stopped when the disk filled, and they were run again
+from the start.
+
+Not met: five draws, not twenty, and each added windows with standard cells.
+The five draws read 348 of the 693 windows; of the 345 never read, 211 lie
+half or more under the SRAMs, which have no layout, 38 hold no cell, and 96
 hold standard cells. The cores went to the release run, which reads one draw
 a level.

@@ -254,6 +254,32 @@ revision B      spare stage, gate, spare check, pin order (15.2),     20.5
 Revision B's DEF digest in the clone was ``ddd48bfa27b3...``, as in the
 signed-off build.
 
+DRC draws
+---------
+
+Sign-off reads 139 of the die's 693 windows a draw. Beside the recorded run's
+default draw, seeds 501 and 502 ran on revision B's final layout (DEF
+``ddd48bfa27b3...``), at 3 cores each, in 1,664 and 1,654 s, with the grade's
+seeds 403 and 404 beside them (``runs/25_drc_rxe_1g5.rst``)::
+
+    signoff run signoff/rxe_1g5b.toml --only drc --seed N -j 3 --out build/signoff_1g5b_drc_N
+
+Each passed with 0 violations. ``scripts/drc_windows.py --def
+build/rxe_1g5b/final/rxe_1g5.def`` counted the windows read:
+
+========  ===========  ====================  ===========
+Draw      New windows  New with std. cells   Read so far
+========  ===========  ====================  ===========
+default   139          131                   139
+501       88           81                    227
+502       53           46                    280
+========  ===========  ====================  ===========
+
+Not met: three draws, not twenty. Of the 413 windows never read, 223 lie half
+or more under the SRAMs, 29 hold no cell and 161 hold standard cells, some of
+them spares. A first start of the four draws stopped when the disk filled (the
+release 1.3 build and a CI clone were still kept), and they were run again.
+
 Sign-off memory and the schedule for five levels
 ------------------------------------------------
 

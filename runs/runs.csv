@@ -85,3 +85,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26_rxe_1g5b_spares,db1a9f9,signoff,10.2,0,14.7,,0,19252,signoff -j 4 on the 09efa81 layout: 28 passed; failed goals cells_added 980 (goal 902 left out both tie cells); 83.2 min; peak 23.6 GB resident
 26_rxe_1g5b_spares,95369d3,signoff,10.2,0,14.7,,0,19252,signoff --record -j 8 on the final layout (3 fab_clk spare flops): SIGNOFF PASS 29; 42.8 min; peak 29.4 GB resident; frozen 0 moved resized removed; 980 added; nets_rerouted 684
 26_rxe_1g5b_spares,e0f20b9,ci,,,,,,,clean clone with the machine idle: ci: 22 passed; 0 failed in 20 min 30 s (five lanes: released 14.2; ECO function 11.9; derivative 14.1; grade 16.8; revision B 20.5 min)
+25_drc_rxe_1g5,062c8df,drc,,,,,0,,seeds 403 and 404 on the grade's final layout: 0 violations each; 348 of 693 windows read over 5 draws; 96 unread windows hold standard cells
+26_rxe_1g5b_spares,062c8df,drc,,,,,0,,seeds 501 and 502 on revision B's final layout: 0 violations each; 280 of 693 windows read over 3 draws; 161 unread windows hold standard cells
