@@ -252,7 +252,9 @@ revision B      spare stage, gate, spare check, pin order (15.2),     20.5
 ==============  ====================================================  ======
 
 Revision B's DEF digest in the clone was ``ddd48bfa27b3...``, as in the
-signed-off build.
+signed-off build. A second clean clone, of d16e268 after the records and the
+spare stage's one distance proc, also passed 22 in 19 min 29 s, revision B's
+lane last at 19.5 min.
 
 DRC draws
 ---------

@@ -87,3 +87,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26_rxe_1g5b_spares,e0f20b9,ci,,,,,,,clean clone with the machine idle: ci: 22 passed; 0 failed in 20 min 30 s (five lanes: released 14.2; ECO function 11.9; derivative 14.1; grade 16.8; revision B 20.5 min)
 25_drc_rxe_1g5,062c8df,drc,,,,,0,,seeds 403 and 404 on the grade's final layout: 0 violations each; 348 of 693 windows read over 5 draws; 96 unread windows hold standard cells
 26_rxe_1g5b_spares,062c8df,drc,,,,,0,,seeds 501 and 502 on revision B's final layout: 0 violations each; 280 of 693 windows read over 3 draws; 161 unread windows hold standard cells
+26_rxe_1g5b_spares,d16e268,ci,,,,,,,clean clone with the machine idle: ci: 22 passed; 0 failed in 19 min 29 s (released 13.4; ECO function 10.8; derivative 13.4; grade 15.6; revision B 19.5 min)
