@@ -65,7 +65,8 @@ First review
      - accepted in part
      - Port budgets count from the mean clock arrival at the port registers.
        The link boundary registers sit at the west end of the band behind the
-       pins, and every port register stays within 30 ps of the mean.
+       pins, and every port register stays within 37.0 ps (5% of the
+       period) of the mean.
      - sign-off timing (port budgets and port-register skew), both modes
    * - R6
      - ``dma_ready`` low for 50 cycles with ``sts_ready`` high: a sector's

@@ -12,7 +12,8 @@ plan.
 All core-side ports are sampled and driven on the rising edge of ``core_clk``
 (740 ps). The AHB-Lite ports use ``fab_clk`` (2.0 ns), which is asynchronous
 to ``core_clk``. A stream transfer happens at a rising edge where both
-``valid`` and ``ready`` are high.
+``valid`` and ``ready`` are high. The engine keeps a beat or status word
+offered, and unchanged, until it is taken.
 
 Byte order
 ----------
@@ -144,8 +145,10 @@ an unfinished item are placed with the next frame of the exchange.
 Beats are aligned to 16 bytes. ``dma_data`` byte ``i`` goes to address
 ``dma_addr + i`` when ``dma_strb[i]`` is set. A beat has at least one strobe
 bit set. The carried bytes, if any, are placed first, then the frame's own
-bytes in increasing address order. A frame's beats never share a beat with
-another frame, and beats of different frames are never interleaved.
+bytes in increasing address order. Whether carried and own bytes that fall
+in one 16-byte line share a beat is free. Frames are placed in link order. A
+frame's beats never share a beat with another frame, and beats of different
+frames are never interleaved.
 ``dma_last`` marks the last beat of a frame that places at least one byte, and
 is low while ``dma_valid`` is low. A frame that completes no item places
 nothing and sends no beat.
@@ -188,7 +191,7 @@ Offset  Name         Type   Reset         Contents
 ======  ===========  =====  ============  ==================================================================
 0x000   ``ID``       RO     see right     bits 31:8 0x525845, bits 7:4 the number of AES engines, bits 3:0 the revision, 2
 0x004   ``STATUS``   RO     0             bit 0 ``READY``: the core side is out of reset and its context records are cleared
-0x008   ``COMMAND``  WO     \-            a write starts a command (bits 3:0 the operation, bits 25:16 the index); reads return 0
+0x008   ``COMMAND``  WO     \-            a write starts a command (bits 3:0 the operation, bits 25:16 the index, other bits ignored); reads return 0
 0x010   ``RDATA0``   RO     none          result of the last read command, bits 31:0
 0x014   ``RDATA1``   RO     none          bits 63:32
 0x018   ``RDATA2``   RO     none          bits 95:64
@@ -242,9 +245,10 @@ sector whose application tag is 0xFFFF has bits 0 to 2 clear and so adds
 nothing to ``RDATA2``. The counts are cleared by the core reset and kept
 through a fabric reset, see `Resets`_.
 
-The key slot is bits 23:16 of the index field. The round keys are those of the
-FIPS 197 key expansion (section 5.2), so firmware expands K1 once when it
-loads the slot. Keys are kept through a core reset.
+The key slot is bits 7:0 of the index (``COMMAND`` bits 23:16), and the key
+commands ignore index bits 9:8. The round keys are those of the FIPS 197 key
+expansion (section 5.2), so firmware expands K1 once when it loads the slot.
+Keys are kept through a core reset.
 
 Context record
 --------------
@@ -264,7 +268,7 @@ Bits       Field            Setup value and meaning
 11         app enable       check the application tag
 12         ref enable       check the reference tag
 28:13      expected tag     expected application tag
-92:29      DUN              DUN of the exchange's first sector; the engine counts it up
+92:29      DUN              DUN of the exchange's first sector; the engine counts it up modulo 2^64, for the tweak and ``sts_dun`` alike
 102:93     offset           0; byte offset of the exchange's next byte within its sector
 103        tweak valid      0; the engine computes the first tweak itself
 119:104    guard CRC        0; running CRC of the current sector
@@ -281,18 +285,25 @@ Requests that meet
 
 * A key write and blocks of the same slot. Each block is encrypted with one
   key word, read whole, from before or after the write. Frames whose first
-  word is accepted after the ``COMMAND`` write has ended use the new key.
+  word is accepted after the ``COMMAND`` write has ended use the new key. For
+  the tweak key, such a frame uses the new K2 in every data unit that it
+  begins, while a data unit already begun keeps its tweak.
   Blocks of earlier frames may use either, so firmware rewrites a slot only
   when no exchange with frames in flight uses it.
 * A context write and frames of the same exchange. Frames whose first word is
   accepted after the ``COMMAND`` write has ended see the new record. The
   updates of a frame that was in flight are applied afterwards, field by
   field, to the fields listed above, so firmware writes a record only when no
-  frame of the exchange is in flight. Updates never lose a field of another
+  frame of the exchange is in flight. A frame is in flight until its last
+  beat has been accepted. A frame that places nothing is in flight until a
+  later frame of its context bank has been placed, or until 64 cycles after
+  the last beats and status words of all earlier frames were accepted with no
+  word offered on the link since. Updates never lose a field of another
   update: the engine merges each update into the record field by field, in
   the order it receives them.
-* A ``READ_CONTEXT`` returns the record with every update received before the
-  read.
+* A ``READ_CONTEXT`` returns the record with the updates of every frame whose
+  flight ended before the ``COMMAND`` write's address phase. The fields that
+  a frame still in flight updates read from before or after its update.
 * Frames of exchanges that share a context bank (equal ``link_xid[1:0]``) are
   served in arrival order. The order of their internal record updates is free,
   and every field ends with its last update.
@@ -368,8 +379,8 @@ things differ:
 
 * ``ID`` bits 7:4 read 3, its number of AES engines;
 * it carries the payload of one 32GFC port, at least 25.6 Gb/s (3,200 MB/s)
-  on a sustained stream of AES-256 frames, where ``rxe`` carries 64GFC
-  (51.2 Gb/s).
+  on a sustained stream of 2,048-byte AES-256 frames, where ``rxe`` carries
+  64GFC (51.2 Gb/s). The rate for shorter frames is not specified.
 
 Its netlist module, LEF macro, Liberty cell and GDS top cell are named
 ``rxe_32g``, so that both blocks can sit in one library.

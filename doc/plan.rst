@@ -168,10 +168,11 @@ Throughput
 ~~~~~~~~~~
 
 N engines give N / Nr blocks a cycle, so N engines decrypt N blocks every
-14 cycles on AES-256. The link delivers 51.2 Gb/s of payload, of which
-512/520 is ciphertext (50.4 Gb/s). One tweak encryption per 512-byte data
-unit and about one more per 2,048-byte frame add about 4%, so the engines
-must give 52.4 Gb/s.
+14 cycles on AES-256. The block must carry the link's 51.2 Gb/s of payload
+on a sustained stream of 2,048-byte AES-256 frames. Of that payload, 512/520
+is ciphertext (50.4 Gb/s). One tweak encryption per 512-byte data unit and
+about one more per frame add about 4%, so the engines must give 52.4 Gb/s.
+The rate for shorter frames is not specified.
 
 =====  =================  =================  ================================
 N      AES-256 (blocks)   AES-128 (blocks)   AES-256 ciphertext at 1.35 GHz
@@ -248,7 +249,7 @@ scan, clock gates, variation and uncertainty in.
 
 Port budgets count from the mean clock arrival at the port registers, so the
 clock's insertion delay does not eat into them. Each port register must stay
-within 30 ps of that mean.
+within 5% of the period (37.0 ps) of that mean.
 
 ===========================  =========  ==========  ======================================
 Interface                    Input      Output      Note
