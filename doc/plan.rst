@@ -66,8 +66,11 @@ data unit is asked for early:
 * When the first block of a sector is queued, the realigner asks for the next
   data unit's tweak, E_K2(DUN + 1). A sector takes at least 78 cycles to
   dispatch at full engine load, against a tweak latency of about 35 cycles.
-* A frame that starts inside a sector's data asks for E_K2(DUN + 1) as its
-  first item.
+* A frame that starts in a sector's data after block 0, and does not continue
+  the realigner's stream, owes the request for E_K2(DUN + 1) from its header.
+  The realigner makes it once the request register and a tag are free, and at
+  the latest in the cycle that queues the sector's last block, so that block
+  does not wait for it while a tag is free.
 * A frame that starts with an invalid tweak asks for E_K2 of the next block's
   sector first.
 
@@ -79,14 +82,22 @@ times alpha, the tweak of the context record, or the result of a request times
 alpha^j for block j, which the tweak stage computes at one multiplication a
 cycle. Requests bypass the queue and carry their exchange and one of four
 tags. A result is kept under its tag until its block takes it, even after the
-asking frame has ended, and is discarded when no queued block needs it. The
-tweak of the exchange's next block is known only when the frame end reaches
-the tweak stage. The tweak stage then writes it and the record's tweak valid
-bit through the pending-write buffer, after the merge's own end-of-frame
-update has marked the tweak invalid. A frame of the exchange that reads the
-record before that asks for its tweak again, while a frame handed over
-straight after by the realigner asks for nothing. A new exchange pays one
-tweak latency before its first block.
+asking frame has ended, and is discarded when no queued block needs it.
+
+The tweak of the exchange's next block is known only when the frame end
+reaches the tweak stage. The tweak stage then writes it and the record's tweak
+valid bit through the pending-write buffer, after the merge's own end-of-frame
+update has marked the tweak invalid. The bit is set only when the next block's
+data unit has begun, with a block already dispatched or bytes of its first
+block carried. When a frame ends inside block 0, its frame end waits for the
+requested result. At a sector boundary or in the PI field the next data unit
+has not begun, and the bit stays clear, so that the unit's first frame asks
+for its tweak with the tweak key in force at that time. A frame of the
+exchange that reads the record before the tweak stage's write asks for its
+tweak again, while a frame handed over straight after by the realigner asks
+for nothing. A tweak key write to the slot of the realigner's current stream
+ends that stream, and the exchange's next frame then starts from its record.
+A new exchange pays one tweak latency before its first block.
 
 Context memories
 ----------------
@@ -126,12 +137,39 @@ supplies these two fields. A CRC read by the intake at frame start would be
 stale for most frames, since every 2,048-byte frame boundary splits a
 sector.
 
+The realigner checks the carry address rule (interface specification, Link
+stream) and hands the result to the PI checker with the frame's header and
+frame end. At the header of a frame that carries bytes it compares
+``link_carry_addr[6:0]`` with the carried bytes' address kept for the
+exchange. At the end of a frame that completes no item it compares
+``link_addr[6:0]`` with the carried bytes' address plus their count. The PI
+checker adds either error to the exchange's address-error flag, which is
+reported once, in the status of the next sector whose PI field is completed,
+and then cleared.
+
+The intake starts a frame's context read when the frame's first word is at the
+head of its four-word queue and the realigner has taken the previous frame's
+context. A read starts earlier in two cases. A first word that enters an empty
+queue starts its read in that cycle, and behind a one-word frame the next
+frame's read starts as the one-word frame's own read ends, so that a one-word
+frame does not hold up the frames behind it. A read that ends while the
+previous frame's context is still held is dropped and made again once the
+realigner has taken that context. Because an early read can reach the
+residual macro before the writeback of the frame ahead, the controller
+forwards the residual of the exchange's last writeback to it, as it forwards
+the pending record fields.
+
 The intake's frame-start read has priority over everything else at its bank.
 The realigner also hands its end-of-frame state straight to a following frame
-of the same exchange. A frame therefore sees its exchange's updated context at
-most 5 cycles after the previous frame's last word, whatever else the bank is
-doing. Back-to-back frames of one exchange are normal traffic, so this bound
-is part of the specification.
+of the same exchange. A frame therefore sees its exchange's updated context
+whatever else the bank is doing. When its first word is offered in the cycle
+after the previous frame's last word was accepted (edge ``k``), its second
+word is accepted at edge ``k+6`` or earlier unless the engine is
+backpressured, which is the turnaround of the interface specification (Link
+stream). Back-to-back frames of one exchange are normal traffic, so this bound
+is part of the specification. Chains of two or more one-word frames back to
+back, and bursts of short frames that keep all four tweak tags busy, can still
+make the next frame's second word later than ``k+6``.
 
 After a core reset the controller writes zero into all 1,024 records, four
 banks at once in 256 cycles, with ``link_ready`` low. Frames of exchanges set
