@@ -249,35 +249,6 @@ $(2)-generated-bad: $(2)-generated-build
 	@echo "$(2)-generated-bad: pass, the comparison failed on a changed DFM report"
 endef
 
-# $(call level_release,VAR,TOP) guards a released level that the flow's own rules lay out: TOP-release-digest
-# compares the rebuilt final DEF with the release run's digest in release/def_digests.txt, TOP-release-digest-bad
-# passes only if that comparison fails on the DEF with one pin moved by a track, and TOP-release-lef writes the LEF as
-# the chip places it, for sign-off's rebuilt check. The LEF writer's header line names the tool and is left out of
-# both copies of the LEF.
-define level_release
-$(1)_RELEASE_LEF := $$($(1))/release/$(2).lef
-
-.PHONY: $(2)-release-lef $(2)-release-digest $(2)-release-digest-bad
-$(2)-release-lef: $(2)-handoff
-	@mkdir -p $$(dir $$($(1)_RELEASE_LEF))
-	grep -v '^# generated-by:' $$($(1)_HANDOFF)/$(2).lef > $$($(1)_RELEASE_LEF)
-
-$(2)-release-digest: $(2)-gds
-	@mkdir -p $$($(1))/release
-	grep ' $$($(1))/final/$(2).def$$$$' release/def_digests.txt > $$($(1))/release/digest.txt
-	sha256sum --strict -c $$($(1))/release/digest.txt
-
-$(2)-release-digest-bad: $(2)-gds
-	@mkdir -p $$($(1))/release
-	$$(PYTHON) tests/handoff/move_def_pin.py $$($(1))/final/$(2).def $$($(1))/release/moved.def
-	grep ' $$($(1))/final/$(2).def$$$$' release/def_digests.txt | sed 's#  $$($(1))/final/$(2).def$$$$#  $$($(1))/release/moved.def#' \
-	  > $$($(1))/release/moved_digest.txt
-	grep -q 'moved.def$$$$' $$($(1))/release/moved_digest.txt
-	! sha256sum --strict -c $$($(1))/release/moved_digest.txt > $$($(1))/release/moved_check.txt 2>&1
-	grep -q 'moved.def: FAILED' $$($(1))/release/moved_check.txt
-	@echo "$(2)-release-digest-bad: the comparison failed on the moved pin"
-endef
-
 # the key and block distribution of the routed layout: places, distances and slack at SS and FF
 distribution: $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP)_SS.spef $(HANDOFF)/$(TOP)_FF.spef scripts/distribution.py scripts/distribution_slack.tcl \
   scripts/sta_libraries.tcl
@@ -373,6 +344,7 @@ clean:
 	rm -rf $(BUILD)
 
 include tools/equivalence.mk
+include fix/fix.mk
 include eco/eco1.mk
 include derivative/derivative.mk
 include speedgrade/grade.mk

@@ -1,12 +1,13 @@
-# Checks of every landing, in four lanes side by side, each running two steps at a time where its steps allow. The
-# first builds the released level 1.0 and the ECO level 1.1 on its database: sign-off's function group of rxe, the
-# 1.0 flow at full size through routing with its own checks, then beside each other sign-off's early run on the placed
-# design and the equivalence of the last netlist with the RTL, the ECO stage with its gate and equivalence, and both
-# final DEFs against the release runs' digests. The second runs the unit testbenches and the ECO level's function
-# group with the locked 1.1 bench. The third does the same as the first for the derivative rxe_32g and the fourth for
-# the speed grade rxe_1g5, each through detailed routing with its gate: function group, flow, early run, equivalence
-# and the release digest. The fifth starts once the grade's flow is done: revision B's spare stage on the grade's
-# rebuilt database, with its gate, spare check and pin order, then its early run and equivalence.
+# Checks of every landing, in six lanes side by side, each running two steps at a time where its steps allow. The
+# first builds the released level 1.0: sign-off's function group of rxe, the 1.0 flow at full size through routing
+# with its own checks, then beside each other sign-off's early run on the placed design, the equivalence of the last
+# netlist with the RTL, and the final DEF against the release run's digest. The second runs the unit testbenches on
+# the released RTL and those of the front and back units on the fixed RTL, the fix's runs on the RTL without the
+# fix, and the function group of 1.1 (rxe_eco1). The third lays out 1.1 anew by the flow of 1.0 and runs its early
+# run and equivalence, as the first does for 1.0; the fourth does the same with its function group for the
+# derivative rxe_32g and the fifth for the speed grade rxe_1g5. The sixth starts once the grade's flow is done:
+# revision B's spare stage on the grade's database, with its gate, spare check and pin order, then its early run and
+# equivalence.
 # The ECO level's patched copies are made once before the lanes, since two lanes read them.
 
 CI_OUT = $(BUILD)/ci
@@ -14,19 +15,21 @@ CI_CORES ?= 5
 CI_ECO1_CORES ?= 3
 CI_DERIVATIVE_CORES ?= 4
 CI_GRADE_CORES ?= 4
-CI_RELEASED := ci-function ci-flow ci-early ci-equivalence ci-eco1-flow ci-eco1-equivalence ci-digests
-CI_ECO1 := ci-unit ci-eco1-function
-CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence ci-32g-digest
-CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence ci-1g5-digest
+CI_RELEASED := ci-function ci-flow ci-early ci-equivalence ci-digests
+CI_FUNCTION := ci-unit ci-fix-bad ci-eco1-function
+CI_ECO1 := ci-eco1-flow ci-eco1-early ci-eco1-equivalence
+CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence
+CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence
 CI_REVISION_B := ci-1g5b-flow ci-1g5b-early ci-1g5b-equivalence
-CI_LANES := ci-released ci-eco1 ci-derivative ci-grade ci-revision-b
+CI_LANES := ci-released ci-fixed-function ci-eco1 ci-derivative ci-grade ci-revision-b
 
-.PHONY: ci ci-grade-flow $(CI_LANES) $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) $(CI_REVISION_B)
+.PHONY: ci ci-grade-flow $(CI_LANES) $(CI_RELEASED) $(CI_FUNCTION) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) \
+  $(CI_REVISION_B)
 
 ci:
 	$(MAKE) eco1-source
-	$(MAKE) -j 5 --output-sync=recurse $(CI_LANES)
-	@echo "ci: $(words $(CI_RELEASED) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) $(CI_REVISION_B)) passed, 0 failed"
+	$(MAKE) -j 6 --output-sync=recurse $(CI_LANES)
+	@echo "ci: $(words $(CI_RELEASED) $(CI_FUNCTION) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) $(CI_REVISION_B)) passed, 0 failed"
 
 # Each lane runs its function group and then its flow; the steps after the flow run two at a time, with the flow
 # held as done (-o) so that the second make does not run it again.
@@ -34,8 +37,12 @@ ci-released:
 	$(MAKE) -j 1 ci-function ci-flow
 	$(MAKE) -j 2 --output-sync=recurse -o ci-flow $(filter-out ci-function ci-flow,$(CI_RELEASED))
 
+ci-fixed-function:
+	$(MAKE) -j 1 $(CI_FUNCTION)
+
 ci-eco1:
-	$(MAKE) -j 1 $(CI_ECO1)
+	$(MAKE) -j 1 ci-eco1-flow
+	$(MAKE) -j 2 --output-sync=recurse -o ci-eco1-flow ci-eco1-early ci-eco1-equivalence
 
 ci-derivative:
 	$(MAKE) -j 1 ci-32g-function ci-32g-flow
@@ -57,6 +64,10 @@ ci-function:
 
 ci-unit:
 	$(MAKE) unit
+	$(MAKE) unit-rxe_front_tb unit-rxe_back_tb DESIGN=$(ECO1_DESIGN) UNIT_OUT=$(ECO1)/units
+
+ci-fix-bad:
+	$(MAKE) fix-bad
 
 ci-flow:
 	$(MAKE) gds
@@ -73,14 +84,17 @@ ci-eco1-function:
 	$(SIGNOFF) run signoff/rxe_eco1.toml --only lock,design,bench,mutants,coverage -j $(CI_ECO1_CORES) \
 	  --out $(CI_OUT)/eco1-function
 
-ci-eco1-flow: ci-flow
+ci-eco1-flow:
 	$(MAKE) eco1-gds
-	$(MAKE) eco1-check-flow
+	$(MAKE) eco1-ci-checks
+
+ci-eco1-early: ci-eco1-flow
+	$(SIGNOFF) run signoff/rxe_eco1.toml --early $(ECO1)/place/rxe.def --out $(CI_OUT)/eco1-early
 
 ci-eco1-equivalence: ci-eco1-flow
 	$(MAKE) eco1-equivalence
 
-ci-digests: ci-eco1-flow
+ci-digests: ci-flow
 	$(MAKE) release-digests release-digests-bad
 
 ci-32g-function:
@@ -98,9 +112,6 @@ ci-32g-early: ci-32g-flow
 ci-32g-equivalence: ci-32g-flow
 	$(MAKE) rxe_32g-equivalence
 
-ci-32g-digest: ci-32g-flow
-	$(MAKE) rxe_32g-release-digest rxe_32g-release-digest-bad
-
 ci-1g5-function:
 	$(MAKE) rxe_1g5-source
 	$(SIGNOFF) run signoff/rxe_1g5.toml --only lock,design,bench,mutants,coverage -j $(CI_GRADE_CORES) \
@@ -116,9 +127,6 @@ ci-1g5-early: ci-1g5-flow
 ci-1g5-equivalence: ci-1g5-flow
 	$(MAKE) rxe_1g5-equivalence
 
-ci-1g5-digest: ci-1g5-flow
-	$(MAKE) rxe_1g5-release-digest rxe_1g5-release-digest-bad
-
 ci-1g5b-flow: ci-1g5-flow
 	$(MAKE) rxe_1g5b-gds
 	$(MAKE) rxe_1g5b-ci-checks
@@ -129,24 +137,23 @@ ci-1g5b-early: ci-1g5b-flow
 ci-1g5b-equivalence: ci-1g5b-flow
 	$(MAKE) rxe_1g5b-equivalence
 
-# Releases 1.0 and 1.1 as released: the rebuilt final DEFs against the release runs' digests, and the 1.0 LEF as
-# the chip placed it. The LEF writer's header line names the tool and is left out of both copies of the LEF. The
-# rxe_32g digest (release 1.2) is compared in the derivative's lane and the rxe_1g5 digest (release 1.3) in the
-# grade's (LEVEL-release-digest).
+# Release 1.0 as released: the rebuilt final DEF against the release run's digest, and the LEF as the chip placed
+# it. The LEF writer's header line names the tool and is left out of both copies of the LEF. The digests of releases
+# 1.1 to 1.3 in the same file stand for the release commits that build those layouts (doc/status.rst).
 RELEASE_LEF := $(BUILD)/release/rxe.lef
 
 .PHONY: release-digests release-digests-bad
-release-digests: $(FINAL)/rxe.odb $(ECO1_FINAL)/rxe.odb
+release-digests: $(FINAL)/rxe.odb
 	@mkdir -p $(BUILD)/release
-	grep -E ' build/rxe(_eco1)?/final/rxe.def$$' release/def_digests.txt > $(BUILD)/release/digests.txt
-	test $$(wc -l < $(BUILD)/release/digests.txt) -eq 2
+	grep -E ' build/rxe/final/rxe.def$$' release/def_digests.txt > $(BUILD)/release/digests.txt
+	test $$(wc -l < $(BUILD)/release/digests.txt) -eq 1
 	sha256sum --strict -c $(BUILD)/release/digests.txt
 
 # The 1.0 DEF with one pin moved by a track must fail the comparison.
 release-digests-bad: $(FINAL)/rxe.odb
 	@mkdir -p $(BUILD)/release
 	$(PYTHON) tests/handoff/move_def_pin.py $(FINAL)/rxe.def $(BUILD)/release/moved.def
-	grep -E ' build/rxe(_eco1)?/final/rxe.def$$' release/def_digests.txt \
+	grep -E ' build/rxe/final/rxe.def$$' release/def_digests.txt \
 	  | sed 's#  build/rxe/final/rxe.def$$#  $(BUILD)/release/moved.def#' > $(BUILD)/release/moved_digests.txt
 	! sha256sum --strict -c $(BUILD)/release/moved_digests.txt > $(BUILD)/release/moved_check.txt 2>&1
 	grep -q 'moved.def: FAILED' $(BUILD)/release/moved_check.txt

@@ -1,11 +1,11 @@
 # The whole sign-off of the five levels, in five lanes, SIGNOFF_LANES of them side by side, each with one make job at a
 # time inside it: every result rebuilt to GDS and the hand-off views, the sign-off command's run, and the project's
 # own checks of each routed layout (and with SIGNOFF_BAD = 1 each own check on its planted bad input). 1.0 is laid out
-# first, since the ECO level starts from its database and the speed grade's frozen check reads it; the derivative's
-# and the grade's layouts start beside it, and revision B of the grade follows the grade's layout. The derivative's
-# and the grade's committed generated files are compared with their rebuilt copies. The grade's check of 1.0's
-# port-register arrivals against the committed copy waits for 1.0's clock check, which writes them; last, every
-# hand-off LEF is held off the reserved tracks.
+# first, since the frozen checks of 1.1 and of the grade read its database; the derivative's and the grade's layouts
+# start beside it, and revision B of the grade follows the grade's layout. The committed generated files of 1.1, the
+# derivative and the grade are compared with their rebuilt copies. The grade's check of 1.0's port-register arrivals
+# against the committed copy waits for 1.0's clock check, which writes them; last, every hand-off LEF is held off the
+# reserved tracks.
 # Memory sets the schedule. One sign-off run of revision B held up to 23.6 GB at 4 cores and up to 29.4 GB at 8
 # (runs/26_rxe_1g5b_spares.rst), so two runs side by side could fill the machine's 47 GB, as they did in the release
 # 1.3 run. The lanes' layouts, views and own checks take a few GB each, so two lanes run side by side, but their
@@ -37,17 +37,17 @@ signoff-rxe: signoff-rxe-layout
 signoff-eco1: signoff-rxe-layout
 	$(LANE_MAKE) eco1-source eco1-gds eco1-handoff eco1-compare
 	$(SIGNOFF_RUN) signoff/rxe_eco1.toml
-	$(LANE_MAKE) eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks
+	$(LANE_MAKE) eco1-checks
 	$(if $(SIGNOFF_BAD),$(LANE_MAKE) eco1-bad-inputs)
 
 signoff-32g:
-	$(LANE_MAKE) rxe_32g-gds rxe_32g-handoff rxe_32g-release-lef
+	$(LANE_MAKE) rxe_32g-gds rxe_32g-handoff
 	$(SIGNOFF_RUN) signoff/rxe_32g.toml
 	$(LANE_MAKE) rxe_32g-checks rxe_32g-generated
 	$(if $(SIGNOFF_BAD),$(LANE_MAKE) rxe_32g-bad-inputs)
 
 signoff-1g5-layout:
-	$(LANE_MAKE) rxe_1g5-gds rxe_1g5-handoff rxe_1g5-release-lef
+	$(LANE_MAKE) rxe_1g5-gds rxe_1g5-handoff
 
 signoff-1g5: signoff-1g5-layout signoff-rxe-layout
 	$(LANE_MAKE) rxe_1g5-frozen-start
@@ -65,9 +65,9 @@ signoff-1g5b: signoff-1g5-layout
 	$(if $(SIGNOFF_BAD),$(LANE_MAKE) rxe_1g5b-bad-inputs)
 
 # The hand-off LEF of every level keeps the reserved M6 and M7 tracks free for the chip's other port: no obstruction
-# or pin shape covers one or comes within the layer's spacing of the wire on it. The released LEFs are the committed
-# copies (1.1's equals 1.0's, as eco1-compare shows), and the grade's hand-off view is read beside its released copy.
-LEF_TRACKS := release/rxe_1.0.lef release/rxe_32g_1.2.lef release/rxe_1g5_1.3.lef $(G15)/handoff/rxe_1g5.lef \
+# or pin shape covers one or comes within the layer's spacing of the wire on it. 1.0's is the released copy; the other
+# levels' are the hand-off views of their new layouts.
+LEF_TRACKS := release/rxe_1.0.lef $(ECO1)/handoff/rxe.lef $(D32)/handoff/rxe_32g.lef $(G15)/handoff/rxe_1g5.lef \
   $(G15B)/handoff/rxe_1g5.lef
 
 .PHONY: lef-tracks lef-tracks-bad

@@ -3,7 +3,7 @@
 D32 := build/rxe_32g
 D32_DESIGN := derivative/design.json
 D32_SETTINGS := derivative/settings.tcl
-D32_PATCHES := $(ECO1_PATCHES) derivative/rtl.patch $(wildcard derivative/tb.patch)
+D32_PATCHES := $(ECO1_PATCHES) derivative/rtl.patch $(wildcard derivative/tb.patch) $(FIX_PATCHES)
 
 # the flow's own rules, run for this level
 D32_MAKE := $(MAKE) --no-print-directory BUILD=$(D32) TOP=rxe_32g DESIGN=$(D32_DESIGN) SETTINGS=$(D32_SETTINGS) \
@@ -14,12 +14,13 @@ D32_MAKE := $(MAKE) --no-print-directory BUILD=$(D32) TOP=rxe_32g DESIGN=$(D32_D
 rxe_32g-source: $(D32)/source.done
 
 $(D32)/source.sum: FORCE
-	$(call digest,$(wildcard rtl/* tb/*) $(D32_PATCHES))
+	$(call digest,$(wildcard rtl/* tb/*) $(D32_PATCHES) $(FIX_TOP_PATCH))
 
 $(D32)/source.done: $(D32)/source.sum
 	rm -rf $(D32)/rtl $(D32)/tb
 	cp -r rtl tb $(D32)/
 	for patch in $(D32_PATCHES); do patch -d $(D32) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	$(call fix_top,$(D32),rxe_32g)
 	touch $@
 
 # synthesis and layout through the flow's own stages
@@ -48,12 +49,12 @@ $(D32)/checks/top.svh:
 .PHONY: rxe_32g-checks rxe_32g-bad-inputs rxe_32g-equivalence rxe_32g-early
 rxe_32g-checks: $(D32)/source.done $(D32)/checks/top.svh
 	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan check-dfm check-flow checks
-	+$(MAKE) --no-print-directory rxe_32g-pin-order
+	+$(MAKE) --no-print-directory rxe_32g-pin-order rxe_32g-lef
 
 rxe_32g-bad-inputs: $(D32)/source.done $(D32)/checks/top.svh
 	+$(D32_MAKE) $(D32_CHECK_VARS) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad \
 	  check-dfm-trunk-bad check-flow-bad checks-bad
-	+$(MAKE) --no-print-directory rxe_32g-pin-order-bad rxe_32g-generated-bad
+	+$(MAKE) --no-print-directory rxe_32g-pin-order-bad rxe_32g-lef-bad rxe_32g-generated-bad
 
 # the final netlist against the patched RTL copy
 rxe_32g-equivalence: $(D32)/source.done
@@ -97,5 +98,19 @@ rxe_32g-pin-order-bad: $(D32)/source.done
 	grep -q '^pin_order: FAIL west edge' $(D32)/final/swapped_order.txt
 	@echo "rxe_32g-pin-order-bad: pass, the check failed on two swapped pins"
 
-# Release 1.2 as released, as level_release gives it
-$(eval $(call level_release,D32,rxe_32g))
+# The derivative's abstract against the LEF of release 1.2, which the 32GFC chip places: outline and every pin equal.
+# The obstructions follow the new layout's own wires and are not compared here; lef-tracks holds them off the
+# reserved tracks.
+.PHONY: rxe_32g-lef rxe_32g-lef-bad
+rxe_32g-lef: $(D32)/source.done
+	+$(D32_MAKE) $(D32_HANDOFF)/rxe_32g.lef
+	$(PYTHON) scripts/lef_compare.py release/rxe_32g_1.2.lef $(D32_HANDOFF)/rxe_32g.lef
+
+# One pin moved by a track in a copy of the derivative's LEF must fail the comparison.
+rxe_32g-lef-bad: $(D32)/source.done
+	+$(D32_MAKE) $(D32_HANDOFF)/rxe_32g.lef
+	@mkdir -p $(D32)/compare
+	$(PYTHON) tests/handoff/move_pin.py $(D32_HANDOFF)/rxe_32g.lef $(D32)/compare/moved_pin.lef
+	! $(PYTHON) scripts/lef_compare.py release/rxe_32g_1.2.lef $(D32)/compare/moved_pin.lef > $(D32)/compare/moved_pin.txt
+	grep -q 'lef_compare: FAIL' $(D32)/compare/moved_pin.txt
+	@echo "rxe_32g-lef-bad: pass, the comparison failed on the moved pin"

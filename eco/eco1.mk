@@ -1,125 +1,96 @@
-# ECO 1 (release 1.1): the patched design, its ECO stage on the 1.0 final database, its views and sign-off
+# rxe_eco1 (release 1.1): 1.0 with ECO 1 and the fix, laid out anew by the flow of 1.0 in its outline with its pins
 
 ECO1 := build/rxe_eco1
 ECO1_DESIGN := eco/design.json
 ECO1_RTL := $(patsubst rtl/%,$(ECO1)/rtl/%,$(RTL))
 ECO1_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO1_LEVEL_PATCHES := $(ECO1_PATCHES) $(FIX_PATCHES)
 
-# patched copies of the released RTL and testbench
+# patched copies of the released RTL and testbench: ECO 1, then the fix
 .PHONY: eco1-source
 eco1-source: $(ECO1)/source.done
 
 $(ECO1)/source.sum: FORCE
-	$(call digest,$(RTL) $(wildcard tb/*) $(ECO1_PATCHES))
+	$(call digest,$(RTL) $(wildcard tb/*) $(ECO1_LEVEL_PATCHES) $(FIX_TOP_PATCH))
 
 $(ECO1)/source.done: $(ECO1)/source.sum
 	rm -rf $(ECO1)/rtl $(ECO1)/tb
 	cp -r rtl tb $(ECO1)/
-	for patch in $(ECO1_PATCHES); do patch -d $(ECO1) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	for patch in $(ECO1_LEVEL_PATCHES); do patch -d $(ECO1) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	$(call fix_top,$(ECO1),rxe)
 	touch $@
 
-# the patched RTL synthesized whole, which sign-off's equivalence and the register names of the new flops come from
-$(ECO1)/synth/inputs.sum: $(ECO1)/source.done FORCE
-	$(call digest,$(ECO1_DESIGN) $(ECO1_RTL) $(SDC) tools/synth.tcl)
-
-$(ECO1)/synth/rxe.v: $(ECO1)/synth/inputs.sum
-	$(PYTHON) -c 'import json; print("\n".join(json.load(open("$(ECO1_DESIGN)"))["files"]))' > $(@D)/files.f
-	$(call synthesize,$(@D)/files.f,constraints/rxe_func.sdc,$(@D),) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
-	@grep -E 'FLOW-04[0-2]' $(@D)/log.txt || true
-
-# the added logic alone, as cells for the ECO stage
-$(ECO1)/logic/inputs.sum: FORCE
-	$(call digest,eco/rxe_eco1_logic.sv eco/rxe_eco1_logic.sdc tools/synth.tcl)
-
-$(ECO1)/logic/rxe_eco1_logic.v: $(ECO1)/logic/inputs.sum
-	echo eco/rxe_eco1_logic.sv > $(@D)/files.f
-	$(call synthesize_module,rxe_eco1_logic,$(@D)/files.f,eco/rxe_eco1_logic.sdc,$(@D)) > $(@D)/log.txt 2>&1 \
-	  || { tail -40 $(@D)/log.txt; exit 1; }
-
-# the ECO stage on the 1.0 final database, then the final views and GDS as for 1.0
-ECO1_STAGE := $(ECO1)/eco
+# synthesis and layout by the flow of 1.0, in its outline with its pins
+ECO1_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1_DESIGN)
 ECO1_FINAL := $(ECO1)/final
 
-$(ECO1)/logic/cells.tcl: $(ECO1)/logic/rxe_eco1_logic.v $(ECO1)/synth/rxe.v eco/logic_cells.py scripts/netlist.py
-	$(PYTHON) eco/logic_cells.py $(ECO1)/logic/rxe_eco1_logic.v $(ECO1)/synth/rxe.v > $@
+.PHONY: eco1-synth eco1-place eco1-route eco1-gds eco1-early
+eco1-synth: $(ECO1)/source.done
+	+$(ECO1_MAKE) synth
 
-$(ECO1_STAGE)/inputs.sum: $(FINAL)/rxe.odb $(ECO1)/logic/cells.tcl FORCE
-	$(call digest,$(FINAL)/rxe.odb $(ECO1)/logic/cells.tcl $(SDC) eco/eco1.tcl $(FLOW_COMMON))
+eco1-place: $(ECO1)/source.done
+	+$(ECO1_MAKE) place
 
-$(ECO1_STAGE)/rxe.odb: $(ECO1_STAGE)/inputs.sum
-	STAGE_DIR=$(@D) INPUT_DB=$(FINAL)/rxe.odb LOGIC_CELLS=$(ECO1)/logic/cells.tcl SDC=constraints/rxe_func.sdc \
-	  $(call lay_out,eco/eco1.tcl) > $(@D)/log.txt 2>&1 || { tail -40 $(@D)/log.txt; exit 1; }
-	@grep -h '^eco1:' $(@D)/log.txt
+eco1-route: $(ECO1)/source.done
+	+$(ECO1_MAKE) route
 
-$(ECO1_FINAL)/inputs.sum: $(ECO1_STAGE)/rxe.odb FORCE
-	$(call digest,$(ECO1_STAGE)/rxe.odb $(SDC) flow/final.tcl $(FLOW_COMMON))
+eco1-gds: $(ECO1)/source.done
+	+$(ECO1_MAKE) gds
 
-$(ECO1_FINAL)/rxe.odb: private INPUT_DB = $(ECO1_STAGE)/rxe.odb
-$(ECO1_FINAL)/rxe.odb: $(ECO1_FINAL)/inputs.sum
-	$(call run_stage,flow/final.tcl)
+# sign-off's checks before routing, on the placed database
+eco1-early: $(ECO1)/source.done
+	+$(ECO1_MAKE) place
+	$(SIGNOFF) run signoff/rxe_eco1.toml --early $(ECO1)/place/rxe.def --out $(ECO1)/early
 
-$(ECO1_FINAL)/rxe.gds: $(ECO1_FINAL)/rxe.odb flow/gds.py
-	DEF=$(ECO1_FINAL)/rxe.def GDS=$@ $(KLAYOUT) -zz -r flow/gds.py
+# the project's own checks on the 1.1 layout, as on 1.0, and each one's planted bad input
+.PHONY: eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks eco1-bad-inputs eco1-ci-checks
+eco1-check-floorplan: $(ECO1)/source.done
+	+$(ECO1_MAKE) check-floorplan
 
-.PHONY: eco1 eco1-gds
-eco1: $(ECO1_STAGE)/rxe.odb
-eco1-gds: $(ECO1_FINAL)/rxe.gds
+eco1-check-dfm: $(ECO1)/source.done
+	+$(ECO1_MAKE) check-dfm
 
-# the project's own checks on the ECO layout, as on 1.0 but with the ECO stage in place of routing
-ECO1_CHECK_VARS := FINAL=$(ECO1_FINAL) ROUTE=$(ECO1_STAGE) CHECKS=$(ECO1)/checks SCAN_RECORD=$(ECO1_STAGE)/log.txt
-# The sub-makes see the ECO's final database through the 1.0 rules, which must not remake it: its digest is held,
-# so the database stands as built and everything made from it follows its date.
-ECO1_KEEP := -o $(ECO1_FINAL)/inputs.sum
+eco1-check-flow: $(ECO1)/source.done
+	+$(ECO1_MAKE) check-flow
 
-.PHONY: eco1-check-floorplan eco1-check-dfm eco1-check-flow eco1-checks eco1-bad-inputs
-eco1-check-floorplan: $(ECO1_FINAL)/rxe.odb
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --start $(SCAN)/rxe.def $(ECO1_FINAL)/rxe.def
+eco1-checks: $(ECO1)/source.done
+	+$(ECO1_MAKE) check-floorplan check-dfm check-flow checks
 
-eco1-check-dfm: $(ECO1_FINAL)/rxe.odb
-	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) check-dfm
+eco1-bad-inputs: $(ECO1)/source.done
+	+$(ECO1_MAKE) check-floorplan-bad check-floorplan-group-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad \
+	  check-flow-bad checks-bad
+	+$(MAKE) --no-print-directory eco1-lef-compare-bad
 
-eco1-check-flow: $(ECO1_FINAL)/rxe.odb
-	$(PYTHON) scripts/check_flow.py --route $(ECO1_STAGE) --final $(ECO1_FINAL) --stage eco1 --level rxe_eco1
+# the checks that CI runs on the 1.1 layout
+eco1-ci-checks: $(ECO1)/source.done
+	+$(ECO1_MAKE) check-floorplan check-floorplan-group-bad check-dfm check-flow
 
-eco1-checks: $(ECO1_FINAL)/rxe.odb
-	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) checks
-
-# every own check's planted bad input on the ECO layout
-eco1-bad-inputs: $(ECO1_FINAL)/rxe.odb
-	$(MAKE) --no-print-directory $(ECO1_CHECK_VARS) $(ECO1_KEEP) PLACE=$(ECO1_FINAL) BUILD=$(ECO1) SCAN=$(SCAN) \
-	  check-floorplan-bad check-dfm-bad check-dfm-pads-bad check-dfm-trunk-bad checks-bad
-	$(MAKE) --no-print-directory eco1-lef-compare-bad
-
-# The ECO netlist is proved equal to the patched RTL without synthesis hints, since the patched synthesis names
-# the changed units' gates otherwise than the 1.0 gates that the ECO netlist keeps, and with a longer budget, under
-# which the search takes another course and ends (see tools/README.rst).
+# the final netlist against the patched RTL copy
 .PHONY: eco1-equivalence
-$(ECO1_FINAL)/rxe.v: $(ECO1_FINAL)/rxe.odb ;
+eco1-equivalence: $(ECO1)/source.done
+	+$(ECO1_MAKE) equivalence
 
-eco1-equivalence: $(ECO1_FINAL)/rxe.v $(ECO1)/synth/rxe.v
-	$(MAKE) --no-print-directory BUILD=$(ECO1) RTL="$(ECO1_RTL)" EQ_STAGES= EQ_BUDGET=3000 -o $(ECO1_FINAL)/rxe.v -o $(ECO1)/synth/rxe.v \
-	  equivalence
-
-# views for the chip from the ECO layout, as for 1.0
+# views for the chip, as for 1.0
 ECO1_HANDOFF := $(ECO1)/handoff
 ECO1_VIEWS := $(addprefix $(ECO1_HANDOFF)/rxe,.odb .gds .def .v .lef $(foreach mode,$(MODES),_$(mode).sdc) \
   $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef _shift_$(corner).lib)) $(ECO1_HANDOFF)/rxe_dfm.txt
 
 .PHONY: eco1-handoff
-eco1-handoff: $(ECO1_FINAL)/rxe.gds $(ECO1_HANDOFF)/pin_order.csv
-	$(MAKE) --no-print-directory BUILD=$(ECO1) SCAN=$(SCAN) $(ECO1_KEEP) $(ECO1_VIEWS)
+eco1-handoff: $(ECO1)/source.done
+	+$(ECO1_MAKE) $(ECO1_VIEWS)
+	+$(MAKE) --no-print-directory $(ECO1_HANDOFF)/pin_order.csv
 
 # The pins stay as in 1.0, so the pin order must equal the committed one.
-$(ECO1_HANDOFF)/pin_order.csv: $(ECO1_FINAL)/rxe.odb scripts/pin_order.py doc/pin_order.csv
+$(ECO1_HANDOFF)/pin_order.csv: $(ECO1_FINAL)/rxe.def scripts/pin_order.py doc/pin_order.csv
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(ECO1_FINAL)/rxe.def > $@
 	cmp $@ doc/pin_order.csv
 
-# the ECO layout's picture, with the added cells in black
-runs/rxe_eco1_placed.png: $(ECO1_FINAL)/rxe.odb flow/picture.py
-	DEF=$(ECO1_FINAL)/rxe.def IMAGE=$@ MARKED=$(ECO1_STAGE)/added.txt $(KLAYOUT) -zz -r flow/picture.py
+# the placed picture, coloured by unit as for rxe
+runs/rxe_eco1_placed.png: $(ECO1)/place/rxe.odb flow/picture.py
+	DEF=$(ECO1)/place/rxe.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
 
-# the ECO layout's DFM report in the run records
+# the 1.1 layout's DFM report in the run records
 runs/dfm_eco1.txt: $(ECO1_HANDOFF)/rxe_dfm.txt
 	cp $< $@
 

@@ -160,7 +160,13 @@ foreach inst [$block getInsts] {
 pad_crowded_masters
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
+# A cell resized in place can end up inside the padding of a locked neighbour, which the legaliser leaves as it is.
+# Legalise once more with every cell free; what moves is rewired below.
+if {[catch {check_placement}]} {
+    puts "eco: padding left short beside a locked cell, placement legalised again with every cell free"
+    detailed_placement
+    check_placement
+}
 
 set added {}
 set resized 0

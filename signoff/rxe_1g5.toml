@@ -59,11 +59,6 @@ start = "build/rxe_1g5/frozen/rxe_1.0.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the speed grade is a drop-in for 1.0 and 1.1 in the chip's floorplan, whose outline, pins and LEF the chip has placed"
 
-# The rxe_1g5 LEF as released in 1.3, which the 1.5 GHz chip places, against the one rebuilt from this checkout
-[[rebuilt]]
-committed = "release/rxe_1g5_1.3.lef"
-built = "build/rxe_1g5/release/rxe_1g5.lef"
-
 [[allow]]
 what = "constant_output"
 names = ["dma_addr[0]", "dma_addr[1]", "dma_addr[2]", "dma_addr[3]"]

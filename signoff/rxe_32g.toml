@@ -50,11 +50,6 @@ scheme = "qualified"
 from = ["u_regs.cmd_rdata", "u_regs.cmd_error"]
 reason = "command response, held by the core side from before the acknowledge rises until the next command, and read by the fabric side only after its synchronised acknowledge"
 
-# The rxe_32g LEF as released in 1.2, which the 32GFC chip places, against the one rebuilt from this checkout
-[[rebuilt]]
-committed = "release/rxe_32g_1.2.lef"
-built = "build/rxe_32g/release/rxe_32g.lef"
-
 [[allow]]
 what = "constant_output"
 names = ["dma_addr[0]", "dma_addr[1]", "dma_addr[2]", "dma_addr[3]"]

@@ -1,4 +1,4 @@
-# Sign-off configuration of the level rxe_eco1: release 1.1, made by ECO 1 on the 1.0 routed database
+# Sign-off configuration of the level rxe_eco1: 1.0 with ECO 1 and the fix, laid out anew in the 1.0 outline
 include = "signoff/rxe.limits.toml"
 design = "eco/design.json"
 patience = 3
@@ -65,24 +65,12 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and treats NONSEQ and SEQ alike"
 
+# The chip places 1.1 where it placed 1.0: ports, pins, their order and the outline stay as the 1.0 layout rebuilt
+# from this checkout has them. The placement is new.
 [frozen]
 start = "build/rxe/final/rxe.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is an ECO on the 1.0 routed database, whose outline, pins and LEF the chip has placed"
-
-# The ECO's own targets: the plan's estimate of 450 to 500 added cells, with room for hold repair on the tapped
-# nets, and not one 1.0 cell moved or removed.
-[[goal]]
-figure = "cells_added"
-max = 600
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "1.1 is a drop-in for 1.0 in the chip's floorplan, whose outline, pins and LEF the chip has placed"
 
 # faults of the error counters and the register port, each caught by the registers run
 [[fault]]

@@ -1,4 +1,4 @@
-# rxe_1g5b: revision B of the speed grade, release 1.3 with groups of spare cells, made on 1.3's routed database.
+# rxe_1g5b: revision B of the speed grade, the grade with groups of spare cells, made on its routed database.
 # The macro keeps the grade's name, rxe_1g5, in every view.
 
 G15B := build/rxe_1g5b
@@ -7,9 +7,9 @@ G15B_FINAL := $(G15B)/final
 G15B_SETTINGS := speedgrade/settings.tcl
 G15B_COMMON := flow/kit.tcl flow/settings.tcl $(G15B_SETTINGS) $(TOOL_HOOKS)
 
-# the rebuilt 1.3 database, whose DEF must equal the released one before the stage reads it
+# the grade's routed database
 .PHONY: rxe_1g5b-start
-rxe_1g5b-start: rxe_1g5-release-digest
+rxe_1g5b-start: rxe_1g5-gds
 
 # spare stage
 $(G15B_SPARE)/inputs.sum: rxe_1g5b-start FORCE

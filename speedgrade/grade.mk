@@ -4,8 +4,10 @@ G15 := build/rxe_1g5
 G15_DESIGN := speedgrade/design.json
 G15_SETTINGS := speedgrade/settings.tcl
 G15_SDC := constraints/rxe_1g5_func.sdc
-# ECO 1 first (1.1's function), then the grade's name, then its own timing changes in the order that they were made
-G15_PATCHES := $(ECO1_PATCHES) speedgrade/rtl.patch $(sort $(wildcard speedgrade/rtl_*.patch)) speedgrade/tb.patch
+# ECO 1 first (1.1's function), then the grade's name, then its own timing changes in the order that they were made,
+# then the fix
+G15_PATCHES := $(ECO1_PATCHES) speedgrade/rtl.patch $(sort $(wildcard speedgrade/rtl_*.patch)) speedgrade/tb.patch \
+  $(FIX_PATCHES)
 
 # the flow's own rules, run for this level
 G15_MAKE := $(MAKE) --no-print-directory BUILD=$(G15) TOP=rxe_1g5 DESIGN=$(G15_DESIGN) SETTINGS=$(G15_SETTINGS) \
@@ -16,12 +18,13 @@ G15_MAKE := $(MAKE) --no-print-directory BUILD=$(G15) TOP=rxe_1g5 DESIGN=$(G15_D
 rxe_1g5-source: $(G15)/source.done
 
 $(G15)/source.sum: FORCE
-	$(call digest,$(wildcard rtl/* tb/*) $(G15_PATCHES))
+	$(call digest,$(wildcard rtl/* tb/*) $(G15_PATCHES) $(FIX_TOP_PATCH))
 
 $(G15)/source.done: $(G15)/source.sum
 	rm -rf $(G15)/rtl $(G15)/tb
 	cp -r rtl tb $(G15)/
 	for patch in $(G15_PATCHES); do patch -d $(G15) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	$(call fix_top,$(G15),rxe_1g5)
 	touch $@
 
 # synthesis and layout through the flow's own stages
@@ -178,7 +181,7 @@ rxe_1g5-arrivals-bad:
 runs/rxe_1g5_placed.png: $(G15)/place/rxe_1g5.odb flow/picture.py
 	DEF=$(G15)/place/rxe_1g5.def IMAGE=$@ $(KLAYOUT) -zz -r flow/picture.py
 
-# The released 1.1 layout (the ECO level's hand-off netlist and SS parasitics) re-timed at 666.7 ps, unchanged, in
+# The 1.1 layout (its hand-off netlist and SS parasitics) re-timed at 666.7 ps, unchanged, in
 # both modes: its failing endpoints with their cells' VT and the table by group, for the closure record.
 G15_RETIME := $(G15)/retime_1.1
 
@@ -191,6 +194,3 @@ rxe_1g5-retime: eco1-handoff
 	  || { tail -5 $(G15_RETIME)/$$mode.log; exit 1; }; grep '^retime_paths:' $(G15_RETIME)/$$mode.log; \
 	  $(PYTHON) scripts/retime_groups.py --rst $(G15_RETIME)/$$mode.csv > $(G15_RETIME)/$${mode}_groups.txt || exit 1; done
 	@cat $(G15_RETIME)/func_groups.txt
-
-# Release 1.3 as released, as level_release gives it
-$(eval $(call level_release,G15,rxe_1g5))

@@ -55,6 +55,10 @@ module rxe_front_tb;
   logic [9:0]   tweak_ret_xid = '0;
   logic [127:0] tweak_ret_data = '0;
 
+  // key writes
+  logic         tweak_key_write = 1'b0;
+  logic [7:0]   tweak_key_slot = '0;
+
   // between the units
   logic         word_valid;
   logic         word_ready;

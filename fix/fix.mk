@@ -1,0 +1,29 @@
+# The fix of the realigner's and intake's faults, applied to every level's patched copy after the level's own
+# patches, with the testbench's runs of those faults. The top-level hunk goes to the level's own top file, which the
+# derivative and the grade rename.
+FIX_PATCHES := fix/rtl.patch fix/tb.patch
+FIX_TOP_PATCH := fix/top.patch
+
+# $(call fix_top,FOLDER,TOP) patches the top file of the level's copy in FOLDER
+fix_top = patch -s --no-backup-if-mismatch $(1)/rtl/$(2).sv < $(FIX_TOP_PATCH)
+
+# Each run of the fix must fail on ECO 1's RTL without the fix, with the fixed testbench: the copy is made as the
+# ECO level's, leaving out the fix's RTL and top-level patches, and the bench runs once for each.
+FIX_BAD := build/fix_bad
+FIX_BAD_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 rules,2
+
+.PHONY: fix-bad
+fix-bad:
+	rm -rf $(FIX_BAD)
+	mkdir -p $(FIX_BAD)
+	cp -r rtl tb $(FIX_BAD)/
+	for patch in $(ECO1_PATCHES) fix/tb.patch; do patch -d $(FIX_BAD) -p1 --no-backup-if-mismatch -s < $$patch || exit 1; done
+	$(PYTHON) -c 'import json; d = json.load(open("$(ECO1_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | sed 's#^$(ECO1)/#$(FIX_BAD)/#' > $(FIX_BAD)/files.f
+	echo '+incdir+$(FIX_BAD)/tb' >> $(FIX_BAD)/files.f
+	@failed=0; for run in $(FIX_BAD_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
+	  $(call simulate_bench,$(FIX_BAD)/files.f,+test=$$test +seed=$$seed,$(FIX_BAD)/$$test.log); \
+	  if grep -q 'no run named' $(FIX_BAD)/$$test.log; then echo "fix-bad: FAIL, the bench has no run $$test"; failed=1; \
+	  elif grep -q '^BENCH FAIL' $(FIX_BAD)/$$test.log; then echo "fix-bad: $$test failed without the fix, $$(grep -c '^ERROR' $(FIX_BAD)/$$test.log) errors"; \
+	  else echo "fix-bad: FAIL, $$test did not fail without the fix ($(FIX_BAD)/$$test.log)"; failed=1; fi; done; exit $$failed
+	@echo "fix-bad: pass, every run of the fix failed on the RTL without it"
