@@ -2,8 +2,8 @@
 # first builds the released level 1.0: sign-off's function group of rxe, the 1.0 flow at full size through routing
 # with its own checks, then beside each other sign-off's early run on the placed design, the equivalence of the last
 # netlist with the RTL, and the final DEF against the release run's digest. The second runs the unit testbenches on
-# the released RTL and those of the front and back units on the fixed RTL, the fix's runs on the RTL without the
-# fix, and the function group of 1.1 (rxe_eco1). The third lays out 1.1 anew by the flow of 1.0 and runs its early
+# the released RTL and those of the front and back units on the fixed RTL, the fix's runs on every fixed level and
+# on the RTL without the fix, and the function group of 1.1 (rxe_eco1). The third lays out 1.1 anew by the flow of 1.0 and runs its early
 # run and equivalence, as the first does for 1.0; the fourth does the same with its function group for the
 # derivative rxe_32g and the fifth for the speed grade rxe_1g5. The sixth starts once the grade's flow is done:
 # revision B's spare stage on the grade's database, with its gate, spare check and pin order, then its early run and
@@ -16,7 +16,7 @@ CI_ECO1_CORES ?= 3
 CI_DERIVATIVE_CORES ?= 4
 CI_GRADE_CORES ?= 4
 CI_RELEASED := ci-function ci-flow ci-early ci-equivalence ci-digests
-CI_FUNCTION := ci-unit ci-fix-bad ci-eco1-function
+CI_FUNCTION := ci-unit ci-fix-runs ci-fix-bad ci-eco1-function
 CI_ECO1 := ci-eco1-flow ci-eco1-early ci-eco1-equivalence
 CI_DERIVATIVE := ci-32g-function ci-32g-flow ci-32g-early ci-32g-equivalence
 CI_GRADE := ci-1g5-function ci-1g5-flow ci-1g5-early ci-1g5-equivalence
@@ -65,6 +65,9 @@ ci-function:
 ci-unit:
 	$(MAKE) unit
 	$(MAKE) unit-rxe_front_tb unit-rxe_back_tb DESIGN=$(ECO1_DESIGN) UNIT_OUT=$(ECO1)/units
+
+ci-fix-runs:
+	$(MAKE) fix-runs
 
 ci-fix-bad:
 	$(MAKE) fix-bad

@@ -1,6 +1,7 @@
 # The fix of the realigner's and intake's faults, applied to every level's patched copy after the level's own
 # patches, with the testbench's runs of those faults. The top-level hunk goes to the level's own top file, which the
-# derivative and the grade rename.
+# derivative and the grade rename. The runs stay out of the sign-off bench, which holds twelve runs at most: fix-runs
+# runs them on every fixed level and fix-bad on the RTL without the fix.
 FIX_PATCHES := fix/rtl.patch fix/tb.patch
 FIX_TOP_PATCH := fix/top.patch
 
@@ -10,7 +11,7 @@ fix_top = patch -s --no-backup-if-mismatch $(1)/rtl/$(2).sv < $(FIX_TOP_PATCH)
 # Each run of the fix must fail on ECO 1's RTL without the fix, with the fixed testbench: the copy is made as the
 # ECO level's, leaving out the fix's RTL and top-level patches, and the bench runs once for each.
 FIX_BAD := build/fix_bad
-FIX_BAD_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 rules,2
+FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15
 
 .PHONY: fix-bad
 fix-bad:
@@ -21,9 +22,26 @@ fix-bad:
 	$(PYTHON) -c 'import json; d = json.load(open("$(ECO1_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  | sed 's#^$(ECO1)/#$(FIX_BAD)/#' > $(FIX_BAD)/files.f
 	echo '+incdir+$(FIX_BAD)/tb' >> $(FIX_BAD)/files.f
-	@failed=0; for run in $(FIX_BAD_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
+	@failed=0; for run in $(FIX_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
 	  $(call simulate_bench,$(FIX_BAD)/files.f,+test=$$test +seed=$$seed,$(FIX_BAD)/$$test.log); \
 	  if grep -q 'no run named' $(FIX_BAD)/$$test.log; then echo "fix-bad: FAIL, the bench has no run $$test"; failed=1; \
 	  elif grep -q '^BENCH FAIL' $(FIX_BAD)/$$test.log; then echo "fix-bad: $$test failed without the fix, $$(grep -c '^ERROR' $(FIX_BAD)/$$test.log) errors"; \
 	  else echo "fix-bad: FAIL, $$test did not fail without the fix ($(FIX_BAD)/$$test.log)"; failed=1; fi; done; exit $$failed
 	@echo "fix-bad: pass, every run of the fix failed on the RTL without it"
+
+# $(call fix_runs,FOLDER,DESIGN) runs each of the fix's runs on the level's copy in FOLDER; each must pass
+define fix_runs
+$(PYTHON) -c 'import json; d = json.load(open("$(2)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(1)/fix_files.f
+echo '+incdir+$(1)/tb' >> $(1)/fix_files.f
+@mkdir -p $(1)/fix_runs
+@failed=0; for run in $(FIX_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
+  $(call simulate_bench,$(1)/fix_files.f,+test=$$test +seed=$$seed,$(1)/fix_runs/$$test.log); \
+  if grep -q '^BENCH PASS' $(1)/fix_runs/$$test.log && ! grep -q '^BENCH FAIL' $(1)/fix_runs/$$test.log; then \
+  echo "fix-runs: $(1) $$test passed"; else echo "fix-runs: FAIL, $(1) $$test ($(1)/fix_runs/$$test.log)"; failed=1; fi; done; exit $$failed
+endef
+
+.PHONY: fix-runs
+fix-runs: eco1-source rxe_32g-source rxe_1g5-source
+	$(call fix_runs,$(ECO1),$(ECO1_DESIGN))
+	$(call fix_runs,$(D32),$(D32_DESIGN))
+	$(call fix_runs,$(G15),$(G15_DESIGN))

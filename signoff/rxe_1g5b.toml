@@ -1,5 +1,5 @@
-# Sign-off configuration of the level rxe_1g5b: revision B of the speed grade, release 1.3 with groups of spare cells
-# placed and tied in its free sites by an ECO on the 1.3 routed database. The macro keeps the name rxe_1g5.
+# Sign-off configuration of the level rxe_1g5b: revision B of the speed grade, the grade with groups of spare cells
+# placed and tied in its free sites by an ECO on its routed database. The macro keeps the name rxe_1g5.
 include = "signoff/rxe_1g5b.limits.toml"
 design = "speedgrade/design.json"
 patience = 3
@@ -51,8 +51,8 @@ scheme = "qualified"
 from = ["u_regs.cmd_rdata", "u_regs.cmd_error"]
 reason = "command response, held by the core side from before the acknowledge rises until the next command, and read by the fabric side only after its synchronised acknowledge"
 
-# Nothing of 1.3 moves, changes or goes: its netlist, placement, clock tree, pins and outline stay as the rebuilt 1.3
-# layout has them (its DEF is compared with the release's digest before the spare stage reads it). The comparison
+# Nothing of the grade moves, changes or goes: its netlist, placement, clock tree, pins and outline stay as the
+# grade's layout built from this checkout has them. The comparison
 # names every change by the spare cell that makes it: the spares themselves, their tie-low nets, and the sink that
 # each spare flop's clock pin adds to a leaf net of the tree. So "spare_*" covers all three, and a leaf net's name
 # listed here would match no change.
@@ -60,7 +60,7 @@ reason = "command response, held by the core side from before the acknowledge ri
 start = "build/rxe_1g5/final/rxe_1g5.def"
 keep = ["netlist", "placement", "clock_tree", "pins", "pin_order", "outline"]
 except = ["spare_*"]
-reason = "revision B adds groups of spare cells to release 1.3, tied and with their flops clocked from the nearest leaf of the tree, for metal-only fixes after first silicon; it moves, resizes and removes nothing of 1.3"
+reason = "revision B adds groups of spare cells to the grade, tied and with their flops clocked from the nearest leaf of the tree, for metal-only fixes after first silicon; it moves, resizes and removes nothing of the grade"
 
 [[allow]]
 what = "constant_output"
@@ -72,8 +72,8 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and treats NONSEQ and SEQ alike"
 
-# The spare stage's own targets: nothing of 1.3 moves, changes or goes, and only the spares are added. Sign-off's
-# count leaves out the 78 tie-high cells, whose one pin is left open, so the 1,058 spares count as 980.
+# The spare stage's own targets: nothing of the grade moves, changes or goes, and only the spares are added.
+# Sign-off's count leaves out the 81 tie-high cells, whose one pin is left open, so the 1,103 spares count as 1,022.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -88,5 +88,5 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 980
-max = 980
+min = 1022
+max = 1022
