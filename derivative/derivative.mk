@@ -7,7 +7,7 @@ D32_PATCHES := $(ECO1_PATCHES) derivative/rtl.patch $(wildcard derivative/tb.pat
 
 # the flow's own rules, run for this level
 D32_MAKE := $(MAKE) --no-print-directory BUILD=$(D32) TOP=rxe_32g DESIGN=$(D32_DESIGN) SETTINGS=$(D32_SETTINGS) \
-  FLOORPLAN_INPUTS=doc/pin_order.csv
+  FLOORPLAN_INPUTS=release/rxe_32g_1.2.lef
 
 # patched copies of the released RTL and testbench: ECO 1 first, then the derivative's own change
 .PHONY: rxe_32g-source

@@ -16,8 +16,10 @@ set core_box {2.160 2.160 311.472 195.480}
 set band_cells {{^u_intake\.u_context\.g_bank\\?\[\d+\\?\]\.u_bank\.(tweak|residual|record)_q} {^u_intake\.boundary_}}
 
 # pins
-# the link edge and the DMA and status edge keep the order of rxe
-set pin_order_file doc/pin_order.csv
+# 1.2's layout with the fix is a drop-in for release 1.2 in the 32GFC chip's floorplan, so every pin takes the place,
+# layer and size that the released 1.2 abstract gives it (the link edge and the DMA and status edge in the order of
+# rxe, as 1.2 placed them).
+set pin_places_lef release/rxe_32g_1.2.lef
 
 # ECO
 # A hold buffer of the ECO round in a macro channel came out 0.8 ps over the 320 ps slew limit at sign-off's

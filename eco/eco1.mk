@@ -21,7 +21,8 @@ $(ECO1)/source.done: $(ECO1)/source.sum
 	touch $@
 
 # synthesis and layout by the flow of 1.0, in its outline with its pins
-ECO1_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1_DESIGN)
+ECO1_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1_DESIGN) SETTINGS=eco/settings.tcl \
+  FLOORPLAN_INPUTS=release/rxe_1.0.lef
 ECO1_FINAL := $(ECO1)/final
 
 .PHONY: eco1-synth eco1-place eco1-route eco1-gds eco1-early
