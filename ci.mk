@@ -8,7 +8,7 @@
 # derivative rxe_32g and the fifth for the speed grade rxe_1g5. The sixth starts once the grade's flow is done:
 # revision B's spare stage on the grade's database, with its gate, spare check and pin order, then its early run and
 # equivalence.
-# The ECO level's patched copies are made once before the lanes, since two lanes read them.
+# The levels' patched copies are made once before the lanes, since two lanes read each of them.
 
 CI_OUT = $(BUILD)/ci
 CI_CORES ?= 5
@@ -27,7 +27,7 @@ CI_LANES := ci-released ci-fixed-function ci-eco1 ci-derivative ci-grade ci-revi
   $(CI_REVISION_B)
 
 ci:
-	$(MAKE) eco1-source
+	$(MAKE) eco1-source rxe_32g-source rxe_1g5-source
 	$(MAKE) -j 6 --output-sync=recurse $(CI_LANES)
 	@echo "ci: $(words $(CI_RELEASED) $(CI_FUNCTION) $(CI_ECO1) $(CI_DERIVATIVE) $(CI_GRADE) $(CI_REVISION_B)) passed, 0 failed"
 
