@@ -2,7 +2,7 @@
 # Each -bad target passes only if its check fails for the planted reason.
 
 # The views are named by their absolute paths, which make takes for files without a rule, so that a check reads the
-# views as built and never starts the spare stage or the rebuild of 1.3 behind them.
+# views as built and never starts the spare stage or the grade's layout behind them.
 G15B_DEF := $(abspath $(G15B)/final/rxe_1g5.def)
 G15B_NETLIST := $(abspath $(G15B)/final/rxe_1g5.v)
 G15B_CHECKS := $(G15B)/checks

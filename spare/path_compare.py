@@ -1,4 +1,4 @@
-"""Setup endpoints of revision B against 1.3 at SS: each endpoint under the tables' slack bound in either layout,
+"""Setup endpoints of revision B against the grade at SS: each endpoint under the tables' slack bound in either layout,
 with the change, and those that lost more than the allowed picoseconds."""
 
 import argparse
@@ -55,7 +55,7 @@ def cause(point, registers, role):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before", help="1.3 endpoint table")
+    parser.add_argument("before", help="the grade's endpoint table")
     parser.add_argument("after", help="revision B endpoint table")
     parser.add_argument("--bound", type=float, required=True, help="slack bound of both tables, ps")
     parser.add_argument("--worse", type=float, default=2.0, help="loss in ps that is listed")
@@ -80,7 +80,7 @@ def main():
     losses.sort()
     worse = [loss for loss in losses if loss[0] < -arguments.worse]
     print(f"path_compare: {len(losses)} endpoints under {arguments.bound} ps in either layout, "
-          f"worst 1.3 {min(float(r['slack_ps']) for r in before.values()):.1f} ps, "
+          f"worst grade {min(float(r['slack_ps']) for r in before.values()):.1f} ps, "
           f"revision B {min(float(r['slack_ps']) for r in after.values()):.1f} ps")
     print(f"path_compare: {len(worse)} endpoints lost more than {arguments.worse} ps")
     worst = min(losses, key=lambda loss: loss[4])

@@ -1,5 +1,5 @@
-"""1.3 nets whose wires revision B changed, by kind: signal, clock leaf (a clock net into register clock pins) and
-clock trunk. A net whose every 1.3 wire, via and patch is still covered by its wiring is counted as kept, with a
+"""Nets of the grade whose wires revision B changed, by kind: signal, clock leaf (a clock net into register clock pins) and
+clock trunk. A net whose every wire, via and patch is still covered by its wiring is counted as kept, with a
 branch if it gained a spare's pin; a wire split where a branch joins it is still covered."""
 
 import argparse
@@ -111,7 +111,7 @@ def kind(net, masters):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("before", help="1.3 final DEF")
+    parser.add_argument("before", help="the grade's final DEF")
     parser.add_argument("after", help="revision B final DEF")
     parser.add_argument("--list", help="file for the changed nets, one a line")
     arguments = parser.parse_args()
@@ -127,12 +127,12 @@ def main():
     for name, net in sorted(before.items()):
         new = after.get(name)
         if new is None:
-            print(f"rerouted: FAIL, 1.3 net {name} is gone")
+            print(f"rerouted: FAIL, grade net {name} is gone")
             return 1
         net_kind = kind(net, masters_before)
         gained = {pin for pin in new["pins"] - net["pins"] if pin[0].startswith("spare_")}
         if new["pins"] - net["pins"] - gained or net["pins"] - new["pins"]:
-            print(f"rerouted: FAIL, 1.3 net {name} changed pins other than by gaining spares")
+            print(f"rerouted: FAIL, grade net {name} changed pins other than by gaining spares")
             return 1
         if new["pieces"] == net["pieces"]:
             state = "unchanged"
@@ -149,7 +149,7 @@ def main():
     for (net_kind, state), count in sorted(counts.items()):
         print(f"rerouted: {net_kind:12s} {state:24s} {count}")
     total = sum(count for (_, state), count in counts.items() if state.startswith("rerouted"))
-    print(f"rerouted: {total} of {len(before)} 1.3 nets have 1.3 wire pieces changed")
+    print(f"rerouted: {total} of {len(before)} grade nets have wire pieces changed")
     if arguments.list:
         with open(arguments.list, "w") as file:
             file.write("net,kind,spare,pieces\n")

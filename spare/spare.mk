@@ -41,7 +41,7 @@ rxe_1g5b-spare: $(G15B_SPARE)/rxe_1g5.odb
 rxe_1g5b-final: $(G15B_FINAL)/rxe_1g5.odb
 rxe_1g5b-gds: $(G15B_FINAL)/rxe_1g5.gds
 
-# Setup endpoints under 30 ps at SS in 1.3 and in revision B, each layout timed as its final stage times it, and the
+# Setup endpoints under 30 ps at SS in the grade and in revision B, each layout timed as its final stage times it, and the
 # endpoints that lost more than 2 ps, for the run record
 G15B_PATHS := $(G15B)/paths
 G15B_PATH_BOUND := 30
@@ -65,14 +65,14 @@ rxe_1g5b-paths: $(G15B_PATHS)/rxe_1g5.csv $(G15B_PATHS)/rxe_1g5b.csv spare/path_
 	  --spares $(G15B_SPARE)/spares.csv $(G15B_FINAL)/rxe_1g5.def \
 	  | tee $(G15B_PATHS)/compare.txt
 
-# the 1.3 nets whose wires the stage changed, by kind
+# the grade's nets whose wires the stage changed, by kind
 .PHONY: rxe_1g5b-rerouted
 rxe_1g5b-rerouted: $(G15B_FINAL)/rxe_1g5.def spare/rerouted.py
 	$(PYTHON) spare/rerouted.py $(G15)/final/rxe_1g5.def $(G15B_FINAL)/rxe_1g5.def --list $(G15B)/rerouted.csv \
 	  | tee $(G15B)/rerouted.txt
 
 # The grade's own checks on revision B, by the flow's rules with revision B's final database held as built. The
-# chains are 1.3's, so the scan check reads 1.3's stitching record.
+# chains are the grade's, so the scan check reads the grade's stitching record.
 G15B_MAKE := $(MAKE) --no-print-directory BUILD=$(G15B) TOP=rxe_1g5 DESIGN=$(G15_DESIGN) SETTINGS=$(G15B_SETTINGS) \
   FUNC_SDC=$(G15_SDC) SYNTH=$(G15)/synth SCAN=$(G15)/scan PLACE=$(G15)/place SCAN_RECORD=$(G15)/place/log.txt \
   FLOW_GATE_ARGS="--route $(G15B_SPARE) --stage spare" -o $(G15B_FINAL)/inputs.sum -o $(G15)/synth/rxe_1g5.v
@@ -95,7 +95,7 @@ rxe_1g5b-ci-checks: $(G15B_FINAL)/rxe_1g5.odb
 	+$(G15B_MAKE) check-dfm check-flow
 	+$(MAKE) --no-print-directory rxe_1g5b-spare-check rxe_1g5b-pin-order
 
-# The unused spare flops stay out of the chains, so the chain table equals 1.3's.
+# The unused spare flops stay out of the chains, so the chain table equals the grade's.
 .PHONY: rxe_1g5b-chains
 rxe_1g5b-chains: $(G15B_FINAL)/rxe_1g5.odb scripts/scan_chains.py scripts/netlist.py
 	@mkdir -p $(G15B_HANDOFF)
@@ -103,7 +103,7 @@ rxe_1g5b-chains: $(G15B_FINAL)/rxe_1g5.odb scripts/scan_chains.py scripts/netlis
 	  --record $(G15)/place/log.txt --table $(G15B_HANDOFF)/rxe_1g5_scan_chains.csv $(G15B_HANDOFF)/rxe_1g5_scan_flops.csv \
 	  > $(G15B_HANDOFF)/scan_chains.txt || { cat $(G15B_HANDOFF)/scan_chains.txt; exit 1; }
 	cmp $(G15B_HANDOFF)/rxe_1g5_scan_chains.csv doc/scan_chains_1g5.csv
-	@echo "rxe_1g5b-chains: pass, the chain table equals 1.3's"
+	@echo "rxe_1g5b-chains: pass, the chain table equals the grade's"
 
 # The floorplan check's chain item passes a scan flop outside every chain only while nothing reads it: a copy with a
 # spare flop's QN driving a spare inverter must fail it.

@@ -1,4 +1,4 @@
-# Revision B: groups of spare cells placed, tied and routed on the 1.3 routed database
+# Revision B: groups of spare cells placed, tied and routed on the grade's routed database
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
 source [file join [file dirname [info script]] settings.tcl]
@@ -8,14 +8,14 @@ read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# 1.3 as it was
+# the grade as it was
 set cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
         [$inst getPlacementStatus]]
 }
-puts "spare: [dict size $cells] cells in the 1.3 database"
+puts "spare: [dict size $cells] cells in the grade's database"
 
 proc microns {value} { expr {$value / double($::unit)} }
 proc place_of {inst} {
@@ -158,7 +158,7 @@ foreach channel $channels {
 }
 puts "spare: [expr {[llength $groups] - [llength $channels]}] grid groups and [llength $channels] channel groups"
 
-# fill out, and the router's view of 1.3 kept for the new nets
+# fill out, and the router's view of the grade kept for the new nets
 remove_fillers
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 set trunk_nets [clock_trunk_nets]
@@ -210,7 +210,7 @@ foreach group $groups {
 }
 puts "spare: [llength $spares] cells added ([lsort -stride 2 $added]), [llength $flops] of them scan flops"
 
-# Every 1.3 cell is fixed, so that only the spares are legalised, with the padding rule by master for all.
+# Every cell of the grade is fixed, so that only the spares are legalised, with the padding rule by master for all.
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
@@ -340,7 +340,7 @@ filler_placement $fill_masters
 global_connect
 check_placement
 
-# The stage stops if a 1.3 cell moved, went or changed.
+# The stage stops if a cell of the grade moved, went or changed.
 set changed {}
 dict for {name was} $cells {
     set inst [$block findInst $name]
@@ -356,10 +356,10 @@ foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     if {![string match spare_* [$inst getName]]} { incr extra }
 }
-puts "spare: [llength $changed] 1.3 cells changed, $extra cells added besides the spares"
+puts "spare: [llength $changed] grade cells changed, $extra cells added besides the spares"
 if {[llength $changed] || $extra} {
     foreach line [lrange $changed 0 19] { puts "spare: $line" }
-    error "spare: the stage changed 1.3"
+    error "spare: the stage changed the grade's layout"
 }
 
 # spare table for metal fixes
