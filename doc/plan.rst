@@ -567,6 +567,11 @@ equal to the patched RTL.
 Layout
 ~~~~~~
 
+Release 1.1 was made this way, at commit a7b1da1. The level ``rxe_eco1`` now
+carries the fix of the realigner and the intake and is laid out anew (see
+"The fix of the realigner and the intake" below), so the ECO stage is no
+longer part of the build.
+
 ``eco/eco1.tcl`` reads the 1.0 final database and works in two rounds:
 
 #. It records every 1.0 cell with its master, place and orientation, and the
@@ -941,16 +946,16 @@ Revision B of the speed grade rxe_1g5b
 --------------------------------------
 
 No released level carries spare cells, so a fix after the chip's first
-silicon would need a full mask set. Revision B of the grade (release 1.4) is
-release 1.3 with small groups of spare cells placed and tied in its free
-sites, so that a later fix can be made in metal and vias alone. The spares
-are added as an ECO on the 1.3 routed database, and no 1.3 cell is moved,
+silicon would need a full mask set. Revision B of the grade is the grade's
+layout with small groups of spare cells placed and tied in its free sites,
+so that a later fix can be made in metal and vias alone. The spares are added
+as an ECO on the grade's routed database, and no cell of the grade is moved,
 resized or removed, which keeps the chip's floorplan, pins, straps, clock
-balance and timing as released. The function, RTL, bench, ``ID``, scan
-chains and test program are 1.3's. The level is ``rxe_1g5b``, signed off by
+balance and timing as the grade has them. The function, RTL, bench, ``ID``,
+scan chains and test program are the grade's. The level is ``rxe_1g5b``, signed off by
 ``signoff/rxe_1g5b.toml`` with the grade's limits unchanged, and built in
 ``build/rxe_1g5b/``. The macro keeps the name ``rxe_1g5`` in every view,
-because revision B replaces 1.3 in the chip's netlist as 1.1 replaced 1.0.
+because revision B replaces the grade in the chip's netlist.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -986,7 +991,7 @@ north SRAM rows, and ``q1`` and ``q3`` a quarter and three quarters of the
 row's height. Every input, the flops' D, scan enable and scan input
 included, is on the group's tie-low net ``spare_<group>_low``, and every
 output is left open. Padding applies by master, so the AOI22 and the scan
-flops (five signal pins) are padded, and no spare takes a 1.3 cell's padding
+flops (five signal pins) are padded, and no spare takes a grade cell's padding
 site.
 
 The spare flops are the design's scan master. Every functional register is a
@@ -1002,14 +1007,14 @@ three groups that lie 3 to 9 um from ``fab_clk`` registers. So where both
 clocks are around, a group's second flop takes the clock that fewer of them
 have. A leaf takes one spare flop at most, so that no leaf gains more than
 one flop's load. Unused, the spare flops stay out of the chains, and the
-chain table and test patterns remain 1.3's. A fix that uses one stitches it
+chain table and test patterns remain the grade's. A fix that uses one stitches it
 into a chain of its clock and issues a new chain table. The scan check fails
 on any flop with a loaded output in no chain, the reset synchronisers aside.
 
 Places and the distance rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each standard cell of 1.3 other than taps and fill must lie within 35 um
+Each standard cell of the grade other than taps and fill must lie within 35 um
 (Manhattan) of the farthest member of a complete group, and a channel group
 counts as complete for the cells of its channel. Interior groups sit on a
 staggered grid whose rows are 21 um apart and whose points are 42 um apart
@@ -1050,15 +1055,16 @@ groups, at a quarter and three quarters of the row height.
 The spare stage
 ~~~~~~~~~~~~~~~
 
-Revision B's stage reads the 1.3 routed database, places and ties the
+Revision B's stage reads the grade's routed database, places and ties the
 groups, connects the spare flops' clock pins, routes only the new nets and
 fills again. It runs no timing repair, VT swap or clock mending and takes
-none of the grade's ECO round settings, each of which would add or resize 1.3
+none of the grade's ECO round settings, each of which would add or resize the grade's
 cells. The root-buffer swap is taken on every run, the 15 ps hold margin
-lies above 1.3's 14.7 ps and would buffer 1.3 nets, and the 5 ps SLVT swap
-would catch 1.3's +6.1 ps flow path once the spares cost a picosecond or two.
+lies above the grade's hold slack and would buffer its nets, and the 5 ps SLVT
+swap would catch the grade's flow paths of a few ps once the spares cost a
+picosecond or two.
 A leaf net that gains a spare flop keeps its wires and gains a branch, where
-the grade's rewire step would rebuild the whole net. The 1.3 nets that the
+the grade's rewire step would rebuild the whole net. The grade's nets that the
 router does reroute are listed in ``runs/26_rxe_1g5b_spares.rst`` with the
 measured figures.
 
@@ -1083,16 +1089,15 @@ each edge's port-register arrival       within 7.7 ps of 1.0's  1 or 2 ps either
 Checks and hand-off
 ~~~~~~~~~~~~~~~~~~~
 
-Sign-off's ``frozen`` table compares revision B with the 1.3 DEF rebuilt
-from this checkout, whose digest is first compared with the release's. It
-keeps the netlist, placement, clock tree, pins, pin order and outline. The
+Sign-off's ``frozen`` table compares revision B with the grade's DEF built
+from this checkout. It keeps the netlist, placement, clock tree, pins, pin order and outline. The
 comparison names every change by the spare cell that makes it, the spare's
 tie net and the sink that a spare flop adds to a leaf net included, so the
 one exception is ``spare_*``. The configuration's own goals hold cells moved,
 resized and removed at 0 and cells added at the spare count, which sign-off
 takes without the tie cells. The netlist is proved equal to the grade's RTL,
-and the bench and gate simulation are 1.3's. The grade's checks run as they
-are, with the chain table compared with 1.3's. The spare check adds the inventory by group
+and the bench and gate simulation are the grade's. The grade's checks run as
+they are, with the chain table compared with the grade's. The spare check adds the inventory by group
 and kind, open outputs, no spare flop in a chain and the distance rule, and
 is seen failing on the layout with one interior group removed. ``lef-tracks``
 holds the LEF's new M6 and M7 obstructions off the reserved tracks.
@@ -1103,3 +1108,32 @@ obstructions and a spare table for metal ECOs (instance, master, group,
 place, and each flop's clock net and gate). Release 1.4 is made in one
 ``make release``, its sign-off lanes scheduled from measured peak memory,
 since two runs at 4 cores can reach 45.6 GB of the machine's 47 GB.
+
+The fix of the realigner and the intake
+---------------------------------------
+
+Every level but 1.0 carries a fix of four faults that broke the interface
+specification: a frame that completes no item and breaks the carried bytes'
+contiguity gave no address-rule error, a frame that starts from its record in
+a sector's last block and a one-word frame each delayed the next frame's
+second word past edge k+6, and a data unit begun after ``WRITE_TWEAK_KEY``
+was decrypted with a tweak of the old K2. The design as fixed is described
+above (Data flow, Tweak requests and Context memories).
+
+The fix is a patch on each level's copy of the RTL (``fix/rtl.patch`` for the
+intake, the context controller, the realigner and the PI checker, and
+``fix/top.patch`` for the realigner's two new ports on the level's own top
+file), applied after the level's own patches, so ``rtl/`` stays as released.
+Its testbench runs (``fix/tb.patch``) are ``address_rule``,
+``turnaround_sector_end``, ``turnaround_one_word`` and ``tweak_key``. The
+sign-off bench holds twelve runs at most, so they run from ``make fix-runs``
+on every fixed level, where each must pass, and from ``make fix-bad`` on ECO
+1's RTL without the fix, where each must fail.
+
+Each fixed level is laid out anew by its own flow. 1.1 takes the flow of 1.0,
+and every pin of 1.1 and of the grade takes its place in the released 1.0
+LEF, and every pin of the derivative its place in the released 1.2 LEF, so
+the chips keep their floorplans. Revision B's spare stage runs on the grade's
+new database. The fix adds about 320 cells to the intake and takes about 290
+from the realigner (grade synthesis, 94,491 to 94,493 cells), and keeps the
+one-cycle realign and the workload's payload.

@@ -27,21 +27,29 @@ all four levels, in four lanes side by side, and took three ``make``
 invocations in the same build, since two sign-off runs were killed for want
 of memory.
 
-Every later checkout still rebuilds the released levels and holds them to
-their releases:
+Releases 1.1 to 1.3 do not carry the fix of the realigner and the intake
+(``fix/``), so this checkout builds their levels anew with it: their layouts
+are not the released ones, and none of the fixed levels is released yet. A
+released layout is rebuilt from its own commit. Release 1.1's ECO stage
+(``eco/eco1.tcl``, ``eco/logic_cells.py``, ``eco/rxe_eco1_logic.sv``) runs
+at a7b1da1 and is no longer part of the build. The guards that hold now:
 
 * ``release/def_digests.txt`` holds the release runs' final DEF digests of
-  all four levels. CI compares the rebuilt DEFs with them (``make
-  release-digests``, ``rxe_32g-release-digest``, ``rxe_1g5-release-digest``),
-  and each comparison is seen failing on its DEF with one pin moved by a
-  track.
-* ``release/rxe_1.0.lef`` (which 1.1 shares), ``release/rxe_32g_1.2.lef`` and
-  ``release/rxe_1g5_1.3.lef`` are the LEFs as the chips place them; sign-off's
-  ``rebuilt`` check compares each with its rebuilt copy in every full
-  sign-off run. The LEF writer's header line names the tool and is left out
-  of both copies.
-* ``make lef-tracks`` holds every released LEF's M6 and M7 shapes off the
-  reserved tracks.
+  all four released levels. CI compares the rebuilt 1.0 DEF with its digest
+  (``make release-digests``) and sees the comparison fail on the DEF with one
+  pin moved by a track; the other three digests are the record of their
+  release commits.
+* ``release/rxe_1.0.lef``, ``release/rxe_32g_1.2.lef`` and
+  ``release/rxe_1g5_1.3.lef`` are the LEFs as the chips place them.
+  Sign-off's ``rebuilt`` check compares 1.0's with its rebuilt copy in every
+  full run of ``rxe`` and ``rxe_eco1`` (the LEF writer's header line, which
+  names the tool, left out of both). The new layouts of 1.1 and the grade
+  take every pin from the 1.0 LEF and the derivative's from the 1.2 LEF;
+  ``make eco1-compare``, ``rxe_1g5-lef`` and ``rxe_32g-lef`` compare outline
+  and pins with them, and the frozen checks of ``rxe_eco1`` and ``rxe_1g5``
+  hold ports, pins, pin order and outline to the rebuilt 1.0 DEF.
+* ``make lef-tracks`` holds 1.0's LEF and every fixed level's hand-off LEF
+  off the reserved tracks.
 
 Commands
 --------
@@ -49,7 +57,7 @@ Commands
 ================================  ==============================================================
 Command                           Result
 ================================  ==============================================================
-``make ci``                       the checks of every landing, all five levels in five lanes (the test command of CI)
+``make ci``                       the checks of every landing, all five levels in six lanes (the test command of CI)
 ``make signoff``                  all five levels in five lanes, two at a time, their sign-off runs one at a time: flow, hand-off, the sign-off runs and the own checks
 ``make release``                  ``make signoff`` with the release bars and every level's bad inputs
 ``make synth``                    the synthesized netlist
@@ -61,30 +69,32 @@ Command                           Result
 ``make unit``                     the unit testbenches of the AES engine, the front, the back and the register port
 ``make model-compare``            the timing models against flat timing on the port paths
 ``make distribution``             the key and block distribution's places, distances and slack
-``make lef-tracks``               every released LEF and the hand-off LEFs of the grade and revision B off the reserved tracks (``-bad``: a planted obstruction)
-``make release-digests``          the rebuilt 1.0 and 1.1 DEFs against the release runs' digests
-``make eco1-gds``                 the patched copies, the ECO stage on the 1.0 database, its final views and GDS
+``make lef-tracks``               1.0's LEF and the fixed levels' hand-off LEFs off the reserved tracks (``-bad``: a planted obstruction)
+``make release-digests``          the rebuilt 1.0 DEF against the release run's digest
+``make fix-runs``                 the fix's four testbench runs on every fixed level, each of which must pass
+``make fix-bad``                  the same runs on ECO 1's RTL without the fix, each of which must fail
+``make eco1-gds``                 the patched copies with the fix, and 1.1's layout by the flow of 1.0 to GDS
 ``make eco1-handoff``             the 1.1 hand-off views
 ``make eco1-compare``             the 1.1 LEF and models against 1.0's, and the 1.1 models against flat timing
-``make eco1-checks``              the project's own checks of the ECO layout (also ``eco1-check-dfm`` and others)
-``make eco1-equivalence``         the ECO netlist against the patched RTL
+``make eco1-checks``              the project's own checks of the 1.1 layout (also ``eco1-check-dfm`` and others)
+``make eco1-equivalence``         the 1.1 netlist against its patched RTL
+``make eco1-early``               sign-off's checks before routing on the placed 1.1 database
 ``make eco1-unit``                the unit testbench of the counters' wrap
-``make eco1-bad-inputs``          each own check on its planted bad input, on the ECO layout
+``make eco1-bad-inputs``          each own check on its planted bad input, on the 1.1 layout
 ``make LEVEL-gds``                for ``rxe_32g`` and ``rxe_1g5``: the patched copies, synthesis and flow to GDS
 ``make LEVEL-handoff``            the level's hand-off views, named after it (the grade's with its chain tables)
-``make LEVEL-checks``             the project's own checks of the level's layout (pin order; the grade's LEF against 1.0's)
+``make LEVEL-checks``             the project's own checks of the level's layout (pin order; the LEF against the released one)
 ``make LEVEL-bad-inputs``         each own check on its planted bad input, on the level's layout
 ``make LEVEL-equivalence``        the level's netlist against its patched RTL
 ``make LEVEL-generated``          the level's committed DFM report, pin list, model comparison (and the grade's chain table) against rebuilt copies
-``make LEVEL-release-digest``     the level's rebuilt DEF against its release run's digest
 ``make rxe_1g5-paths``            the grade's failing paths by group at placement and after routing
 ``make rxe_1g5-retime``           the 1.1 layout re-timed at 666.7 ps, by group of paths
-``make rxe_1g5b-gds``             revision B: the 1.3 DEF against its digest, the spare stage on it, final views and GDS
-``make rxe_1g5b-checks``          the grade's own checks on revision B, the spare check, the chain table against 1.3's
+``make rxe_1g5b-gds``             revision B: the spare stage on the grade's database, final views and GDS
+``make rxe_1g5b-checks``          the grade's own checks on revision B, the spare check, the chain table against the grade's
 ``make rxe_1g5b-bad-inputs``      each of those on its planted bad input (a group removed, a spare flop read, ...)
 ``make rxe_1g5b-equivalence``     revision B's netlist against the grade's patched RTL
-``make rxe_1g5b-rerouted``        the 1.3 nets whose wires the spare stage changed, by kind
-``make rxe_1g5b-paths``           setup endpoints under 30 ps in 1.3 and revision B, with the leaves that took spare flops
+``make rxe_1g5b-rerouted``        the grade's nets whose wires the spare stage changed, by kind
+``make rxe_1g5b-paths``           setup endpoints under 30 ps in the grade and revision B, with the leaves that took spare flops
 ================================  ==============================================================
 
 Sign-off checks that do not apply
@@ -98,13 +108,12 @@ Check          Levels                           Reason
                                                 the kit's
 ``faults``     ``rxe``, ``rxe_32g``,            no fault is planted there; ``rxe_eco1`` plants seven in the
                ``rxe_1g5``, ``rxe_1g5b``        counters' bench checks
-``frozen``     ``rxe``, ``rxe_32g``             each is a layout of its own; ``rxe_eco1`` freezes the 1.0
-                                                layout it is made on, and ``rxe_1g5`` 1.0's ports, pins,
-                                                pin order and outline
-``rebuilt``    ``rxe_32g`` in the 1.2 release   a level's released LEF is its release run's own; it is
-               run, ``rxe_1g5`` in the 1.3      committed after that run and compared by every later
-               release run, ``rxe_1g5b``        sign-off; revision B has no released LEF before release 1.4
-               until release 1.4
+``frozen``     ``rxe``, ``rxe_32g``             each is a layout of its own; ``rxe_eco1`` and ``rxe_1g5``
+                                                freeze 1.0's ports, pins, pin order and outline, and
+                                                ``rxe_1g5b`` the grade's layout it is made on
+``rebuilt``    ``rxe_32g``, ``rxe_1g5``,        their layouts are new and their LEFs are not released; the
+               ``rxe_1g5b``                     LEF pins and outline are compared with the released LEFs by
+                                                the levels' own checks
 =============  ===============================  ============================================================
 
 ``record`` compares a run's figures with ``runs/signoff.csv`` and does not
