@@ -124,51 +124,68 @@ Open and weak
 
 What the runs leave out or could not settle is listed, not hidden.
 
+The fix:
+
+* The four runs of the fix's faults pass on every fixed level, but pairs
+  later than k+6 remain in traffic that they do not make: chains of two or
+  more one-word frames back to back (k+7 to k+11), and bursts of short frames
+  of several exchanges that keep all four tweak tags busy (k+23 to k+68, as
+  before the fix) (``runs/27_fix.rst``).
+* A data unit begun before a tweak key write can still take the new K2 when
+  the next frame's context read overlaps the previous frame's tweak
+  writeback of the same exchange, since that frame asks for its tweak again.
+  A random probe with key writes hit it; the ``tweak_key`` run does not.
+* The runs are outside the sign-off bench, which holds twelve runs at most,
+  so sign-off's gate-level runs, coverage and mutants do not use them. Two
+  of the grade's surviving mutants lie in the fix's logic: the tweak key
+  write's data-key select inverted (survivor 18) and a forwarded tweak bit
+  stuck (survivor 21).
+* ``rxe_eco1`` and ``rxe_32g`` are laid out anew with the fix and pass their
+  flow gates, own checks, equivalence and CI's function groups, but their
+  new layouts have not had a full sign-off run yet.
+
 ``rxe_1g5``:
 
-* Its margins are thin: setup +11.6 ps at sign-off and +6.1 ps in the flow's
-  final timing, reached by swapping 22 cells to SLVT on the routed database;
-  hold +14.7 ps at FF; the clock check's skew 54.5 ps of 60 ps; the edges'
-  port-register arrivals within 7.7 ps of the 10 ps allowed. Its clock tree
-  was mended in the ECO round (two branch buffers upsized, a smaller root
-  buffer) to meet sign-off's port-register skew (``runs/23_rxe_1g5_closure.rst``).
+* Its margins are thin: setup +10.4 ps at sign-off and +5.1 ps in the flow's
+  final timing, reached by swapping 748 cells to SLVT on the routed
+  database; hold +10.4 ps at FF; the edges' port-register arrivals within
+  7.4 ps of the 10 ps allowed. Its clock tree is mended in the ECO round (two
+  branch buffers upsized, a smaller root buffer) to meet sign-off's
+  port-register skew (``runs/23_rxe_1g5_closure.rst``).
 * Its abstract's obstructions follow its own wires and differ from 1.0's, so
   the chip routes and extracts over it anew; ``make rxe_1g5-lef`` compares
   outline and pins, and ``make lef-tracks`` the reserved tracks, but nothing
-  compares the rest of the obstructions with 1.0's.
+  compares the rest of the obstructions with 1.0's. The same holds for the
+  new layouts of 1.1 and of the derivative against their released LEFs.
 * Its DRC windows: see the DRC item below.
 
 ``rxe_1g5b``:
 
-* Revision B is signed off but not handed off or released: its hand-off
-  views, the spare table in the integration notes, release 1.4, and the
-  guards of its LEF and DEF digest are still to come.
-* Sign-off's setup slack is +10.2 ps, 1.4 ps under 1.3's, and the flow's
-  final timing +4.6 ps. Every endpoint that lost more than 2 ps (seven, up to
-  3.6 ps) lost it at a launch register whose leaf took a spare flop
-  (``runs/26_rxe_1g5b_spares.rst``).
-* The router changed part of the wire of 489 of 1.3's 128,709 nets: 471
-  signal nets, 14 leaf nets (13 of them with a spare flop) and 4 trunk nets;
-  sign-off counts 684 nets rerouted. Those nets' masks are not 1.3's.
-* 18 of the 124 spare flops are on gated leaves, since no ungated leaf lay
-  within 20 um; only the register port's three groups have a ``fab_clk``
+* Revision B is not handed off or released: its hand-off views, the spare
+  table in the integration notes, release 1.4, and the guards of its LEF and
+  DEF digest are still to come.
+* The flow's final setup slack is +1.7 ps, 3.4 ps under the grade's.
+* The router changed part of the wire of 435 of the grade's nets: 300 signal
+  nets and 20 leaf nets (15 of them with a spare flop); 115 more leaf nets
+  kept every wire and gained a branch (``make rxe_1g5b-rerouted``). Those
+  nets' masks are not the grade's.
+* 20 of the 130 spare flops are on gated leaves, since no ungated leaf lay
+  within 20 um; only two groups of the register port have a ``fab_clk``
   flop.
 * The removed-group test takes the most isolated interior group. Groups
   where the grid meets the SRAM rows lie closer together, so removing one of
   them would leave fewer cells over 35 um.
 * Some grid groups lie where the core holds no logic, as the grid places
   them.
-* The spares' own leakage is not separated from sign-off's total (2.20 mW at
-  TT).
+* The spares' own leakage is not separated from sign-off's total.
 
 Every level:
 
 * Sign-off's power figure counts the SRAMs twice: it adds the limits' stated
   macro power (46.0 mW) to the SRAM Liberty views' own (53.3 mW), two
   estimates of the same power. Without the double count ``rxe`` takes
-  117.7 mW, release 1.1 117.9 mW, ``rxe_32g`` 96.0 mW and ``rxe_1g5``
-  132.0 mW (integration notes, "SRAM power counted twice"). The tables give
-  sign-off's figures.
+  117.7 mW and ``rxe_1g5`` 132.2 mW (integration notes, "SRAM power counted
+  twice"). The tables give sign-off's figures.
 * The SRAM timing and power views are typical only, so every figure through
   them (paths, the timing models' arcs into and out of them, power, IR drop)
   is an estimate.
@@ -177,19 +194,18 @@ Every level:
 * DRC windows never read. The deck reads about a fifth of the die's windows a
   draw, and the project draws more seeds until three draws in a row add no
   window that holds standard cells, or for 20 draws. None of the layouts has
-  met that: on the 1.1 layout 25 draws read 515 of 693 windows, 15 unread
-  ones holding standard cells (``runs/19_drc_eco1_more.rst``); on
-  ``rxe_32g`` 13 draws read 383 of 640, 32 unread ones with standard cells
-  (``runs/22_drc_rxe_32g.rst``); on ``rxe_1g5`` see
-  ``runs/25_drc_rxe_1g5.rst`` (5 draws, 348 read, 96 unread with standard
-  cells); on ``rxe_1g5b`` 3 draws read 280, 161 unread ones with standard
-  cells (``runs/26_rxe_1g5b_spares.rst``). Every draw so far found 0
-  violations.
+  met that: the new layouts have had only sign-off's own draw (139 of 693
+  windows on ``rxe_1g5``), and the earlier draws were made on the released
+  layouts (``runs/19_drc_eco1_more.rst``, ``runs/22_drc_rxe_32g.rst``,
+  ``runs/25_drc_rxe_1g5.rst``, ``runs/26_rxe_1g5b_spares.rst``). Every draw
+  so far found 0 violations.
 * Static IR drop is fed over all M9 straps as ideal supplies; the chip's grid
   above adds its own drop.
-* Two mutants survive at every level (``rxe``'s 1 and 97, ``rxe_32g``'s 1 and
-  95, the same two faults) with no port effect found, and mutant 20 of 1.0 is
-  caught by one seed only (``runs/07_signoff.rst``).
+* Two mutants survive at 1.0 and the released levels (``rxe``'s 1 and 97,
+  ``rxe_32g``'s 1 and 95, the same two faults) with no port effect found, and
+  mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). On
+  the fixed grade five survive (1, 18 and 21 of 30, 97 and 104 of 20), within
+  the bars of 26 of 30 and 14 of 20.
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).
@@ -203,18 +219,16 @@ Every level:
 * In a mirrored copy, the pins on the mirrored edges lie 0.008 um off the
   chip's tracks of their layer, on every level (integration notes).
 * ``rxe_32g``: the record group's read registers lie mostly east of the band
-  between the macro rows (57 of 512 in it), since four units read the record
-  through bank muxes of their own; the floorplan check holds the row
-  crossings to the free tracks instead (1,542 of 1,969).
-* The timing models: 1.1's differ from 1.0's on a few AHB-Lite and status
-  arcs; the ``shift`` models have no usable hold figure on the resets at any
-  level (take the flat ones of the integration notes); the ``rxe_32g``
-  ``shift`` models give ``dma_valid`` an earliest output 13.8 ps earlier than
-  flat timing, on the design's arc from ``core_rst_n`` through the reset
-  bypass and the output stage's valid gate. The 1.0 ``shift`` models were not
-  compared port by port.
-* The ECO netlist is proved equal to the patched RTL only without synthesis
-  hints and with a longer budget than 1.0's (``runs/14_eco1.rst``).
+  between the macro rows, since four units read the record through bank
+  muxes of their own; the floorplan check holds the row crossings to the free
+  tracks instead.
+* The timing models: the fixed levels' models differ from 1.0's by up to
+  117.8 ps at SS on some arcs, and give some link inputs 7 to 25 fF of pin
+  load, since the flow's repair buffers on those inputs sit 44 to 105 um
+  inside the block (integration notes); the ``shift`` models have no usable
+  hold figure on the resets at any level (take the flat ones of the
+  integration notes). The 1.0 ``shift`` models were not compared port by
+  port.
 * A dropped frame held in the link queue was found there by 10 of 14
   ``READ_COUNTERS`` reads and counted by none; the rounds in which the count
   included it had released the frame first. The held frame's length (584
