@@ -165,7 +165,7 @@ The fix:
   table in the integration notes, release 1.4, and the guards of its LEF and
   DEF digest are still to come.
 * The flow's final setup slack is +1.7 ps, 3.4 ps under the grade's.
-* The router changed part of the wire of 435 of the grade's nets: 300 signal
+* The router changed part of the wire of 320 of the grade's nets: 300 signal
   nets and 20 leaf nets (15 of them with a spare flop); 115 more leaf nets
   kept every wire and gained a branch (``make rxe_1g5b-rerouted``). Those
   nets' masks are not the grade's.

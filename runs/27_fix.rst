@@ -16,7 +16,7 @@ interface specification:
 
 The fix goes into every level but 1.0 as patches on the level's copy
 (``fix/``). Each level was then laid out anew, checked and signed off on the
-build of commit COMMIT.
+build of commit 5c2d7ce, signed off where the sign-off section says.
 
 Tests
 -----
@@ -64,7 +64,92 @@ placement and after routing.
 Layouts
 -------
 
-SIGNOFF_AND_FLOW_TABLE
+Each level was laid out by its own flow from the fixed RTL. The flow's own
+timing (its log lines ``place:``, ``cts:``, ``route:`` and ``final:``), in
+ps:
+
+==============================  ==========  ==========  ==========  ==========
+Figure                          1.1         1.2         1.3         B
+==============================  ==========  ==========  ==========  ==========
+setup at placement (SS)         +12.8       +12.9       -66.9       \-
+setup after the tree (SS)       +36.7       +3.3        -18.0       \-
+setup after routing (SS)        +26.7       +13.2       -13.1       \-
+final setup (SS)                +26.7       +13.2       +5.1        +1.7
+final hold (FF)                 +19.2       +19.0       +10.8       +10.8
+clock insertion (SS)            312.6       301.1       312.4       312.8
+clock skew (SS)                 38.6        38.2        36.5        36.3
+SLVT share (check)              20.9%       13.5%       20.3%       20.1%
+==============================  ==========  ==========  ==========  ==========
+
+The grade's ECO round swapped 748 cells to SLVT in two rounds on paths under
+5 ps, from -13.1 to +5.1 ps (1.3's round swapped 22), and added 3,003 hold
+buffers. Revision B's spare stage put 1,103 cells in 81 groups (65 on the
+grid, 9 of them from the cover pass, and 16 in the SRAM channels), 130 spare
+flops on as many leaves (110 ungated, 20 gated, 2 on ``fab_clk``), with 0
+router violations and no cell of the grade changed; the spare check's worst
+distance is 30.05 um, and the router changed part of the wire of 320 nets of
+the grade (``make rxe_1g5b-rerouted``). Revision B's DEF digest is
+``4ed215e1...``, the same after the spare stage was run again.
+
+Every level's own checks passed: floorplan and DFM report (0 of 6 failed),
+flow gate, 16 chains that shift (22,940 flops at 1.1 and the grade, 19,811
+at the derivative), X after reset, SLVT, clock tree, pin order, and the LEF
+against the released one (``lef_compare: 701 pins and the outline equal``).
+The grade's port-register arrivals lie within 7.4 ps of 1.0's (west -7.4,
+east -6.0, north -3.7 ps). Every netlist is proved equal to its patched RTL
+(eqcheck, exit 0, with the synthesis stages as hints).
+
+Sign-off
+--------
+
+``signoff run signoff/rxe_1g5.toml --record -j 8`` on the build of commit
+5c2d7ce (the fixed RTL, the grade's new layout)::
+
+    PASS  frozen       4 of 4 items passed, 1005 s
+    PASS  drc          3 of 3 items passed, 4322 s
+    PASS  slack        36 of 36 items passed, 3155 s
+    SIGNOFF PASS rxe_1g5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+It took 106 min beside the other levels' views and checks, most of its end
+in the timing check's exception audit, with a largest process of 18.1 GB.
+
+==============================  ==================  ==================
+Figure                          1.3 (release run)   1.3 with the fix
+==============================  ==================  ==================
+setup at SS                     +11.6 ps            +10.4 ps
+hold at FF                      +14.7 ps            +10.4 ps
+port-register skew              10.8 ps             16.6 ps
+IR drop                         0.88%               0.90%
+power (without double count)    178.0 mW (132.0)    178.2 mW (132.2)
+leakage                         2.20 mW             2.17 mW
+cells (sign-off's count)        94,354              94,339
+payload                         66.13 Gb/s          66.13 Gb/s
+coverage, lines and branches    99.9, 98.9%         99.9, 98.8%
+mutants caught                  29 of 30, 19 of 20  27 of 30, 18 of 20
+==============================  ==================  ==================
+
+Revision B's sign-off run on the grade's new layout had not ended at this commit.
+
+``rxe_eco1`` and ``rxe_32g`` have had no full sign-off run on their new
+layouts: one run took 106 min here, and the landing's CI run came first.
+
+CI
+--
+
+CI has six lanes: 1.1 got a flow lane of its own, and the function lane runs
+the unit testbenches (the front and back units on the fixed RTL too),
+``fix-runs``, ``fix-bad`` and 1.1's function group. On a clean clone of
+commit b0420fa with an empty ``HOME`` and a read-only copy of the locked
+limits, beside the last of this build's early runs::
+
+    ci: 23 passed, 0 failed
+
+in 55 min 35 s. The function groups gave 59.58 Gb/s at 1.1, 36.13 Gb/s at
+the derivative and 66.13 Gb/s at the grade, coverage of 99.9% of lines at
+each, and mutants caught 28 of 30 and 18 of 20 at 1.1 and the derivative.
+The lanes' flows start only after their function groups, and every early run
+spends several minutes in sign-off's exception audit, so CI is past its
+30-minute aim; 1.0's DEF kept its release digest there too.
 
 What failed on the way
 ----------------------

@@ -88,3 +88,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25_drc_rxe_1g5,062c8df,drc,,,,,0,,seeds 403 and 404 on the grade's final layout: 0 violations each; 348 of 693 windows read over 5 draws; 96 unread windows hold standard cells
 26_rxe_1g5b_spares,062c8df,drc,,,,,0,,seeds 501 and 502 on revision B's final layout: 0 violations each; 280 of 693 windows read over 3 draws; 161 unread windows hold standard cells
 26_rxe_1g5b_spares,d16e268,ci,,,,,,,clean clone with the machine idle: ci: 22 passed; 0 failed in 19 min 29 s (released 13.4; ECO function 10.8; derivative 13.4; grade 15.6; revision B 19.5 min)
+27_fix,e6315bb,route,-13.1,-116,10.9,0,0,,rxe_1g5 with the fix: placement -66.9 ps; tree -18.0 ps; ECO round stopped at its placement check (padding beside a locked scan flop after a clock buffer upsize)
+27_fix,e6315bb,final,5.1,0,10.8,0,0,,rxe_1g5 with the fix after the ECO round legalises again with every cell free: 3003 hold buffers; 748 cells to SLVT; final FF hold 10.8 ps
+27_fix,057f55c,final,26.7,0,19.2,0,0,,rxe_eco1 laid out anew by the flow of 1.0 with pins from the 1.0 LEF; the first layout's pins had moved (pin order differed from line 3)
+27_fix,057f55c,final,13.2,0,19.0,0,0,,rxe_32g laid out anew with pins from the 1.2 LEF; the first layout's pins had moved (657 LEF differences)
+27_fix,9cb8897,final,1.7,0,10.8,0,0,,rxe_1g5b on the grade's new layout: 81 groups; 1103 spare cells; worst distance 30.05 um; DEF 4ed215e1
+27_fix,5c2d7ce,signoff,10.4,0,10.4,,0,18976,rxe_1g5 signoff --record -j 8: SIGNOFF PASS 29 in 106 min beside other work; port skew 16.6 ps; IR 0.90%; power 178.2 mW; mutants 27 of 30 and 18 of 20
+27_fix,b0420fa,ci,,,,,,,clean clone beside this build's last early run: ci: 23 passed; 0 failed in 55 min 35 s (six lanes; flows after function groups)
