@@ -161,9 +161,12 @@ The fix:
 
 ``rxe_1g5b``:
 
-* Revision B is not handed off or released: its hand-off views, the spare
-  table in the integration notes, release 1.4, and the guards of its LEF and
-  DEF digest are still to come.
+* Revision B is not signed off on the grade's new layout: its sign-off run
+  passed 23 checks, frozen and slack among them, before the landing, and its
+  exception audit, clocks, routing and goals had not ended
+  (``runs/27_fix.rst``). It is not handed off or released: its hand-off
+  views, the spare table in the integration notes, release 1.4, and the
+  guards of its LEF and DEF digest are still to come.
 * The flow's final setup slack is +1.7 ps, 3.4 ps under the grade's.
 * The router changed part of the wire of 320 of the grade's nets: 300 signal
   nets and 20 leaf nets (15 of them with a spare flop); 115 more leaf nets

@@ -128,7 +128,17 @@ coverage, lines and branches    99.9, 98.9%         99.9, 98.8%
 mutants caught                  29 of 30, 19 of 20  27 of 30, 18 of 20
 ==============================  ==================  ==================
 
-Revision B's sign-off run on the grade's new layout had not ended at this commit.
+``signoff run signoff/rxe_1g5b.toml --record -j 10`` on revision B's layout
+(build of commit 9cb8897) passed 23 checks in its first 51 minutes, among
+them frozen (7 of 7, against the grade's new DEF), slack (36 of 36), drc, lvs,
+ir, power and the bench, but its exception audit, clocks, routing and goals
+(cells added 1,022) had not ended when the work had to land, so revision B is
+not signed off on the new layout::
+
+    PASS  frozen       7 of 7 items passed, 784 s
+    PASS  slack        36 of 36 items passed, 2271 s
+    PASS  drc          3 of 3 items passed, 2909 s
+    PASS  ir           2 of 2 items passed, 3045 s
 
 ``rxe_eco1`` and ``rxe_32g`` have had no full sign-off run on their new
 layouts: one run took 106 min here, and the landing's CI run came first.
