@@ -97,7 +97,7 @@ at the derivative), X after reset, SLVT, clock tree, pin order, and the LEF
 against the released one (``lef_compare: 701 pins and the outline equal``).
 The grade's port-register arrivals lie within 7.4 ps of 1.0's (west -7.4,
 east -6.0, north -3.7 ps). Every netlist is proved equal to its patched RTL
-(eqcheck, exit 0, with the synthesis stages as hints).
+(the equivalence check, exit 0, with the synthesis stages as hints).
 
 Sign-off
 --------
