@@ -287,20 +287,21 @@ Requests that meet
   key word, read whole, from before or after the write. Frames whose first
   word is accepted after the ``COMMAND`` write has ended use the new key. For
   the tweak key, such a frame uses the new K2 in every data unit that it
-  begins, while a data unit already begun keeps its tweak.
-  Blocks of earlier frames may use either, so firmware rewrites a slot only
-  when no exchange with frames in flight uses it.
+  begins, while a data unit already begun keeps its tweak. A data unit
+  begins with the frame that brings its first byte. Blocks of earlier frames
+  may use either, so firmware rewrites a slot only when no exchange with
+  frames in flight uses it.
 * A context write and frames of the same exchange. Frames whose first word is
   accepted after the ``COMMAND`` write has ended see the new record. The
   updates of a frame that was in flight are applied afterwards, field by
   field, to the fields listed above, so firmware writes a record only when no
   frame of the exchange is in flight. A frame is in flight until its last
   beat has been accepted. A frame that places nothing is in flight until a
-  later frame of its context bank has been placed, or until 64 cycles after
-  the last beats and status words of all earlier frames were accepted with no
-  word offered on the link since. Updates never lose a field of another
-  update: the engine merges each update into the record field by field, in
-  the order it receives them.
+  later frame of its context bank has been placed, or until 64 cycles
+  without a word offered on the link have passed after its last word and the
+  last beats and status words of all earlier frames were accepted. Updates
+  never lose a field of another update: the engine merges each update into
+  the record field by field, in the order it receives them.
 * A ``READ_CONTEXT`` returns the record with the updates of every frame whose
   flight ended before the ``COMMAND`` write's address phase. The fields that
   a frame still in flight updates read from before or after its update.
