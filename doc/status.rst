@@ -140,9 +140,10 @@ The fix:
   of the grade's surviving mutants lie in the fix's logic: the tweak key
   write's data-key select inverted (survivor 18) and a forwarded tweak bit
   stuck (survivor 21).
-* ``rxe_eco1`` and ``rxe_32g`` are laid out anew with the fix and pass their
-  flow gates, own checks, equivalence and CI's function groups, but their
-  new layouts have not had a full sign-off run yet.
+* ``rxe_eco1`` and ``rxe_32g`` ended in SIGNOFF PASS on their new layouts
+  (``runs/27_fix.rst``); survivor 18 of the grade survives at both. With the
+  tweak key run of the fix added to the bench, the simulator failed it with
+  3,581 errors (a probe on a copy of ``rxe_eco1``, not a ``make`` target).
 
 ``rxe_1g5``:
 
@@ -207,8 +208,10 @@ Every level:
 * Two mutants survive at 1.0 and the released levels (``rxe``'s 1 and 97,
   ``rxe_32g``'s 1 and 95, the same two faults) with no port effect found, and
   mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). On
-  the fixed grade five survive (1, 18 and 21 of 30, 97 and 104 of 20), within
-  the bars of 26 of 30 and 14 of 20.
+  the fixed grade five survive (1, 18 and 21 of 30, 97 and 104 of 20), on the
+  fixed 1.1 four (1 and 18 of 30, 97 and 104 of 20) and on the fixed
+  derivative four (1 and 18 of 30, 95 and 110 of 20), within the bars of 26
+  of 30 and 14 of 20.
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).

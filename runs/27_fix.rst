@@ -140,8 +140,47 @@ not signed off on the new layout::
     PASS  drc          3 of 3 items passed, 2909 s
     PASS  ir           2 of 2 items passed, 3045 s
 
-``rxe_eco1`` and ``rxe_32g`` have had no full sign-off run on their new
-layouts: one run took 106 min here, and the landing's CI run came first.
+``signoff run -j 12 --record signoff/rxe_eco1.toml`` and then ``signoff run
+-j 12 --record signoff/rxe_32g.toml``, one after the other on the build of
+commit 43960ac (the fixed RTL, the new layouts of 1.1 and the derivative)::
+
+    PASS  frozen       4 of 4 items passed, 905 s
+    PASS  exceptions   3 of 3 items passed, 4603 s
+    PASS  routing      6 of 6 items passed, 5457 s
+    SIGNOFF PASS rxe_eco1: 31 passed; not applicable: antenna, levels, record
+
+    PASS  slack        36 of 36 items passed, 1378 s
+    PASS  routing      6 of 6 items passed, 3311 s
+    SIGNOFF PASS rxe_32g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+1.1 took 101 min with a largest process of 18.2 GB, the derivative 55 min
+with 12.3 GB.
+
+==============================  ==================  ==================
+Figure                          1.1 with the fix    1.2 with the fix
+==============================  ==================  ==================
+setup at SS                     +33.2 ps            +16.5 ps
+hold at FF                      +16.7 ps            +19.0 ps
+port-register skew, core_clk    14.1 ps of 37.0     22.6 ps of 37.0
+clock slew                      33.0 ps             35.3 ps
+IR drop, VDD and VSS            0.81%, 0.81%        0.78%, 0.88%
+power (without double count)    165.5 mW (119.5)    142.3 mW (96.3)
+leakage                         2.14 mW             2.01 mW
+cells (sign-off's count)        93,961              72,398
+payload                         59.58 Gb/s          36.13 Gb/s
+coverage, lines and branches    99.9, 98.8%         99.9, 99.0%
+mutants caught                  28 of 30, 18 of 20  28 of 30, 18 of 20
+==============================  ==================  ==================
+
+The surviving mutants are 1 and 18 of the first draw at both levels, and 97
+and 104 (1.1) or 95 and 110 (1.2) of the control draw. Survivor 18 inverts
+the tweak key write's data-key select. A probe on a copy of 1.1's RTL with
+that mutant, outside any ``make`` target, ran the fix's ``tweak_key`` run
+(seed 15) in the simulator: it failed with 3,581 errors, so the mutant
+survives only because the fix's runs are outside the sign-off bench.
+
+Revision B's whole run was started again on the build of commit 43960ac and
+stopped after its lock check, since its layout is to be replaced.
 
 CI
 --

@@ -96,3 +96,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27_fix,5c2d7ce,signoff,10.4,0,10.4,,0,18976,rxe_1g5 signoff --record -j 8: SIGNOFF PASS 29 in 106 min beside other work; port skew 16.6 ps; IR 0.90%; power 178.2 mW; mutants 27 of 30 and 18 of 20
 27_fix,b0420fa,ci,,,,,,,clean clone beside this build's last early run: ci: 23 passed; 0 failed in 55 min 35 s (six lanes; flows after function groups)
 27_fix,9cb8897,signoff,,,,,0,,rxe_1g5b signoff --record -j 10: 23 checks passed (frozen 7 of 7; slack 36 of 36; drc; lvs; ir) in 51 min; exception audit; clocks; routing and goals not ended at the landing
+27_fix,43960ac,signoff,33.2,0,16.7,,0,18848,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 101 min; port skew 14.1 ps; IR 0.81%; power 165.5 mW; mutants 28 of 30 and 18 of 20
+27_fix,43960ac,signoff,16.5,0,19.0,,0,15124,rxe_32g signoff --record -j 12: SIGNOFF PASS 28 in 55 min; port skew 22.6 ps; IR 0.88%; power 142.3 mW; mutants 28 of 30 and 18 of 20

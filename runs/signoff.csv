@@ -44,33 +44,33 @@ rxe_1g5b,setup_slack_ns,0.010198
 rxe_1g5b,synth_cells,94477
 rxe_1g5b,timed_endpoints,96924
 rxe_1g5b,wire_length_um,1.1118e+06
-rxe_32g,bench_cycles,39204
+rxe_32g,bench_cycles,39203
 rxe_32g,bench_payload_gbps,36.13
-rxe_32g,cell_area_um2,15035.2
+rxe_32g,cell_area_um2,15123.9
 rxe_32g,core_area_um2,59796.2
 rxe_32g,die_area_um2,61964
-rxe_32g,excepted_endpoints,4458
+rxe_32g,excepted_endpoints,4466
 rxe_32g,exceptions,7
-rxe_32g,hold_slack_ns,0.01445
+rxe_32g,hold_slack_ns,0.018983
 rxe_32g,max_delays_ns,4.74
 rxe_32g,period_ns,0.74
-rxe_32g,power_mw,142.017
-rxe_32g,setup_slack_ns,0.016214
-rxe_32g,synth_cells,72251
-rxe_32g,timed_endpoints,84395
-rxe_32g,wire_length_um,968475
-rxe_eco1,bench_cycles,23772
+rxe_32g,power_mw,142.263
+rxe_32g,setup_slack_ns,0.016452
+rxe_32g,synth_cells,72652
+rxe_32g,timed_endpoints,84481
+rxe_32g,wire_length_um,992931
+rxe_eco1,bench_cycles,23771
 rxe_eco1,bench_payload_gbps,59.58
-rxe_eco1,cell_area_um2,18792.7
+rxe_eco1,cell_area_um2,18848.1
 rxe_eco1,core_area_um2,65140.6
 rxe_eco1,die_area_um2,67470.8
-rxe_eco1,excepted_endpoints,4538
+rxe_eco1,excepted_endpoints,4542
 rxe_eco1,exceptions,7
-rxe_eco1,hold_slack_ns,0.017768
+rxe_eco1,hold_slack_ns,0.016702
 rxe_eco1,max_delays_ns,4.74
 rxe_eco1,period_ns,0.74
-rxe_eco1,power_mw,163.881
-rxe_eco1,setup_slack_ns,0.032263
-rxe_eco1,synth_cells,93847
-rxe_eco1,timed_endpoints,96924
-rxe_eco1,wire_length_um,1.11305e+06
+rxe_eco1,power_mw,165.515
+rxe_eco1,setup_slack_ns,0.033209
+rxe_eco1,synth_cells,94073
+rxe_eco1,timed_endpoints,97008
+rxe_eco1,wire_length_um,1.11219e+06
