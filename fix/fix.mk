@@ -11,7 +11,8 @@ fix_top = patch -s --no-backup-if-mismatch $(1)/rtl/$(2).sv < $(FIX_TOP_PATCH)
 # Each run of the fix must fail on ECO 1's RTL without the fix, with the fixed testbench: the copy is made as the
 # ECO level's, leaving out the fix's RTL and top-level patches, and the bench runs once for each.
 FIX_BAD := build/fix_bad
-FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15
+FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 tweak_key_begun,16 \
+  turnaround_chain,17 turnaround_new_exchanges,18
 
 .PHONY: fix-bad
 fix-bad:
