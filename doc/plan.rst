@@ -94,7 +94,8 @@ requested result. At a sector boundary or in the PI field the next data unit
 has not begun, and the bit stays clear, so that the unit's first frame asks
 for its tweak with the tweak key in force at that time. A frame of the
 exchange that reads the record before the tweak stage's write asks for its
-tweak again, while a frame handed over straight after by the realigner asks
+tweak again, which after a tweak key write gives a data unit already begun
+the new K2 (an open fault, ``make fix-open``), while a frame handed over straight after by the realigner asks
 for nothing. A tweak key write to the slot of the realigner's current stream
 ends that stream, and the exchange's next frame then starts from its record.
 A new exchange pays one tweak latency before its first block.
@@ -1128,7 +1129,10 @@ Its testbench runs (``fix/tb.patch``) are ``address_rule``,
 ``turnaround_sector_end``, ``turnaround_one_word`` and ``tweak_key``. The
 sign-off bench holds twelve runs at most, so they run from ``make fix-runs``
 on every fixed level, where each must pass, and from ``make fix-bad`` on ECO
-1's RTL without the fix, where each must fail.
+1's RTL without the fix, where each must fail. Three more runs,
+``tweak_key_begun``, ``turnaround_chain`` and ``turnaround_new_exchanges``,
+are of faults that the fix leaves open (``make fix-open``); ``make fix-bad``
+runs them too.
 
 Each fixed level is laid out anew by its own flow. 1.1 takes the flow of 1.0,
 and every pin of 1.1 and of the grade takes its place in the released 1.0

@@ -72,7 +72,8 @@ Command                           Result
 ``make lef-tracks``               1.0's LEF and the fixed levels' hand-off LEFs off the reserved tracks (``-bad``: a planted obstruction)
 ``make release-digests``          the rebuilt 1.0 DEF against the release run's digest
 ``make fix-runs``                 the fix's four testbench runs on every fixed level, each of which must pass
-``make fix-bad``                  the same runs on ECO 1's RTL without the fix, each of which must fail
+``make fix-open``                 the three runs of the faults still open on every fixed level; fails until they are mended
+``make fix-bad``                  all seven runs on ECO 1's RTL without the fix, each of which must fail
 ``make eco1-gds``                 the patched copies with the fix, and 1.1's layout by the flow of 1.0 to GDS
 ``make eco1-handoff``             the 1.1 hand-off views
 ``make eco1-compare``             the 1.1 LEF and models against 1.0's, and the 1.1 models against flat timing
@@ -126,15 +127,28 @@ What the runs leave out or could not settle is listed, not hidden.
 
 The fix:
 
-* The four runs of the fix's faults pass on every fixed level, but pairs
-  later than k+6 remain in traffic that they do not make: chains of two or
-  more one-word frames back to back (k+7 to k+11), and bursts of short frames
-  of several exchanges that keep all four tweak tags busy (k+23 to k+68, as
-  before the fix) (``runs/27_fix.rst``).
-* A data unit begun before a tweak key write can still take the new K2 when
-  the next frame's context read overlaps the previous frame's tweak
-  writeback of the same exchange, since that frame asks for its tweak again.
-  A random probe with key writes hit it; the ``tweak_key`` run does not.
+* Three faults of the same rules remain at every fixed level, each with a
+  run that fails on every level (``make fix-open``, 9 of 9 fail; each also
+  fails on the RTL without the fix, ``make fix-bad``):
+
+  - ``tweak_key_begun``: a data unit begun before a tweak key write takes
+    the new K2 when the next frame of the exchange reads its record before
+    the previous frame's tweak writeback, since that frame asks for its
+    tweak again.
+  - ``turnaround_chain``: after a chain of two or more one-word frames the
+    second word of a later back-to-back frame comes at k+8 or later (up to
+    k+41 in random chains).
+  - ``turnaround_new_exchanges``: short frames of exchanges without a valid
+    tweak keep all four tweak tags busy, and a second word comes at k+34.
+
+  A mend of all three (commit d656b47) passes the seven runs on every level
+  and was laid out on 1.1, the grade and revision B, but the derivative's layout
+  failed its floorplan check (2,174 crossings against 1,969 free tracks) and
+  its equivalence check ended without a proof, so the mend is not in the
+  build (``runs/28_fix_three.rst``). Its probes also found traffic that no
+  design of this size carries within k+6: one-word frames of new exchanges
+  each ask for an E_K2, which five engines finish about once in 2.8 cycles,
+  and the interface specification does not state that limit.
 * The runs are outside the sign-off bench, which holds twelve runs at most,
   so sign-off's gate-level runs, coverage and mutants do not use them. Two
   of the grade's surviving mutants lie in the fix's logic: the tweak key

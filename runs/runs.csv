@@ -98,3 +98,8 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 27_fix,9cb8897,signoff,,,,,0,,rxe_1g5b signoff --record -j 10: 23 checks passed (frozen 7 of 7; slack 36 of 36; drc; lvs; ir) in 51 min; exception audit; clocks; routing and goals not ended at the landing
 27_fix,43960ac,signoff,33.2,0,16.7,,0,18848,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 101 min; port skew 14.1 ps; IR 0.81%; power 165.5 mW; mutants 28 of 30 and 18 of 20
 27_fix,43960ac,signoff,16.5,0,19.0,,0,15124,rxe_32g signoff --record -j 12: SIGNOFF PASS 28 in 55 min; port skew 22.6 ps; IR 0.88%; power 142.3 mW; mutants 28 of 30 and 18 of 20
+28_fix_three,d656b47,final,3.1,0,18.8,0,0,,rxe_eco1 laid out with the mend of the three faults: setup -63.8 ps at placement; +3.1 ps final
+28_fix_three,d656b47,final,26.6,0,19.2,0,0,,rxe_32g laid out with the mend: floorplan check FAIL 2174 signals cross the rows' east end against 1969 free M6 tracks (was 1472); equivalence inconclusive
+28_fix_three,283c2ab,final,5.5,0,16.9,0,0,,rxe_1g5 with the mend and the second hold repair after the SLVT swap: 1959 cells swapped; 3166 hold buffers after it; SLVT 21.4%; checks pass
+28_fix_three,283c2ab,final,1.4,0,16.9,0,0,,rxe_1g5b spare stage on that grade: 81 groups; 1103 cells; 0 router violations
+28_fix_three,d656b47,place,-8.6,,,,,,rxe_32g band region trials at placement: none 2174 crossings; context controller 3270; whole intake 1970 (-51.6 ps); intake and one level 1991 (-77.0 ps); two levels 2185 (-38.7 ps)
