@@ -157,9 +157,27 @@ The routed layout, read at the line (a probe, not a ``make`` target), had
 1,643 M6 wires over the rows against the 1,969 free tracks, 1,080 on M4 and
 about 1,000 on M2, M4 and M6 through the band, with 0 router violations; the
 check's estimate holds every crossing signal to M6 over the rows and was not
-changed. The derivative's equivalence check also ended without a proof
-(inconclusive, no relation found between the registers, after 900 s on a
-loaded machine). 1.1's and the grade's equivalence were not run.
+changed. Traced back through buffers to their source register or macro, the
+crossing signals of the placed layouts (a probe) grew mostly in the tweak
+and residual paths, against the derivative's placement at commit 799a780:
+
+==============================================  ==========  ==========
+Source of the crossing signals                  before      with mend
+==============================================  ==========  ==========
+bank tweak read registers                       16          242
+tweak macro outputs                             12          170
+realigner's residual writeback                  0           91
+realigner's residual register                   10          59
+intake's frame contexts (residual, tweak)       \-          75
+record macro outputs                            486         502
+==============================================  ==========  ==========
+
+The frame contexts now take the realigner's writebacks while they wait, so
+the placer drew them and the tweak bank muxes east, and the tweak read bits
+crossed instead of the mux outputs. The derivative's equivalence check also
+ended without a proof in two runs, both beside other layout work (exit 2,
+inconclusive: no relation found between the registers). 1.1's and the
+grade's equivalence were not run.
 
 Every level carries the same fix patch, so commit 42071a5 backs the mend and
 the second hold repair out of the build. The tests stay: ``make fix-open``
