@@ -184,6 +184,17 @@ the second hold repair out of the build. The tests stay: ``make fix-open``
 runs the three new runs on every level and fails (9 of 9), ``make fix-bad``
 runs all seven on the RTL without the fix, each failing there.
 
+CI
+--
+
+On a clean clone of commit 799a780 (the mend backed out, the open runs in
+``make fix-open``), with an empty ``HOME`` and a read-only copy of the
+locked limits, the machine otherwise idle but for one equivalence run::
+
+    ci: 23 passed, 0 failed
+
+in 48 min 44 s.
+
 Not run
 -------
 

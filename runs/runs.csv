@@ -103,3 +103,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 28_fix_three,283c2ab,final,5.5,0,16.9,0,0,,rxe_1g5 with the mend and the second hold repair after the SLVT swap: 1959 cells swapped; 3166 hold buffers after it; SLVT 21.4%; checks pass
 28_fix_three,283c2ab,final,1.4,0,16.9,0,0,,rxe_1g5b spare stage on that grade: 81 groups; 1103 cells; 0 router violations
 28_fix_three,d656b47,place,-8.6,,,,,,rxe_32g band region trials at placement: none 2174 crossings; context controller 3270; whole intake 1970 (-51.6 ps); intake and one level 1991 (-77.0 ps); two levels 2185 (-38.7 ps)
+28_fix_three,799a780,ci,,,,,,,clean clone with the mend backed out and the open runs in make fix-open: ci: 23 passed; 0 failed in 48 min 44 s
