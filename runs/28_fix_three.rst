@@ -176,8 +176,17 @@ The frame contexts now take the realigner's writebacks while they wait, so
 the placer drew them and the tweak bank muxes east, and the tweak read bits
 crossed instead of the mux outputs. The derivative's equivalence check also
 ended without a proof in two runs, both beside other layout work (exit 2,
-inconclusive: no relation found between the registers). 1.1's and the
-grade's equivalence were not run.
+inconclusive: no relation found between the registers). After the CI run,
+1.1's and the grade's ended the same way, each pointing at the data of the
+AHB-Lite read registers (``ahb_hrdata``), the path of ``READ_CONTEXT``:
+
+    diagnosis: suspect: u_ahb.ahb_hrdata[4]$_DFF_P_ (SDFHx1_ASAP7_75t_R) net at its data
+    Verdict: INCONCLUSIVE (exit 2)
+
+The earlier fix was proved equal at every level, so the mend's context read
+path is the place to look; the intake indexes its two frame contexts with a
+two-bit index (the lint run reports a width truncation there), where an index
+out of range reads differently in the RTL and in synthesis.
 
 Every level carries the same fix patch, so commit 42071a5 backs the mend and
 the second hold repair out of the build. The tests stay: ``make fix-open``
