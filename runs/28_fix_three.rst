@@ -178,7 +178,7 @@ crossed instead of the mux outputs. The derivative's equivalence check also
 ended without a proof in two runs, both beside other layout work (exit 2,
 inconclusive: no relation found between the registers). After the CI run,
 1.1's and the grade's ended the same way, each pointing at the data of the
-AHB-Lite read registers (``ahb_hrdata``), the path of ``READ_CONTEXT``:
+AHB-Lite read registers (``ahb_hrdata``), the path of ``READ_CONTEXT``::
 
     diagnosis: suspect: u_ahb.ahb_hrdata[4]$_DFF_P_ (SDFHx1_ASAP7_75t_R) net at its data
     Verdict: INCONCLUSIVE (exit 2)
