@@ -144,8 +144,8 @@ The fix:
   A mend of all three (commit d656b47) passes the seven runs on every level
   and was laid out on 1.1, the grade and revision B, but the derivative's layout
   failed its floorplan check (2,174 crossings against 1,969 free tracks) and
-  its equivalence check ended without a proof, so the mend is not in the
-  build (``runs/28_fix_three.rst``). Its probes also found traffic that no
+  the equivalence checks of 1.1, the derivative and the grade ended without
+  a proof, so the mend is not in the build (``runs/28_fix_three.rst``). Its probes also found traffic that no
   design of this size carries within k+6: one-word frames of new exchanges
   each ask for an E_K2, which five engines finish about once in 2.8 cycles,
   and the interface specification does not state that limit.
