@@ -101,35 +101,144 @@ proc clock_fixes {} {
     return $fixes
 }
 
+# The netlist as it stands, so that the placement and routing of a repair find what it added, resized or moved
+proc note_netlist {} {
+    global cells pins
+    set block [ord::get_db_block]
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        dict set pins [$net getName] [pin_list $net]
+    }
+}
+
+proc pin_list {net} {
+    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+# Places and routes what a repair changed since note_netlist, and gives the router's violations
+proc place_and_route_changes {} {
+    global cells pins routing_layers top_signal_layer fill_masters
+    set block [ord::get_db_block]
+
+    # Only new and resized cells move, so the routed neighbours keep their wires.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    pad_crowded_masters
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    # A cell resized in place can end up inside the padding of a locked neighbour, which the legaliser leaves as it is.
+    # Legalise once more with every cell free; what moves is rewired below.
+    if {[catch {check_placement}]} {
+        puts "eco: padding left short beside a locked cell, placement legalised again with every cell free"
+        detailed_placement
+        check_placement
+    }
+
+    set added {}
+    set resized 0
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {![dict exists $cells $name]} {
+            dict incr added $master
+            lappend moved $name
+        } elseif {[dict get $cells $name] ne [list $master {*}[$inst getLocation]]} {
+            if {[lindex [dict get $cells $name] 0] ne $master} { incr resized }
+            lappend moved $name
+        }
+    }
+    set count 0
+    dict for {master number} $added { incr count $number }
+    set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $count)}]
+
+    # wires of the nets whose pins changed or moved
+    set moved [lsort $moved]
+    set rewired 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        set now [pin_list $net]
+        set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now}]
+        foreach pin $now {
+            if {$touched} break
+            if {[lsearch -sorted -exact $moved [lindex $pin 0]] >= 0} { set touched 1 }
+        }
+        if {$touched} {
+            odb::dbWire_destroy [$net getWire]
+            incr rewired
+        }
+    }
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
+        -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_signal_layer
+    set violations 0
+    if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
+        set file [open $::env(STAGE_DIR)/drc.rpt]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+
+    filler_placement $fill_masters
+    global_connect
+    check_placement
+
+    puts "eco: $count cells added ([lsort -stride 2 $added]), $resized resized, $removed removed; wires of $rewired nets taken up"
+    return $violations
+}
+
+# After an SLVT swap, hold is repaired once more where it is under eco_hold_margin, and the cells that this adds are
+# placed and routed as in the round. The round leaves the scan links of registers whose setup fails unpadded, and the
+# swap makes some of those registers faster. Once the swap has met setup, their drivers can take hold buffers.
+proc swap_and_mend_hold {} {
+    global eco_vt_swap_margin eco_hold_margin
+    swap_to_slvt
+    if {![info exists eco_vt_swap_margin]} return
+    set figures [slack_figures]
+    lassign $figures setup hold_ff hold_ss
+    if {min($hold_ff, $hold_ss) >= $eco_hold_margin} {
+        show_figures "after the swap" $figures
+        return
+    }
+    show_figures "after the swap, before its hold repair" $figures
+    note_netlist
+    remove_fillers
+    global_route -start_incremental
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set violations [place_and_route_changes]
+    puts "eco: $violations router violations after the hold repair"
+    # The stage's last figures keep the label that the flow's CI gate reads.
+    show_figures "after the swap" [slack_figures]
+    if {$violations > 0} { error "eco: the hold repair left $violations router violations ($::env(STAGE_DIR)/drc.rpt)" }
+}
+
 set before [slack_figures]
 show_figures "before the round" $before
 lassign $before setup hold_ff hold_ss
 set clock_changes [clock_fixes]
 if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin && ![llength $clock_changes]} {
     puts "eco: no violation and hold slack of at least $eco_hold_margin ps"
-    swap_to_slvt
+    swap_and_mend_hold
     write_stage
     exit
 }
 
-# netlist before the round
-set block [ord::get_db_block]
-set cells {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-proc pin_list {net} {
-    lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-}
-set pins {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set pins [$net getName] [pin_list $net]
-}
-
 # repair
+note_netlist
+set block [ord::get_db_block]
 remove_fillers
 foreach {name master} $clock_changes {
     set found [[ord::get_db] findMaster $master]
@@ -147,78 +256,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 # A derivative may ask for slew repair after the hold buffers, where one drives a long wire in a macro channel.
 if {[info exists eco_slew_margin]} { repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin }
-
-# Only new and resized cells move, so the routed neighbours keep their wires.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-pad_crowded_masters
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-# A cell resized in place can end up inside the padding of a locked neighbour, which the legaliser leaves as it is.
-# Legalise once more with every cell free; what moves is rewired below.
-if {[catch {check_placement}]} {
-    puts "eco: padding left short beside a locked cell, placement legalised again with every cell free"
-    detailed_placement
-    check_placement
-}
-
-set added {}
-set resized 0
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $cells $name]} {
-        dict incr added $master
-        lappend moved $name
-    } elseif {[dict get $cells $name] ne [list $master {*}[$inst getLocation]]} {
-        if {[lindex [dict get $cells $name] 0] ne $master} { incr resized }
-        lappend moved $name
-    }
-}
-set count 0
-dict for {master number} $added { incr count $number }
-set removed [expr {[dict size $cells] - ([llength [$block getInsts]] - $count)}]
-
-# wires of the nets whose pins changed or moved
-set moved [lsort $moved]
-set rewired 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set now [pin_list $net]
-    set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $now}]
-    foreach pin $now {
-        if {$touched} break
-        if {[lsearch -sorted -exact $moved [lindex $pin 0]] >= 0} { set touched 1 }
-    }
-    if {$touched} {
-        odb::dbWire_destroy [$net getWire]
-        incr rewired
-    }
-}
-global_route -end_incremental
-
-detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt \
-    -bottom_routing_layer [lindex [split $routing_layers -] 0] -top_routing_layer $top_signal_layer
-set violations 0
-if {[file exists $::env(STAGE_DIR)/drc.rpt]} {
-    set file [open $::env(STAGE_DIR)/drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-}
-
-filler_placement $fill_masters
-global_connect
-check_placement
+set violations [place_and_route_changes]
 
 # results
-puts "eco: $count cells added ([lsort -stride 2 $added]), $resized resized, $removed removed; wires of $rewired nets taken up"
 puts "eco: $violations router violations after the round"
 set after [slack_figures]
 show_figures "after the round" $after
@@ -227,7 +267,6 @@ foreach corner {SS FF} {
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end > $::env(STAGE_DIR)/hold_$corner.txt
 }
 if {$violations > 0} { error "eco: the round left $violations router violations ($::env(STAGE_DIR)/drc.rpt)" }
-swap_to_slvt
-if {[info exists eco_vt_swap_margin]} { show_figures "after the swap" [slack_figures] }
+swap_and_mend_hold
 
 write_stage
