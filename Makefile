@@ -308,7 +308,8 @@ check-floorplan-bad: $(PLACE)/$(TOP).odb
 	$(PYTHON) tests/floorplan/turn_macro.py $(PLACE)/$(TOP).def $(PLACE)/turned.def
 	! $(PYTHON) scripts/check_floorplan.py $(SETTINGS_ARGS) --start $(SCAN)/$(TOP).def $(PLACE)/turned.def
 
-# A context group's bank registers moved east of the macro rows must fail the check on the row crossings.
+# The cells that take a context group's macro read data, moved east of the macro rows, must fail the check on the row
+# crossings.
 check-floorplan-group-bad: $(PLACE)/$(TOP).odb
 	$(PYTHON) tests/floorplan/move_group_east.py $(PLACE)/$(TOP).def $(PLACE)/group_east.def
 	! $(PYTHON) scripts/check_floorplan.py $(SETTINGS_ARGS) --start $(SCAN)/$(TOP).def $(PLACE)/group_east.def \
