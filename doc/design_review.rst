@@ -427,7 +427,8 @@ derivative's outline, before its release.
        crosses with 512 bits either way. No region is used.
      - ``check-floorplan`` (1,438 of 1,969 tracks at the first placement,
        1,541 with ``rxe``'s pin order);
-       ``check-floorplan-group-bad`` (tweak group moved east: 2,904, fails);
+       ``check-floorplan-group-bad`` (the tweak macros' read data loads
+       moved east: 2,287, fails);
        detailed routing with no violation
    * - D3
      - In ECO 1 the event path from the status port to the counters came out

@@ -63,26 +63,35 @@ Tweak requests
 A block can only be dispatched once its tweak is known, so the tweak of each
 data unit is asked for early:
 
-* When the first block of a sector is queued, the realigner asks for the next
-  data unit's tweak, E_K2(DUN + 1). A sector takes at least 78 cycles to
-  dispatch at full engine load, against a tweak latency of about 35 cycles.
-* A frame that starts in a sector's data after block 0, and does not continue
-  the realigner's stream, owes the request for E_K2(DUN + 1) from its header.
-  The realigner makes it once the request register and a tag are free, and at
-  the latest in the cycle that queues the sector's last block, so that block
-  does not wait for it while a tag is free.
+* A stream owes the request for the next data unit's tweak, E_K2(DUN + 1),
+  from the first block of each sector, and from its header when it starts in
+  a sector's data after block 0 without continuing the realigner's stream.
+  The request falls due at the stream's second block at sector block 4 or
+  later, or at its first block at block 16 or later. A frame that brings at
+  most one block then takes no tag beyond its header request, while a long
+  stream still asks 15 blocks or more ahead of the sector's end. A sector
+  takes at least 78 cycles to dispatch at full engine load, against a tweak
+  latency of about 35 cycles.
+* The realigner makes a due request once the request register and a tag are
+  free, and at the latest in the cycle that queues the sector's last block,
+  so that block does not wait for it while a tag is free.
 * A frame that starts with an invalid tweak asks for E_K2 of the next block's
-  sector first.
+  sector first, except where its data unit has begun and its tweak is still
+  on its way to the record (see below).
 
 The merge does not wait for tweaks. It writes its items into an in-order queue
-of 8 transfers, and a tweak stage behind the queue attaches each block's tweak
-and drives the dispatch stream. A queued block carries the source of its tweak
-instead of the value. The source is the previous block of the same data unit
-times alpha, the tweak of the context record, or the result of a request times
-alpha^j for block j, which the tweak stage computes at one multiplication a
-cycle. Requests bypass the queue and carry their exchange and one of four
-tags. A result is kept under its tag until its block takes it, even after the
-asking frame has ended, and is discarded when no queued block needs it.
+of 16 entries behind a head register, and a tweak stage behind the queue
+attaches each block's tweak and drives the dispatch stream. At most 8 blocks
+and PI fields wait in the queue, so a long frame stops the link as soon as the
+engines fall behind, and the other places take the headers and frame ends of
+short frames, whose first blocks may wait a tweak latency at the tweak stage.
+A queued block carries the source of its tweak instead of the value. The
+source is the previous block of the same data unit times alpha, the tweak of
+the context record, or the result of a request times alpha^j for block j,
+which the tweak stage computes at one multiplication a cycle. Requests bypass
+the queue and carry their exchange and one of eight tags. A result is kept
+under its tag until its block takes it, even after the asking frame has
+ended, and is discarded when no queued block needs it.
 
 The tweak of the exchange's next block is known only when the frame end
 reaches the tweak stage. The tweak stage then writes it and the record's tweak
@@ -92,12 +101,22 @@ data unit has begun, with a block already dispatched or bytes of its first
 block carried. When a frame ends inside block 0, its frame end waits for the
 requested result. At a sector boundary or in the PI field the next data unit
 has not begun, and the bit stays clear, so that the unit's first frame asks
-for its tweak with the tweak key in force at that time. A frame of the
-exchange that reads the record before the tweak stage's write asks for its
-tweak again, which after a tweak key write gives a data unit already begun
-the new K2 (an open fault, ``make fix-open``), while a frame handed over straight after by the realigner asks
-for nothing. A tweak key write to the slot of the realigner's current stream
-ends that stream, and the exchange's next frame then starts from its record.
+for its tweak with the tweak key in force at that time. A frame end that a
+later frame end of the same exchange overtakes writes its valid bit clear,
+and the later frame's writeback follows.
+
+A frame of the exchange whose context is read or held while that writeback is
+on its way takes the writeback as it is offered. A header whose record stops
+inside a begun data unit with its tweak not valid, while a frame end of the
+exchange is still queued or its writeback is at the controller, does not ask
+for the unit's tweak again, because a tweak key written since the unit began
+would change it. It takes that frame end's tweak through one of two inherit
+registers as the end passes the tweak stage. Where the stream asked for the
+unit's tweak itself, the header asks again: that request was made while the
+frame was in flight, so after any legal key write, and returns the same
+tweak. A frame handed over straight after by the realigner asks for nothing.
+A tweak key write to the slot of the realigner's current stream ends that
+stream, and the exchange's next frame then starts from its record.
 A new exchange pays one tweak latency before its first block.
 
 Context memories
@@ -114,7 +133,12 @@ Data key        ``fakeram7_256x256``  1      last round keys of K1              
 ==============  ====================  =====  =======================================  ============================
 
 The 1,024 exchanges are spread over four banks by ``xid[1:0]``, so
-back-to-back frames of different exchanges rarely meet on one bank. The
+back-to-back frames of different exchanges rarely meet on one bank. Each bank
+registers its record macro's read data, which four units read. Only the
+intake's frame reads take the tweak and residual macros, at most one a cycle,
+and each read's data is used in the cycle after it is registered, so the
+controller registers the tweak and residual read data once, behind one bank
+mux beside the macros, and sends the selected 256 bits on to the intake. The
 residual count follows from the sector offset (offset mod 16 in the data
 part, offset minus 512 in the PI field), so it is not stored.
 
@@ -148,17 +172,18 @@ checker adds either error to the exchange's address-error flag, which is
 reported once, in the status of the next sector whose PI field is completed,
 and then cleared.
 
-The intake starts a frame's context read when the frame's first word is at the
-head of its four-word queue and the realigner has taken the previous frame's
-context. A read starts earlier in two cases. A first word that enters an empty
-queue starts its read in that cycle, and behind a one-word frame the next
-frame's read starts as the one-word frame's own read ends, so that a one-word
-frame does not hold up the frames behind it. A read that ends while the
-previous frame's context is still held is dropped and made again once the
-realigner has taken that context. Because an early read can reach the
-residual macro before the writeback of the frame ahead, the controller
-forwards the residual of the exchange's last writeback to it, as it forwards
-the pending record fields.
+The intake keeps two frame contexts. It finds the first words in its
+four-word queue and starts each one's context read as soon as a context place
+is free, up to a read a cycle, so reads go on while the realigner holds
+earlier contexts. A first word goes to the realigner once its context has
+arrived, at the earliest as its read ends. A waiting context takes the
+writeback of every frame of its exchange that ends meanwhile, and then that
+frame's tweak writeback. With reads a cycle apart, the writeback that a read
+needs can be replaced before the read ends, so the controller forwards the
+residual from the writeback registers or from the writeback before them, as
+it forwards the pending record fields. The realigner queues a frame end with
+the frame's last word when the queue has room for both, so a one-word frame
+takes two cycles.
 
 The intake's frame-start read has priority over everything else at its bank.
 The realigner also hands its end-of-frame state straight to a following frame
@@ -168,9 +193,15 @@ after the previous frame's last word was accepted (edge ``k``), its second
 word is accepted at edge ``k+6`` or earlier unless the engine is
 backpressured, which is the turnaround of the interface specification (Link
 stream). Back-to-back frames of one exchange are normal traffic, so this bound
-is part of the specification. Chains of two or more one-word frames back to
-back, and bursts of short frames that keep all four tweak tags busy, can still
-make the next frame's second word later than ``k+6``.
+is part of the specification. The bound rests on the engines and the
+context memories keeping up with the frame rate. Every frame that begins a
+data unit of an exchange without a valid tweak asks for one E_K2
+computation, which five engines finish about once in 2.8 cycles (three
+engines once in 4.7), while one-word frames can arrive a cycle or two apart.
+A run of eight or more such frames that bring no block, and long runs of
+one-word or short frames of many exchanges, which the pending-write buffer
+drains at about 8 cycles a record, can still make a later frame's second
+word come after ``k+6`` (``runs/28_fix_three.rst``).
 
 After a core reset the controller writes zero into all 1,024 records, four
 banks at once in 256 cycles, with ``link_ready`` low. Frames of exchanges set
@@ -749,9 +780,12 @@ crossed with the bank cells held, 2,193 with their first logic level too, and
 1,921 with the whole context controller. The derivative is therefore placed
 without a region, and the check holds it to the tracks; with ``rxe``'s pin
 order (above) 1,541 signals crossed (78%) in the first-pass outline and
-1,542 in the final one. A copy of the placed
-layout with the tweak group's registers moved east gives 2,904 crossings and
-fails the check (``check-floorplan-group-bad``).
+1,542 in the final one. With the fix, the controller registers the tweak and
+residual read data once behind their bank muxes, and 1,513 signals cross at
+placement and 1,525 on the routed layout (77%, ``runs/29_mend.rst``). A copy
+of the placed layout with the cells that take the tweak macros' read data
+moved east gives 2,287 crossings and fails the check
+(``check-floorplan-group-bad``).
 
 Timing of the counters
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1113,31 +1147,38 @@ since two runs at 4 cores can reach 45.6 GB of the machine's 47 GB.
 The fix of the realigner and the intake
 ---------------------------------------
 
-Every level but 1.0 carries a fix of four faults that broke the interface
-specification: a frame that completes no item and breaks the carried bytes'
-contiguity gave no address-rule error, a frame that starts from its record in
-a sector's last block and a one-word frame each delayed the next frame's
-second word past edge k+6, and a data unit begun after ``WRITE_TWEAK_KEY``
-was decrypted with a tweak of the old K2. The design as fixed is described
-above (Data flow, Tweak requests and Context memories).
+Every level but 1.0 carries a fix of seven faults that broke the interface
+specification:
+
+* a frame that completes no item and breaks the carried bytes' contiguity
+  gave no address-rule error;
+* a frame that starts from its record in a sector's last block, a one-word
+  frame, a chain of one-word frames, and short frames of exchanges without a
+  valid tweak (all four tweak tags busy) each delayed a later frame's second
+  word past edge k+6;
+* a data unit begun after ``WRITE_TWEAK_KEY`` was decrypted with a tweak of
+  the old K2, and one begun before it with a tweak of the new K2.
+
+The design as fixed is described above (Data flow, Tweak requests and Context
+memories).
 
 The fix is a patch on each level's copy of the RTL (``fix/rtl.patch`` for the
-intake, the context controller, the realigner and the PI checker, and
-``fix/top.patch`` for the realigner's two new ports on the level's own top
-file), applied after the level's own patches, so ``rtl/`` stays as released.
-Its testbench runs (``fix/tb.patch``) are ``address_rule``,
-``turnaround_sector_end``, ``turnaround_one_word`` and ``tweak_key``. The
-sign-off bench holds twelve runs at most, so they run from ``make fix-runs``
+intake, the context controller, the realigner, the PI checker, the engine
+array and the package, and ``fix/top.patch`` for the realigner's two new
+ports and the wider tweak tag on the level's own top file), applied after the
+level's own patches, so ``rtl/`` stays as released. Its testbench runs
+(``fix/tb.patch``) are ``address_rule``, ``turnaround_sector_end``,
+``turnaround_one_word``, ``tweak_key``, ``tweak_key_begun``,
+``turnaround_chain`` and ``turnaround_new_exchanges``. The sign-off bench
+holds twelve runs at most, so they run from ``make fix-runs``
 on every fixed level, where each must pass, and from ``make fix-bad`` on ECO
-1's RTL without the fix, where each must fail. Three more runs,
-``tweak_key_begun``, ``turnaround_chain`` and ``turnaround_new_exchanges``,
-are of faults that the fix leaves open (``make fix-open``); ``make fix-bad``
-runs them too.
+1's RTL without the fix, where each must fail.
 
 Each fixed level is laid out anew by its own flow. 1.1 takes the flow of 1.0,
 and every pin of 1.1 and of the grade takes its place in the released 1.0
 LEF, and every pin of the derivative its place in the released 1.2 LEF, so
 the chips keep their floorplans. Revision B's spare stage runs on the grade's
-new database. The fix adds about 320 cells to the intake and takes about 290
-from the realigner (grade synthesis, 94,491 to 94,493 cells), and keeps the
-one-cycle realign and the workload's payload.
+new database. The fix grows the grade's synthesis from 94,491 to 107,223
+cells, most of it in the realigner (19,308 cells with its 16-entry queue and
+eight tweak results), and keeps the one-cycle realign and the workload's
+payload.

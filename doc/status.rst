@@ -71,8 +71,7 @@ Command                           Result
 ``make distribution``             the key and block distribution's places, distances and slack
 ``make lef-tracks``               1.0's LEF and the fixed levels' hand-off LEFs off the reserved tracks (``-bad``: a planted obstruction)
 ``make release-digests``          the rebuilt 1.0 DEF against the release run's digest
-``make fix-runs``                 the fix's four testbench runs on every fixed level, each of which must pass
-``make fix-open``                 the three runs of the faults still open on every fixed level; fails until they are mended
+``make fix-runs``                 the fix's seven testbench runs on every fixed level, each of which must pass
 ``make fix-bad``                  all seven runs on ECO 1's RTL without the fix, each of which must fail
 ``make eco1-gds``                 the patched copies with the fix, and 1.1's layout by the flow of 1.0 to GDS
 ``make eco1-handoff``             the 1.1 hand-off views
@@ -127,44 +126,47 @@ What the runs leave out or could not settle is listed, not hidden.
 
 The fix:
 
-* Three faults of the same rules remain at every fixed level, each with a
-  run that fails on every level (``make fix-open``, 9 of 9 fail; each also
-  fails on the RTL without the fix, ``make fix-bad``):
-
-  - ``tweak_key_begun``: a data unit begun before a tweak key write takes
-    the new K2 when the next frame of the exchange reads its record before
-    the previous frame's tweak writeback, since that frame asks for its
-    tweak again.
-  - ``turnaround_chain``: after a chain of two or more one-word frames the
-    second word of a later back-to-back frame comes at k+8 or later (up to
-    k+41 in random chains).
-  - ``turnaround_new_exchanges``: short frames of exchanges without a valid
-    tweak keep all four tweak tags busy, and a second word comes at k+34.
-
-  A mend of all three (commit d656b47) passes the seven runs on every level
-  and was laid out on 1.1, the grade and revision B, but the derivative's layout
-  failed its floorplan check (2,174 crossings against 1,969 free tracks) and
-  the equivalence checks of 1.1, the derivative and the grade ended without
-  a proof, so the mend is not in the build (``runs/28_fix_three.rst``). Its probes also found traffic that no
-  design of this size carries within k+6: one-word frames of new exchanges
-  each ask for an E_K2, which five engines finish about once in 2.8 cycles,
-  and the interface specification does not state that limit.
+* The seven runs of the fix's faults pass on every fixed level (``make
+  fix-runs``) and each fails on the RTL without the fix (``make fix-bad``).
+  Pairs later than k+6 remain in traffic that brings tweak computations
+  faster than the engines finish them: each frame that begins a data unit of
+  an exchange without a valid tweak asks for one E_K2, which five engines
+  finish about once in 2.8 cycles and three once in 4.7. In probes of the
+  mend before its read registers moved behind the bank mux
+  (``runs/28_fix_three.rst``), eight one-word frames of eight new exchanges
+  put the next frame's second word at k+8 and ten at k+24. No design of this
+  size meets the bound there, and the interface specification does not
+  state that limit.
+* In the same probes, long runs of one-word or short frames of many
+  exchanges also met the pending-write buffer's drain (about 8 cycles a
+  record) and the PI checker's context reads, and a chain that alternates
+  two exchanges could hold both inherit registers: 2 pairs in about 14,000
+  were late under the rule's precondition (k+25 on ``rxe_32g``, k+8 on
+  ``rxe_1g5``). The probes were not run again on the present RTL.
+* A header behind a frame end whose data unit's tweak the stream asked for
+  itself asks for it again. That request was made while the frame was in
+  flight, so it returns the same tweak as long as firmware writes a key only
+  when no frame of an exchange on that slot is in flight, as the interface
+  specification requires.
 * The runs are outside the sign-off bench, which holds twelve runs at most,
-  so sign-off's gate-level runs, coverage and mutants do not use them. Two
-  of the grade's surviving mutants lie in the fix's logic: the tweak key
-  write's data-key select inverted (survivor 18) and a forwarded tweak bit
-  stuck (survivor 21).
-* ``rxe_eco1`` and ``rxe_32g`` ended in SIGNOFF PASS on their new layouts
-  (``runs/27_fix.rst``); survivor 18 of the grade survives at both. With the
-  tweak key run of the fix added to the bench, the simulator failed it with
-  3,581 errors (a probe on a copy of ``rxe_eco1``, not a ``make`` target).
+  so sign-off's gate-level runs, coverage and mutants do not use them. In
+  the function groups of the CI run of commit f3e3220 (``runs/29_mend.rst``)
+  these mutants in the fix's logic survived on 1.1, the derivative and the
+  grade: the tweak key write's data-key select inverted (18) and a tweak
+  tag's busy flag stuck at 1 (27 on 1.1 and the grade, 26 on the
+  derivative), and on the derivative also the tweak key write's match that
+  ends the realigner's stream stuck at 1 (29). The derivative caught 26 of
+  30, the bar.
+* None of the four levels is signed off on its layout with the whole fix
+  yet. Their earlier layouts with the first four mends ended in SIGNOFF PASS
+  (``runs/27_fix.rst``); those layouts are no longer built.
 
 ``rxe_1g5``:
 
-* Its margins are thin: setup +10.4 ps at sign-off and +5.1 ps in the flow's
-  final timing, reached by swapping 748 cells to SLVT on the routed
-  database; hold +10.4 ps at FF; the edges' port-register arrivals within
-  7.4 ps of the 10 ps allowed. Its clock tree is mended in the ECO round (two
+* Its margins are thin: setup +0.8 ps in the flow's final timing, reached
+  by swapping 6,699 cells to SLVT on the routed database in two rounds, and
+  hold +17.0 ps at FF after a second hold repair (``runs/29_mend.rst``); the
+  edges' port-register arrivals within 7.8 ps of the 10 ps allowed. Its clock tree is mended in the ECO round (two
   branch buffers upsized, a smaller root buffer) to meet sign-off's
   port-register skew (``runs/23_rxe_1g5_closure.rst``).
 * Its abstract's obstructions follow its own wires and differ from 1.0's, so
@@ -176,18 +178,17 @@ The fix:
 
 ``rxe_1g5b``:
 
-* Revision B is not signed off on the grade's new layout: its sign-off run
-  passed 23 checks, frozen and slack among them, before the landing, and its
-  exception audit, clocks, routing and goals had not ended
-  (``runs/27_fix.rst``). It is not handed off or released: its hand-off
+* Revision B has had no sign-off run on the grade's layout with the whole
+  fix. It is not handed off or released: its hand-off
   views, the spare table in the integration notes, release 1.4, and the
   guards of its LEF and DEF digest are still to come.
-* The flow's final setup slack is +1.7 ps, 3.4 ps under the grade's.
-* The router changed part of the wire of 320 of the grade's nets: 300 signal
-  nets and 20 leaf nets (15 of them with a spare flop); 115 more leaf nets
-  kept every wire and gained a branch (``make rxe_1g5b-rerouted``). Those
-  nets' masks are not the grade's.
-* 20 of the 130 spare flops are on gated leaves, since no ungated leaf lay
+* The flow's final setup slack is +0.9 ps, against the grade's +0.8 ps.
+* The router changed part of the wire of 484 of the grade's nets: 459 signal
+  nets and 25 leaf nets (20 of them with a spare flop). 110 more leaf nets
+  kept every wire and gained a branch, and 10 signal nets and one leaf net
+  gained wire pieces (``make rxe_1g5b-rerouted``). Those nets' masks are not
+  the grade's.
+* 15 of the 130 spare flops are on gated leaves, since no ungated leaf lay
   within 20 um; only two groups of the register port have a ``fab_clk``
   flop.
 * The removed-group test takes the most isolated interior group. Groups
@@ -221,11 +222,12 @@ Every level:
   above adds its own drop.
 * Two mutants survive at 1.0 and the released levels (``rxe``'s 1 and 97,
   ``rxe_32g``'s 1 and 95, the same two faults) with no port effect found, and
-  mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). On
-  the fixed grade five survive (1, 18 and 21 of 30, 97 and 104 of 20), on the
-  fixed 1.1 four (1 and 18 of 30, 97 and 104 of 20) and on the fixed
-  derivative four (1 and 18 of 30, 95 and 110 of 20), within the bars of 26
-  of 30 and 14 of 20.
+  mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). In
+  the function groups of the CI run of commit f3e3220, seven survive on the
+  fixed grade (1, 18 and 27 of 30, 97, 100, 105 and 109 of 20), six on the
+  fixed 1.1 (1, 18 and 27 of 30, 97, 100 and 109 of 20) and eight on the
+  fixed derivative (1, 18, 26 and 29 of 30, 94, 104, 108 and 111 of 20),
+  within the bars of 26 of 30 and 14 of 20.
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).
