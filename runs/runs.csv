@@ -104,3 +104,9 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 28_fix_three,283c2ab,final,1.4,0,16.9,0,0,,rxe_1g5b spare stage on that grade: 81 groups; 1103 cells; 0 router violations
 28_fix_three,d656b47,place,-8.6,,,,,,rxe_32g band region trials at placement: none 2174 crossings; context controller 3270; whole intake 1970 (-51.6 ps); intake and one level 1991 (-77.0 ps); two levels 2185 (-38.7 ps)
 28_fix_three,799a780,ci,,,,,,,clean clone with the mend backed out and the open runs in make fix-open: ci: 23 passed; 0 failed in 48 min 44 s
+29_mend,7734e0c,place,-4.9,-97,,,,,rxe_32g with the mend and the tweak and residual read registers behind the bank mux: 1513 signals cross the rows' east end against 1969 free M6 tracks (77%; 2174 before)
+29_mend,7734e0c,final,20.1,0,18.8,0,0,,rxe_eco1 with the whole fix: setup -74.4 ps at placement; 1503 crossings; SLVT 14.3%; equivalence proved
+29_mend,7734e0c,final,18.2,0,19.4,0,0,,rxe_32g with the whole fix: 1525 crossings on the routed layout; SLVT 13.5%; equivalence proved
+29_mend,7734e0c,final,0.8,0,17.0,0,0,,rxe_1g5 with the whole fix: -115.8 ps at placement; 6699 cells swapped to SLVT in two rounds; 3211 hold buffers after the swap; SLVT 20.4%; equivalence proved
+29_mend,7734e0c,final,0.9,0,17.0,0,0,,rxe_1g5b spare stage on that grade: 81 groups; 1103 cells; 0 grade cells changed; equivalence proved
+29_mend,f3e3220,ci,,,,,,,clean clone: ci: 23 passed; 0 failed in 48 min 26 s (a run on 21ae1e4 stopped at 1.1's floorplan group test; mended in f3e3220)

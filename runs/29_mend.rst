@@ -1,0 +1,117 @@
+The mend of the three faults in the build, and its layouts
+==========================================================
+
+The mend of ``runs/28_fix_three.rst`` stayed out of the build for two
+reasons: the derivative's layout failed its floorplan check, and the
+equivalence checks of 1.1, the derivative and the grade ended without a
+proof. This run record covers the two causes, their mends, and the layouts of
+all four fixed levels with the whole fix.
+
+Causes and mends
+----------------
+
+The intake indexed its two frame contexts with a two-bit index, so the head
+and tail indices could name a context that does not exist. The RTL reads such
+an entry as unknown, and synthesis reads one of the two, so a power-up state
+with the index at 2 or 3 behaves differently in the two netlists. The
+equivalence check found no relation between the registers and pointed at the
+data of ``READ_CONTEXT``. The indices are now as wide as the count of
+contexts needs, the lint run reports no width truncation there, and the
+checks below ended in proofs.
+
+Each context bank registered the read data of its tweak and residual macros,
+and the controller picked one bank's data with a mux that fed the frame
+contexts directly. With two contexts that take writebacks, the placer drew
+the contexts and the muxes east of the macro rows, so all four banks' read
+bits crossed the rows' east end. Only the intake's frame reads take these two
+macros, one a cycle at most, and each read's data is used in the cycle after
+it is registered. The controller now registers the selected bank's macro
+data once, behind the bank mux, and the banks keep only the record's read
+register (768 fewer flip-flops).
+
+==============================================  ================  ================
+Derivative, signals across the rows' east end   Before the mend   Now
+==============================================  ================  ================
+at placement                                    2,174 (110%)      1,513 (77%)
+on the routed layout                            \-                1,525 (77%)
+free M6 tracks over the rows                    1,969             1,969
+==============================================  ================  ================
+
+Tests
+-----
+
+On the patched copies of commit 7734e0c, ``make fix-runs`` passed all seven
+runs on ``rxe_eco1``, ``rxe_32g`` and ``rxe_1g5`` (21 of 21), and ``make
+fix-bad`` failed each of the seven on ECO 1's RTL without the fix::
+
+    fix-bad: address_rule failed without the fix, 21 errors
+    fix-bad: turnaround_sector_end failed without the fix, 4 errors
+    fix-bad: turnaround_one_word failed without the fix, 4 errors
+    fix-bad: tweak_key failed without the fix, 5623 errors
+    fix-bad: tweak_key_begun failed without the fix, 23961 errors
+    fix-bad: turnaround_chain failed without the fix, 4 errors
+    fix-bad: turnaround_new_exchanges failed without the fix, 4 errors
+
+The probes of ``runs/28_fix_three.rst`` were not run again on this RTL.
+
+Layouts
+-------
+
+Each level was laid out once from synthesis by its own flow on the build of
+commit 7734e0c (four or eight threads a run, two runs side by side):
+
+===============================  =============  =============  =============  =============
+Figure                           ``rxe_eco1``   ``rxe_32g``    ``rxe_1g5``    ``rxe_1g5b``
+===============================  =============  =============  =============  =============
+Cells after synthesis            107,956        82,543         107,223        \-
+Setup at placement               -74.4 ps       -4.9 ps        -115.8 ps      \-
+Setup after routing              +21.1 ps       +18.2 ps       -33.7 ps       \-
+Cells swapped to SLVT            0              0              6,699          \-
+Final setup at SS                +20.1 ps       +18.2 ps       +0.8 ps        +0.9 ps
+Final hold at FF                 +18.8 ps       +19.4 ps       +17.0 ps       +17.0 ps
+Router violations                0              0              0              0
+SLVT share                       14.3%          13.5%          20.4%          20.2%
+Insertion, skew at SS            317.4, 33.2    310.2, 38.9    320.1, 30.0    326.0, 33.9
+===============================  =============  =============  =============  =============
+
+The grade's placement missed by 115.8 ps, most of it in the engines' round
+stages (640 endpoints of round stage two, ``make rxe_1g5-paths``), as in its
+earlier layouts, and the ECO stage's SLVT swap took two rounds. After the
+swap, hold at FF was 0.4 ps, and the stage's second hold repair added 3,211
+buffers with 0 router violations. Revision B's spare stage placed 81 groups
+(1,103 cells) on the grade's database with 0 grade cells changed.
+
+The equivalence check proved every final netlist equal to its patched RTL
+(exit 0: ``rxe_eco1``, ``rxe_32g``, ``rxe_1g5``, ``rxe_1g5b``). The project's
+own checks passed on all four (floorplan, DFM, flow, scan through 16
+chains, X propagation, clocks, SLVT share, LEF against the released one, pin
+order, and on revision B the spare check, worst 30.24 um, and the chain table
+against the grade's). The grade's port registers arrive 4.8 ps later than
+1.0's on the west edge, 6.9 ps later on the east and 7.8 ps earlier on the
+north (bound 10 ps), and revision B's 5.4, 7.1 and 7.7 ps. ``make
+lef-tracks`` passed on every hand-off LEF, and the rebuilt 1.0 final DEF still
+matched its release digest with the ECO stage's second hold repair in place.
+
+Sign-off
+--------
+
+No whole sign-off run has been made on these layouts yet.
+
+CI
+--
+
+A first run on a clean clone of commit 21ae1e4 stopped in 1.1's lane: the
+floorplan check's group test moved only the tweak group's 40 control
+registers east, since the banks no longer register that macro's read data,
+and the check passed on that copy. Commit f3e3220 moves the cells that take
+the macros' read data instead. On a clean clone of commit f3e3220, with an
+empty ``HOME`` and a read-only copy of the locked limits, the machine
+otherwise idle::
+
+    ci: 23 passed, 0 failed
+
+in 48 min 26 s. Its function groups gave a payload of 59.78 Gb/s on 1.1,
+36.14 Gb/s on the derivative and 66.35 Gb/s on the grade, line coverage of
+99.9% and branch coverage of 99.1 to 99.2%, and mutants caught 27 and 17 on
+1.1, 26 and 16 on the derivative, 27 and 16 on the grade (bars 26 of 30 and
+14 of 20).
