@@ -157,14 +157,16 @@ The fix:
   derivative), and on the derivative also the tweak key write's match that
   ends the realigner's stream stuck at 1 (29). The derivative caught 26 of
   30, the bar.
-* None of the four levels is signed off on its layout with the whole fix
-  yet. Their earlier layouts with the first four mends ended in SIGNOFF PASS
-  (``runs/27_fix.rst``); those layouts are no longer built.
+* ``rxe_1g5`` ended in SIGNOFF PASS, 29 passed, on its layout with the
+  whole fix (setup +4.0 ps, hold +16.5 ps, ``runs/29_mend.rst``). 1.1, the
+  derivative and revision B have had no sign-off run on their new layouts
+  yet; their earlier layouts with the first four mends ended in SIGNOFF PASS
+  (``runs/27_fix.rst``) and are no longer built.
 
 ``rxe_1g5``:
 
-* Its margins are thin: setup +0.8 ps in the flow's final timing, reached
-  by swapping 6,699 cells to SLVT on the routed database in two rounds, and
+* Its margins are thin: setup +4.0 ps at sign-off and +0.8 ps in the flow's
+  final timing, reached by swapping 6,699 cells to SLVT on the routed database in two rounds, and
   hold +17.0 ps at FF after a second hold repair (``runs/29_mend.rst``); the
   edges' port-register arrivals within 7.8 ps of the 10 ps allowed. Its clock tree is mended in the ECO round (two
   branch buffers upsized, a smaller root buffer) to meet sign-off's

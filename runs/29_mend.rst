@@ -95,7 +95,17 @@ matched its release digest with the ECO stage's second hold repair in place.
 Sign-off
 --------
 
-No whole sign-off run has been made on these layouts yet.
+``signoff run -j 10 --record signoff/rxe_1g5.toml`` on the grade's layout
+(100 min, the machine otherwise idle)::
+
+    SIGNOFF PASS rxe_1g5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +4.0 ps, hold +16.5 ps, port-register skew 19.1 ps of 33.3 ps (FF),
+static IR drop 0.83% on ``VDD`` and 0.90% on ``VSS``, 107,030 cells with
+buffers and ties aside, power 181.5 mW (135.5 mW without the SRAMs counted
+twice). The routing check re-read two tiles in smaller windows before it
+passed. 1.1, the derivative and revision B have had no sign-off run on
+these layouts.
 
 CI
 --

@@ -110,3 +110,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_mend,7734e0c,final,0.8,0,17.0,0,0,,rxe_1g5 with the whole fix: -115.8 ps at placement; 6699 cells swapped to SLVT in two rounds; 3211 hold buffers after the swap; SLVT 20.4%; equivalence proved
 29_mend,7734e0c,final,0.9,0,17.0,0,0,,rxe_1g5b spare stage on that grade: 81 groups; 1103 cells; 0 grade cells changed; equivalence proved
 29_mend,f3e3220,ci,,,,,,,clean clone: ci: 23 passed; 0 failed in 48 min 26 s (a run on 21ae1e4 stopped at 1.1's floorplan group test; mended in f3e3220)
+29_mend,282bd18,signoff,4.0,,16.5,,0,22181,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 100 min; port skew 19.1 ps; IR 0.90%; power 181.5 mW

@@ -14,21 +14,21 @@ rxe,setup_slack_ns,0.033033
 rxe,synth_cells,93352
 rxe,timed_endpoints,96659
 rxe,wire_length_um,1.10678e+06
-rxe_1g5,bench_cycles,23771
-rxe_1g5,bench_payload_gbps,66.13
-rxe_1g5,cell_area_um2,18976
+rxe_1g5,bench_cycles,23692
+rxe_1g5,bench_payload_gbps,66.35
+rxe_1g5,cell_area_um2,22181.4
 rxe_1g5,core_area_um2,65140.6
 rxe_1g5,die_area_um2,67470.8
-rxe_1g5,excepted_endpoints,4540
+rxe_1g5,excepted_endpoints,4674
 rxe_1g5,exceptions,7
-rxe_1g5,hold_slack_ns,0.01039
+rxe_1g5,hold_slack_ns,0.016463
 rxe_1g5,max_delays_ns,4.6667
 rxe_1g5,period_ns,0.6667
-rxe_1g5,power_mw,178.185
-rxe_1g5,setup_slack_ns,0.010358
-rxe_1g5,synth_cells,94479
-rxe_1g5,timed_endpoints,97007
-rxe_1g5,wire_length_um,1.10769e+06
+rxe_1g5,power_mw,181.485
+rxe_1g5,setup_slack_ns,0.003981
+rxe_1g5,synth_cells,107209
+rxe_1g5,timed_endpoints,111488
+rxe_1g5,wire_length_um,1.19218e+06
 rxe_1g5b,bench_cycles,23772
 rxe_1g5b,bench_payload_gbps,66.13
 rxe_1g5b,cell_area_um2,19251.5
