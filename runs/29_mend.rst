@@ -104,8 +104,25 @@ Setup +4.0 ps, hold +16.5 ps, port-register skew 19.1 ps of 33.3 ps (FF),
 static IR drop 0.83% on ``VDD`` and 0.90% on ``VSS``, 107,030 cells with
 buffers and ties aside, power 181.5 mW (135.5 mW without the SRAMs counted
 twice). The routing check re-read two tiles in smaller windows before it
-passed. 1.1, the derivative and revision B have had no sign-off run on
-these layouts.
+passed.
+
+``signoff run -j 12 --record signoff/rxe_32g.toml`` on the derivative's
+layout, on a new checkout of commit ec56db3 whose build matched the stage
+digests, so that nothing was laid out again (71 min, beside one DRC draw at
+3 cores)::
+
+    SIGNOFF PASS rxe_32g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +24.4 ps (an engine's round register), hold +17.0 ps at FF (an intake
+queue register's scan input), port-register skew 23.0 ps of 37.0 ps (SS),
+static IR drop 0.86% on ``VDD`` and 0.84% on ``VSS``, 82,252 cells with
+buffers and ties aside (82,529 in synthesis), 0 DRC violations in 128 of 640
+windows, 0 shorts and 0 opens, power 142.9 mW (96.9 mW without the SRAMs
+counted twice). Its function group gave the figures of the CI run: payload
+36.14 Gb/s, coverage 99.9% of lines and 99.1% of branches, mutants 26 of 30
+and 16 of 20 (survivors 1, 18, 26 and 29; 94, 104, 108 and 111).
+
+1.1 and revision B have had no sign-off run on these layouts.
 
 CI
 --

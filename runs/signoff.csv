@@ -44,21 +44,21 @@ rxe_1g5b,setup_slack_ns,0.010198
 rxe_1g5b,synth_cells,94477
 rxe_1g5b,timed_endpoints,96924
 rxe_1g5b,wire_length_um,1.1118e+06
-rxe_32g,bench_cycles,39203
-rxe_32g,bench_payload_gbps,36.13
-rxe_32g,cell_area_um2,15123.9
+rxe_32g,bench_cycles,39193
+rxe_32g,bench_payload_gbps,36.14
+rxe_32g,cell_area_um2,17634.9
 rxe_32g,core_area_um2,59796.2
 rxe_32g,die_area_um2,61964
-rxe_32g,excepted_endpoints,4466
+rxe_32g,excepted_endpoints,4602
 rxe_32g,exceptions,7
-rxe_32g,hold_slack_ns,0.018983
+rxe_32g,hold_slack_ns,0.017017
 rxe_32g,max_delays_ns,4.74
 rxe_32g,period_ns,0.74
-rxe_32g,power_mw,142.263
-rxe_32g,setup_slack_ns,0.016452
-rxe_32g,synth_cells,72652
-rxe_32g,timed_endpoints,84481
-rxe_32g,wire_length_um,992931
+rxe_32g,power_mw,142.927
+rxe_32g,setup_slack_ns,0.024411
+rxe_32g,synth_cells,82529
+rxe_32g,timed_endpoints,98963
+rxe_32g,wire_length_um,1.09783e+06
 rxe_eco1,bench_cycles,23771
 rxe_eco1,bench_payload_gbps,59.58
 rxe_eco1,cell_area_um2,18848.1
