@@ -157,12 +157,12 @@ The fix:
   derivative), and on the derivative also the tweak key write's match that
   ends the realigner's stream stuck at 1 (29). The derivative caught 26 of
   30, the bar.
-* ``rxe_1g5`` ended in SIGNOFF PASS, 29 passed, on its layout with the
-  whole fix (setup +4.0 ps, hold +16.5 ps), and ``rxe_32g`` in SIGNOFF PASS,
-  28 passed (setup +24.4 ps, hold +17.0 ps; ``runs/29_mend.rst``). 1.1 and
-  revision B have had no sign-off run on their new layouts yet; their
-  earlier layouts with the first four mends ended in SIGNOFF PASS
-  (``runs/27_fix.rst``) and are no longer built.
+* ``rxe_eco1``, ``rxe_32g`` and ``rxe_1g5`` ended in SIGNOFF PASS on their
+  layouts with the whole fix, 31, 28 and 29 passed (setup +29.0, +24.4 and
+  +4.0 ps, hold +18.4, +17.0 and +16.5 ps; ``runs/29_mend.rst``). Revision B
+  has had no sign-off run on its new layout yet; its earlier layout with the
+  first four mends ended in SIGNOFF PASS (``runs/27_fix.rst``) and is no
+  longer built.
 
 ``rxe_1g5``:
 

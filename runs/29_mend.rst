@@ -122,7 +122,25 @@ counted twice). Its function group gave the figures of the CI run: payload
 36.14 Gb/s, coverage 99.9% of lines and 99.1% of branches, mutants 26 of 30
 and 16 of 20 (survivors 1, 18, 26 and 29; 94, 104, 108 and 111).
 
-1.1 and revision B have had no sign-off run on these layouts.
+``signoff run -j 12 --record signoff/rxe_eco1.toml`` on 1.1's layout, in
+the same build (141 min, beside DRC draws at 3 cores; the routing check
+re-read tiles in smaller windows for about 40 minutes)::
+
+    SIGNOFF PASS rxe_eco1: 31 passed; not applicable: antenna, levels, record
+
+Setup +29.0 ps (an engine's key register), hold +18.4 ps at FF (an engine's
+output register's scan input), port-register skew 21.7 ps of 37.0 ps (SS),
+static IR drop 0.82% on ``VDD`` and 0.80% on ``VSS``, 107,767 cells with
+buffers and ties aside (107,942 in synthesis), 0 DRC violations in 139 of 693
+windows, 0 shorts and 0 opens, power 165.8 mW (119.8 mW without the SRAMs
+counted twice). The ``rebuilt`` check found the rebuilt 1.0 LEF equal to the
+released one, and the ``frozen`` check 0 changes of ports, pins, pin order
+and outline against the rebuilt 1.0 DEF. Its function group gave the figures
+of the CI run: payload 59.78 Gb/s, coverage 99.9% of lines and 99.2% of
+branches, mutants 27 of 30 and 17 of 20 (survivors 1, 18 and 27; 97, 100
+and 109).
+
+Revision B has had no sign-off run on its layout.
 
 CI
 --

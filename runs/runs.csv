@@ -112,3 +112,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_mend,f3e3220,ci,,,,,,,clean clone: ci: 23 passed; 0 failed in 48 min 26 s (a run on 21ae1e4 stopped at 1.1's floorplan group test; mended in f3e3220)
 29_mend,282bd18,signoff,4.0,,16.5,,0,22181,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 100 min; port skew 19.1 ps; IR 0.90%; power 181.5 mW
 29_mend,ec56db3,signoff,24.4,,17.0,,0,17635,rxe_32g signoff --record -j 12: SIGNOFF PASS 28 in 71 min; port skew 23.0 ps; IR 0.86%; power 142.9 mW
+29_mend,ec56db3,signoff,29.0,,18.4,,0,21483,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 141 min; port skew 21.7 ps; IR 0.82%; power 165.8 mW
