@@ -157,12 +157,10 @@ The fix:
   derivative), and on the derivative also the tweak key write's match that
   ends the realigner's stream stuck at 1 (29). The derivative caught 26 of
   30, the bar.
-* ``rxe_eco1``, ``rxe_32g`` and ``rxe_1g5`` ended in SIGNOFF PASS on their
-  layouts with the whole fix, 31, 28 and 29 passed (setup +29.0, +24.4 and
-  +4.0 ps, hold +18.4, +17.0 and +16.5 ps; ``runs/29_mend.rst``). Revision B
-  has had no sign-off run on its new layout yet; its earlier layout with the
-  first four mends ended in SIGNOFF PASS (``runs/27_fix.rst``) and is no
-  longer built.
+* ``rxe_eco1``, ``rxe_32g``, ``rxe_1g5`` and ``rxe_1g5b`` ended in SIGNOFF
+  PASS on their layouts with the whole fix, 31, 28, 29 and 29 passed (setup
+  +29.0, +24.4, +4.0 and +4.1 ps, hold +18.4, +17.0, +16.5 and +16.5 ps;
+  ``runs/29_mend.rst``). None of them is released.
 
 ``rxe_1g5``:
 
@@ -181,8 +179,9 @@ The fix:
 
 ``rxe_1g5b``:
 
-* Revision B has had no sign-off run on the grade's layout with the whole
-  fix. It is not handed off or released: its hand-off
+* Revision B ended in SIGNOFF PASS, 29 passed, on the grade's layout with
+  the whole fix (setup +4.1 ps, hold +16.5 ps, ``runs/29_mend.rst``). It is
+  not handed off or released: its hand-off
   views, the spare table in the integration notes, release 1.4, and the
   guards of its LEF and DEF digest are still to come.
 * The flow's final setup slack is +0.9 ps, against the grade's +0.8 ps.
@@ -206,7 +205,7 @@ Every level:
 * Sign-off's power figure counts the SRAMs twice: it adds the limits' stated
   macro power (46.0 mW) to the SRAM Liberty views' own (53.3 mW), two
   estimates of the same power. Without the double count ``rxe`` takes
-  117.7 mW and ``rxe_1g5`` 132.2 mW (integration notes, "SRAM power counted
+  117.7 mW and ``rxe_1g5`` 135.5 mW (integration notes, "SRAM power counted
   twice"). The tables give sign-off's figures.
 * The SRAM timing and power views are typical only, so every figure through
   them (paths, the timing models' arcs into and out of them, power, IR drop)
@@ -216,9 +215,10 @@ Every level:
 * DRC windows never read. The deck reads about a fifth of the die's windows a
   draw, and the project draws more seeds until three draws in a row add no
   window that holds standard cells, or for 20 draws. None of the layouts has
-  met that: the new layouts have had only sign-off's own draw (139 of 693
-  windows on ``rxe_1g5``), and the earlier draws were made on the released
-  layouts (``runs/19_drc_eco1_more.rst``, ``runs/22_drc_rxe_32g.rst``,
+  met that: on the new layouts, three draws read 277 of 693 windows of
+  ``rxe_1g5`` and 252 of 640 of ``rxe_32g``, and 1.1 and revision B have
+  had only sign-off's own draw (``runs/29_mend.rst``); the earlier draws
+  were made on the released layouts (``runs/19_drc_eco1_more.rst``, ``runs/22_drc_rxe_32g.rst``,
   ``runs/25_drc_rxe_1g5.rst``, ``runs/26_rxe_1g5b_spares.rst``). Every draw
   so far found 0 violations.
 * Static IR drop is fed over all M9 straps as ideal supplies; the chip's grid

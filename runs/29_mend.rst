@@ -140,7 +140,50 @@ of the CI run: payload 59.78 Gb/s, coverage 99.9% of lines and 99.2% of
 branches, mutants 27 of 30 and 17 of 20 (survivors 1, 18 and 27; 97, 100
 and 109).
 
-Revision B has had no sign-off run on its layout.
+``signoff run -j 10 --record signoff/rxe_1g5b.toml`` on revision B's
+layout, in the same build (117 min, beside DRC draws at 2 and 3 cores)::
+
+    SIGNOFF PASS rxe_1g5b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +4.1 ps (the grade's path to a realigner clock gate's enable), hold
++16.5 ps at FF, port-register skew 19.8 ps of 33.3 ps (FF), static IR drop
+0.83% on ``VDD`` and 0.90% on ``VSS``, 107,028 cells with buffers and ties
+aside (107,209 in synthesis), 0 DRC violations in 139 of 693 windows, 0
+shorts and 0 opens, power 181.8 mW (135.8 mW without the SRAMs counted
+twice). The ``frozen`` check found 0 changes of netlist, placement, clock
+tree, pins, pin order and outline against the grade's final DEF beyond the
+spare cells and their ties that the configuration lists. Its function group,
+on the grade's RTL: payload 66.35 Gb/s, coverage 99.9% of lines and 99.1% of
+branches, mutants 27 of 30 and 16 of 20 (survivors 1, 18 and 27; 97, 100,
+105 and 109).
+
+DRC draws
+---------
+
+Beside the sign-off runs, two more draws of the DRC deck ran on the grade's
+and on the derivative's layout, each at 3 cores with its own output folder
+(``signoff run signoff/LEVEL.toml --only drc --seed N -j 3 --out
+build/signoff_LEVEL_drc_N``), with the seeds first drawn on the released
+layouts. Each passed its three items with 0 violations (markers in the rules
+that stock blocks break too are not judged by the deck).
+``scripts/drc_windows.py --def`` counted the windows with the sign-off run's
+draw:
+
+==========  ========  ===========  ====================  ===========
+Level       Draw      New windows  New with std. cells   Read so far
+==========  ========  ===========  ====================  ===========
+rxe_1g5     default   139          133                   139
+rxe_1g5     401       84           75                    223
+rxe_1g5     402       54           50                    277
+rxe_32g     default   128          118                   128
+rxe_32g     301       73           67                    201
+rxe_32g     302       51           44                    252
+==========  ========  ===========  ====================  ===========
+
+Not met: three draws a level, not twenty, and each added windows with
+standard cells. On the grade 155 windows with standard cells were never
+read, on the derivative 137. A draw of seed 201 on 1.1 at 2 cores had not
+ended when this record was written and is not counted.
 
 CI
 --

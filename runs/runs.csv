@@ -113,3 +113,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_mend,282bd18,signoff,4.0,,16.5,,0,22181,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 100 min; port skew 19.1 ps; IR 0.90%; power 181.5 mW
 29_mend,ec56db3,signoff,24.4,,17.0,,0,17635,rxe_32g signoff --record -j 12: SIGNOFF PASS 28 in 71 min; port skew 23.0 ps; IR 0.86%; power 142.9 mW
 29_mend,ec56db3,signoff,29.0,,18.4,,0,21483,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 141 min; port skew 21.7 ps; IR 0.82%; power 165.8 mW
+29_mend,ec56db3,signoff,4.1,,16.5,,0,22312,rxe_1g5b signoff --record -j 10: SIGNOFF PASS 29 in 117 min; port skew 19.8 ps; IR 0.90%; power 181.8 mW
+29_mend,ec56db3,drc,,,,,0,,rxe_1g5 DRC draws 401 and 402 at 3 cores: 0 violations each; 277 of 693 windows read with the default draw
+29_mend,ec56db3,drc,,,,,0,,rxe_32g DRC draws 301 and 302 at 3 cores: 0 violations each; 252 of 640 windows read with the default draw
