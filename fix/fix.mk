@@ -12,11 +12,8 @@ fix_top = patch -s --no-backup-if-mismatch $(1)/rtl/$(2).sv < $(FIX_TOP_PATCH)
 # ECO level's, leaving out the fix's RTL and top-level patches, and the bench runs once for each.
 FIX_BAD := build/fix_bad
 FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 tweak_key_begun,16 \
-  turnaround_chain,17 turnaround_new_exchanges,18
-# Runs of late second words that the fix does not mend yet: long chains of one-word frames of one exchange, of four
-# exchanges in turn, and of new exchanges. They fail on every fixed level (make fix-open, which CI does not run) and
-# join fix-runs with their mend; fix-bad runs them with the rest.
-FIX_OPEN_RUNS := turnaround_long_chain,19 turnaround_four_exchanges,20 turnaround_fresh_chain,21
+  turnaround_chain,17 turnaround_new_exchanges,18 turnaround_long_chain,19 turnaround_four_exchanges,20 \
+  turnaround_fresh_chain,21
 
 .PHONY: fix-bad
 fix-bad:
@@ -27,7 +24,7 @@ fix-bad:
 	$(PYTHON) -c 'import json; d = json.load(open("$(ECO1_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
 	  | sed 's#^$(ECO1)/#$(FIX_BAD)/#' > $(FIX_BAD)/files.f
 	echo '+incdir+$(FIX_BAD)/tb' >> $(FIX_BAD)/files.f
-	@failed=0; for run in $(FIX_RUNS) $(FIX_OPEN_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
+	@failed=0; for run in $(FIX_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
 	  $(call simulate_bench,$(FIX_BAD)/files.f,+test=$$test +seed=$$seed,$(FIX_BAD)/$$test.log); \
 	  if grep -q 'no run named' $(FIX_BAD)/$$test.log; then echo "fix-bad: FAIL, the bench has no run $$test"; failed=1; \
 	  elif grep -q '^BENCH FAIL' $(FIX_BAD)/$$test.log; then echo "fix-bad: $$test failed without the fix, $$(grep -c '^ERROR' $(FIX_BAD)/$$test.log) errors"; \
@@ -43,21 +40,11 @@ echo '+incdir+$(1)/tb' >> $(1)/fix_files.f
   $(call simulate_bench,$(1)/fix_files.f,+test=$$test +seed=$$seed,$(1)/fix_runs/$$test.log); \
   if grep -q '^BENCH PASS' $(1)/fix_runs/$$test.log && ! grep -q '^BENCH FAIL' $(1)/fix_runs/$$test.log; then \
   echo "$(4): $(1) $$test passed"; else echo "$(4): FAIL, $(1) $$test ($(1)/fix_runs/$$test.log)"; failed=1; fi; done; \
-  $(if $(filter fix-open,$(4)),true,exit $$failed)
+  exit $$failed
 endef
 
-.PHONY: fix-runs fix-open
+.PHONY: fix-runs
 fix-runs: eco1-source rxe_32g-source rxe_1g5-source
 	$(call fix_runs,$(ECO1),$(ECO1_DESIGN),$(FIX_RUNS),fix-runs)
 	$(call fix_runs,$(D32),$(D32_DESIGN),$(FIX_RUNS),fix-runs)
 	$(call fix_runs,$(G15),$(G15_DESIGN),$(FIX_RUNS),fix-runs)
-
-# The open runs on every fixed level, with the count of misses. It fails until their mend is in.
-fix-open: eco1-source rxe_32g-source rxe_1g5-source
-	$(call fix_runs,$(ECO1),$(ECO1_DESIGN),$(FIX_OPEN_RUNS),fix-open)
-	$(call fix_runs,$(D32),$(D32_DESIGN),$(FIX_OPEN_RUNS),fix-open)
-	$(call fix_runs,$(G15),$(G15_DESIGN),$(FIX_OPEN_RUNS),fix-open)
-	@missed=0; for folder in $(ECO1) $(D32) $(G15); do for run in $(FIX_OPEN_RUNS); do test=$${run%,*}; \
-	  grep -q '^BENCH PASS' $$folder/fix_runs/$$test.log && ! grep -q '^BENCH FAIL' $$folder/fix_runs/$$test.log \
-	  || missed=$$((missed + 1)); done; done; \
-	  echo "fix-open: $$missed of $(words $(FIX_OPEN_RUNS) $(FIX_OPEN_RUNS) $(FIX_OPEN_RUNS)) runs failed"; test $$missed -eq 0
