@@ -115,6 +115,9 @@ upwards.
   300 cycles after ``core_rst_n`` rises);
 * for a few cycles at the start of every frame, while the engine reads the
   exchange's context;
+* after the last word of a frame of fewer than five words, until five cycles
+  after that frame's first word was accepted, so that frame starts are at
+  least five cycles apart;
 * when the engine is backpressured by the DMA or status stream, or its
   engines are busy.
 

@@ -154,6 +154,15 @@ read-merge-write of that record, which nothing else can interleave. The
 buffer forwards its fields to every later read of the same exchange, so no
 read returns a stale field.
 
+The buffer has four entries, and the drain starts a read-merge-write in every
+cycle in which an entry waits and its bank is free, so up to three are under
+way. The record is read, merged with the entry three cycles later as the read
+data arrives, and written in that cycle. A frame-start read of the same bank
+in that cycle wins, and the entry is then read again. An update that reaches
+an entry after its merge leaves the entry to be written once more. An entry
+leaves the buffer two cycles after its write, when every read that reached the
+macro before the write has taken its fields.
+
 The guard CRC and the address-error flag belong to the PI checker alone. It
 reads them when a frame header reaches it and writes them back at the frame's
 end. Retire is in order, so the previous frame's write-back is already in the
@@ -193,15 +202,25 @@ after the previous frame's last word was accepted (edge ``k``), its second
 word is accepted at edge ``k+6`` or earlier unless the engine is
 backpressured, which is the turnaround of the interface specification (Link
 stream). Back-to-back frames of one exchange are normal traffic, so this bound
-is part of the specification. The bound rests on the engines and the
-context memories keeping up with the frame rate. Every frame that begins a
-data unit of an exchange without a valid tweak asks for one E_K2
-computation, which five engines finish about once in 2.8 cycles (three
-engines once in 4.7), while one-word frames can arrive a cycle or two apart.
-A run of eight or more such frames that bring no block, and long runs of
-one-word or short frames of many exchanges, which the pending-write buffer
-drains at about 8 cycles a record, can still make a later frame's second
-word come after ``k+6`` (``runs/28_fix_three.rst``).
+is part of the specification.
+
+The bound also holds for long runs of one-word frames, which the link could
+otherwise offer two in every five cycles. The intake takes frame starts at
+least five cycles apart, as the rule allows, since a frame's first word may
+wait until edge ``k+5``. After a one-word frame the next frame's first word is
+then taken at ``k+5`` and its second at ``k+6``, and frames shorter than five
+words come no faster than one in five cycles. At that rate the rest keeps up:
+
+* A frame that begins a data unit of an exchange without a valid tweak asks
+  for one E_K2 computation, which five engines finish about once in 2.8
+  cycles and three once in 4.7. Eight tags cover the tweak latency of about
+  36 cycles at AES-256.
+* A frame end waits at the tweak stage for its tweak when its frame ended
+  inside block 0, and the queue's 17 places take the headers and frame ends of
+  the seven or so frames that arrive meanwhile.
+* Each frame brings up to two record updates (its end-of-frame fields and,
+  later, the tweak valid bit), and the pending-write buffer drains one about
+  every two cycles of its bank (see Context memories).
 
 After a core reset the controller writes zero into all 1,024 records, four
 banks at once in 256 cycles, with ``link_ready`` low. Frames of exchanges set
@@ -1147,15 +1166,16 @@ since two runs at 4 cores can reach 45.6 GB of the machine's 47 GB.
 The fix of the realigner and the intake
 ---------------------------------------
 
-Every level but 1.0 carries a fix of seven faults that broke the interface
+Every level but 1.0 carries a fix of eight faults that broke the interface
 specification:
 
 * a frame that completes no item and breaks the carried bytes' contiguity
   gave no address-rule error;
 * a frame that starts from its record in a sector's last block, a one-word
-  frame, a chain of one-word frames, and short frames of exchanges without a
-  valid tweak (all four tweak tags busy) each delayed a later frame's second
-  word past edge k+6;
+  frame, a chain of one-word frames, short frames of exchanges without a
+  valid tweak (all four tweak tags busy), and long chains of one-word frames
+  (the queue, the tags and the pending-write buffer's drain falling behind
+  the link) each delayed a later frame's second word past edge k+6;
 * a data unit begun after ``WRITE_TWEAK_KEY`` was decrypted with a tweak of
   the old K2, and one begun before it with a tweak of the new K2.
 
@@ -1169,7 +1189,8 @@ ports and the wider tweak tag on the level's own top file), applied after the
 level's own patches, so ``rtl/`` stays as released. Its testbench runs
 (``fix/tb.patch``) are ``address_rule``, ``turnaround_sector_end``,
 ``turnaround_one_word``, ``tweak_key``, ``tweak_key_begun``,
-``turnaround_chain`` and ``turnaround_new_exchanges``. The sign-off bench
+``turnaround_chain``, ``turnaround_new_exchanges``, ``turnaround_long_chain``,
+``turnaround_four_exchanges`` and ``turnaround_fresh_chain``. The sign-off bench
 holds twelve runs at most, so they run from ``make fix-runs``
 on every fixed level, where each must pass, and from ``make fix-bad`` on ECO
 1's RTL without the fix, where each must fail.
@@ -1178,7 +1199,7 @@ Each fixed level is laid out anew by its own flow. 1.1 takes the flow of 1.0,
 and every pin of 1.1 and of the grade takes its place in the released 1.0
 LEF, and every pin of the derivative its place in the released 1.2 LEF, so
 the chips keep their floorplans. Revision B's spare stage runs on the grade's
-new database. The fix grows the grade's synthesis from 94,491 to 107,223
-cells, most of it in the realigner (19,308 cells with its 16-entry queue and
-eight tweak results), and keeps the one-cycle realign and the workload's
-payload.
+new database. The fix grows the grade's synthesis from 94,491 to 106,816
+cells, most of it in the realigner (19,127 cells with its 16-entry queue and
+eight tweak results, ``runs/30_chains.rst``), and keeps the one-cycle realign
+and the workload's payload.
