@@ -101,6 +101,48 @@ proc clock_fixes {} {
     return $fixes
 }
 
+# A level may take out the tree buffer that feeds one of its clock gates alone (eco_clock_gate_feeds, the gates'
+# instance names), so that the gate's branch arrives earlier by that buffer's delay. The gate then takes the buffer's
+# input net.
+proc gate_feeds {} {
+    set feeds {}
+    if {![info exists ::eco_clock_gate_feeds]} { return $feeds }
+    set block [ord::get_db_block]
+    foreach name $::eco_clock_gate_feeds {
+        set gate [$block findInst $name]
+        if {$gate eq "NULL"} { error "eco: no clock gate $name" }
+        set net [[$gate findITerm CLK] getNet]
+        set drivers {}
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr sinks }
+        }
+        if {[llength $drivers] != 1 || $sinks != 1} { error "eco: the clock net of $name has other loads or drivers" }
+        set feed [lindex $drivers 0]
+        if {[[$feed getMaster] getName] ni $::clock_tree_buffers} {
+            error "eco: $name is fed by [$feed getName] ([[$feed getMaster] getName]), not a tree buffer"
+        }
+        puts "eco: clock gate $name fed by [$feed getName] ([[$feed getMaster] getName]) alone: buffer taken out"
+        lappend feeds [$feed getName] $name
+    }
+    return $feeds
+}
+
+proc take_out_feeds {feeds} {
+    set block [ord::get_db_block]
+    foreach {feed_name gate_name} $feeds {
+        set feed [$block findInst $feed_name]
+        set input [[$feed findITerm A] getNet]
+        set output [[$feed findITerm Y] getNet]
+        set clock [[$block findInst $gate_name] findITerm CLK]
+        $clock disconnect
+        $clock connect $input
+        odb::dbInst_destroy $feed
+        if {[$output getWire] ne "NULL"} { odb::dbWire_destroy [$output getWire] }
+        odb::dbNet_destroy $output
+    }
+}
+
 # The netlist as it stands, so that the placement and routing of a repair find what it added, resized or moved
 proc note_netlist {} {
     global cells pins
@@ -229,7 +271,8 @@ set before [slack_figures]
 show_figures "before the round" $before
 lassign $before setup hold_ff hold_ss
 set clock_changes [clock_fixes]
-if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin && ![llength $clock_changes]} {
+set feeds [gate_feeds]
+if {$setup >= 0 && min($hold_ff, $hold_ss) >= $eco_hold_margin && ![llength $clock_changes] && ![llength $feeds]} {
     puts "eco: no violation and hold slack of at least $eco_hold_margin ps"
     swap_and_mend_hold
     write_stage
@@ -245,6 +288,7 @@ foreach {name master} $clock_changes {
     if {$found eq "NULL"} { error "eco: no master $master" }
     [$block findInst $name] swapMaster $found
 }
+take_out_feeds $feeds
 # The clock trunk keeps to M6 and M7 where the round routes its nets again.
 set trunk_nets [clock_trunk_nets]
 puts "eco: [llength $trunk_nets] clock trunk nets"

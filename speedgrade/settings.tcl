@@ -20,3 +20,7 @@ set eco_vt_swap_margin 5
 # (runs/23_rxe_1g5_closure.rst).
 set eco_clock_slew_limit 50
 set eco_clock_root_master BUFx8_ASAP7_75t_SL
+# With the fix's start spacing and drain, the tree gave the east edge's port registers a mean arrival 16.1 ps after
+# 1.0's (limit 10 ps). 215 of those 306 registers sit behind the DMA writer's output gate, which a BUFx6f of its own
+# fed at 15.1 ps (runs/30_chains.rst). The round takes that buffer out.
+set eco_clock_gate_feeds {u_place.u_dma.u_main_gate.u_cell}
