@@ -984,8 +984,11 @@ mends the tree: every tree buffer that slews over 50 ps at SS takes the
 largest tree buffer (two did), and the root buffer is a BUFx8 for the
 BUFx16f, which delays every register alike by about 4 ps and changes no path
 inside the block and no port budget, both of which count from the mean
-arrival. The worst port register then lies 8.7 ps from the mean, and the
-west and east edges' means 6.2 ps before and 3.3 ps after 1.0's.
+arrival. The layout with the fix's start spacing and drain has a later
+tree, in which the east edge's port registers came 16.1 ps after 1.0's, 215
+of the 306 behind the DMA writer's output gate. The gate was fed by a
+BUFx6f of its own (15.1 ps), which the round takes out. The west and east
+edges' means then lie 6.4 ps and 6.3 ps after 1.0's (``runs/30_chains.rst``).
 
 Clock tree, DFM and test
 ~~~~~~~~~~~~~~~~~~~~~~~~

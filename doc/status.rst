@@ -71,8 +71,8 @@ Command                           Result
 ``make distribution``             the key and block distribution's places, distances and slack
 ``make lef-tracks``               1.0's LEF and the fixed levels' hand-off LEFs off the reserved tracks (``-bad``: a planted obstruction)
 ``make release-digests``          the rebuilt 1.0 DEF against the release run's digest
-``make fix-runs``                 the fix's seven testbench runs on every fixed level, each of which must pass
-``make fix-bad``                  all seven runs on ECO 1's RTL without the fix, each of which must fail
+``make fix-runs``                 the fix's ten testbench runs on every fixed level, each of which must pass
+``make fix-bad``                  all ten runs on ECO 1's RTL without the fix, each of which must fail
 ``make eco1-gds``                 the patched copies with the fix, and 1.1's layout by the flow of 1.0 to GDS
 ``make eco1-handoff``             the 1.1 hand-off views
 ``make eco1-compare``             the 1.1 LEF and models against 1.0's, and the 1.1 models against flat timing
@@ -126,23 +126,17 @@ What the runs leave out or could not settle is listed, not hidden.
 
 The fix:
 
-* The seven runs of the fix's faults pass on every fixed level (``make
+* The ten runs of the fix's faults pass on every fixed level (``make
   fix-runs``) and each fails on the RTL without the fix (``make fix-bad``).
-  Pairs later than k+6 remain in traffic that brings tweak computations
-  faster than the engines finish them: each frame that begins a data unit of
-  an exchange without a valid tweak asks for one E_K2, which five engines
-  finish about once in 2.8 cycles and three once in 4.7. In probes of the
-  mend before its read registers moved behind the bank mux
-  (``runs/28_fix_three.rst``), eight one-word frames of eight new exchanges
-  put the next frame's second word at k+8 and ten at k+24. No design of this
-  size meets the bound there, and the interface specification does not
-  state that limit.
-* In the same probes, long runs of one-word or short frames of many
-  exchanges also met the pending-write buffer's drain (about 8 cycles a
-  record) and the PI checker's context reads, and a chain that alternates
-  two exchanges could hold both inherit registers: 2 pairs in about 14,000
-  were late under the rule's precondition (k+25 on ``rxe_32g``, k+8 on
-  ``rxe_1g5``). The probes were not run again on the present RTL.
+  Their slowest pair is at k+6 exactly: the intake's start spacing takes the
+  frame after a one-word frame at k+5 and its second word at k+6, so a stall
+  of one more cycle at that edge would make it late. Probes with five more
+  seeds of each chain run on each level found no late pair
+  (``runs/30_chains.rst``).
+* The queue's 17 places cover the headers and frame ends that arrive while
+  a frame end waits about 36 cycles for its tweak. A chain of one-word frames
+  behind blocks that keep all six engine slots of ``rxe_32g`` busy would make
+  that wait longer. No run builds such traffic.
 * A header behind a frame end whose data unit's tweak the stream asked for
   itself asks for it again. That request was made while the frame was in
   flight, so it returns the same tweak as long as firmware writes a key only
@@ -150,26 +144,27 @@ The fix:
   specification requires.
 * The runs are outside the sign-off bench, which holds twelve runs at most,
   so sign-off's gate-level runs, coverage and mutants do not use them. In
-  the function groups of the CI run of commit f3e3220 (``runs/29_mend.rst``)
-  these mutants in the fix's logic survived on 1.1, the derivative and the
-  grade: the tweak key write's data-key select inverted (18) and a tweak
-  tag's busy flag stuck at 1 (27 on 1.1 and the grade, 26 on the
-  derivative), and on the derivative also the tweak key write's match that
-  ends the realigner's stream stuck at 1 (29). The derivative caught 26 of
-  30, the bar.
-* ``rxe_eco1``, ``rxe_32g``, ``rxe_1g5`` and ``rxe_1g5b`` ended in SIGNOFF
-  PASS on their layouts with the whole fix, 31, 28, 29 and 29 passed (setup
-  +29.0, +24.4, +4.0 and +4.1 ps, hold +18.4, +17.0, +16.5 and +16.5 ps;
-  ``runs/29_mend.rst``). None of them is released.
+  sign-off's function groups on the build of commit 867a49b
+  (``runs/30_chains.rst``) these mutants in the fix's logic survived on 1.1,
+  the derivative and the grade: the tweak key write's data-key select
+  inverted (18) and a tweak tag's busy flag stuck at 1 (26 on 1.1 and the
+  grade, 25 on the derivative). Each level caught 27 of 30.
+* None of the four fixed levels is signed off on its present layout. The
+  derivative's whole run failed on port-register skew: two link boundary
+  registers 40.1 ps from the mean arrival, against 37.0 ps (5% of 740 ps).
+  Its tree is not yet mended for it. The runs of 1.1, the grade and revision
+  B were not made. Their layouts before the mend of long chains each ended
+  in SIGNOFF PASS (``runs/29_mend.rst``). None of them is released.
 
 ``rxe_1g5``:
 
-* Its margins are thin: setup +4.0 ps at sign-off and +0.8 ps in the flow's
-  final timing, reached by swapping 6,699 cells to SLVT on the routed database in two rounds, and
-  hold +17.0 ps at FF after a second hold repair (``runs/29_mend.rst``); the
-  edges' port-register arrivals within 7.8 ps of the 10 ps allowed. Its clock tree is mended in the ECO round (two
-  branch buffers upsized, a smaller root buffer) to meet sign-off's
-  port-register skew (``runs/23_rxe_1g5_closure.rst``).
+* Its margins are thin: setup +5.4 ps in the flow's final timing, reached by
+  swapping 203 cells to SLVT on the routed database, and hold +17.5 ps at FF
+  after a second hold repair. The edges' port-register arrivals lie within
+  6.6 ps of 1.0's, after the ECO round took out the buffer ahead of the DMA
+  writer's output gate (``runs/30_chains.rst``). Its clock tree is also
+  mended in the round as before (slow branch buffers upsized, a smaller root
+  buffer, ``runs/23_rxe_1g5_closure.rst``).
 * Its abstract's obstructions follow its own wires and differ from 1.0's, so
   the chip routes and extracts over it anew; ``make rxe_1g5-lef`` compares
   outline and pins, and ``make lef-tracks`` the reserved tracks, but nothing
@@ -179,13 +174,14 @@ The fix:
 
 ``rxe_1g5b``:
 
-* Revision B ended in SIGNOFF PASS, 29 passed, on the grade's layout with
-  the whole fix (setup +4.1 ps, hold +16.5 ps, ``runs/29_mend.rst``). It is
-  not handed off or released: its hand-off
+* Revision B is not signed off on the grade's present layout, and it is not
+  handed off or released: its hand-off
   views, the spare table in the integration notes, release 1.4, and the
   guards of its LEF and DEF digest are still to come.
-* The flow's final setup slack is +0.9 ps, against the grade's +0.8 ps.
-* The router changed part of the wire of 484 of the grade's nets: 459 signal
+* The flow's final setup slack is +2.9 ps, against the grade's +5.4 ps. It
+  has 82 groups (1,118 cells), the farthest cell 31.3 um from its group.
+* On the layout of ``runs/29_mend.rst`` the router changed part of the wire of
+  484 of the grade's nets: 459 signal
   nets and 25 leaf nets (20 of them with a spare flop). 110 more leaf nets
   kept every wire and gained a branch, and 10 signal nets and one leaf net
   gained wire pieces (``make rxe_1g5b-rerouted``). Those nets' masks are not
@@ -215,7 +211,7 @@ Every level:
 * DRC windows never read. The deck reads about a fifth of the die's windows a
   draw, and the project draws more seeds until three draws in a row add no
   window that holds standard cells, or for 20 draws. None of the layouts has
-  met that: on the new layouts, three draws read 277 of 693 windows of
+  met that: on the layouts of ``runs/29_mend.rst``, three draws read 277 of 693 windows of
   ``rxe_1g5`` and 252 of 640 of ``rxe_32g``, and 1.1 and revision B have
   had only sign-off's own draw (``runs/29_mend.rst``); the earlier draws
   were made on the released layouts (``runs/19_drc_eco1_more.rst``, ``runs/22_drc_rxe_32g.rst``,
@@ -226,11 +222,11 @@ Every level:
 * Two mutants survive at 1.0 and the released levels (``rxe``'s 1 and 97,
   ``rxe_32g``'s 1 and 95, the same two faults) with no port effect found, and
   mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). In
-  the function groups of the CI run of commit f3e3220, seven survive on the
-  fixed grade (1, 18 and 27 of 30, 97, 100, 105 and 109 of 20), six on the
-  fixed 1.1 (1, 18 and 27 of 30, 97, 100 and 109 of 20) and eight on the
-  fixed derivative (1, 18, 26 and 29 of 30, 94, 104, 108 and 111 of 20),
-  within the bars of 26 of 30 and 14 of 20.
+  sign-off's function groups on the build of commit 867a49b, six survive on
+  the fixed grade (1, 18 and 26 of 30, 97, 105 and 110 of 20), four on the
+  fixed 1.1 (1, 18 and 26 of 30, 97 of 20) and six on the fixed derivative
+  (1, 18 and 25 of 30, 94, 99 and 109 of 20), within the bars of 26 of 30
+  and 14 of 20 (``runs/30_chains.rst``).
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).

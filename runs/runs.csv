@@ -116,3 +116,11 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29_mend,ec56db3,signoff,4.1,,16.5,,0,22312,rxe_1g5b signoff --record -j 10: SIGNOFF PASS 29 in 117 min; port skew 19.8 ps; IR 0.90%; power 181.8 mW
 29_mend,ec56db3,drc,,,,,0,,rxe_1g5 DRC draws 401 and 402 at 3 cores: 0 violations each; 277 of 693 windows read with the default draw
 29_mend,ec56db3,drc,,,,,0,,rxe_32g DRC draws 301 and 302 at 3 cores: 0 violations each; 252 of 640 windows read with the default draw
+30_chains,6946049,sim,,,,,,,fix-open on the fixed levels: 9 of 9 chain runs failed (slowest k+28; k+28; k+36)
+30_chains,6061bcb,sim,,,,,,,fix-runs 30 of 30 passed (slowest k+6); fix-bad 10 of 10 failed without the fix; 75 probe seeds with 0 late pairs
+30_chains,5b45803,final,-0.8,,17.0,0,0,,rxe_1g5 with the pass of superseded frame ends: queue entry gate enables at SS; the pass was left out
+30_chains,867a49b,final,2.3,0,16.2,0,0,,rxe_eco1 with the mend of long chains: setup -43.6 ps at placement; SLVT 13.6%; equivalence proved
+30_chains,867a49b,final,13.1,0,19.3,0,0,,rxe_32g with the mend of long chains: skew 53.4 ps at SS; SLVT 13.4%; equivalence proved
+30_chains,867a49b,final,5.4,0,17.5,0,0,,rxe_1g5 with the mend of long chains and the DMA gate's feed buffer taken out: 203 cells to SLVT; port arrivals W +6.6 E +6.2 N -0.8 ps
+30_chains,867a49b,final,2.9,0,17.5,0,0,,rxe_1g5b spare stage on that grade: 82 groups; 1118 cells; 0 grade cells changed
+30_chains,6061bcb,signoff,17.4,,18.5,,0,,rxe_32g signoff --record -j 8: SIGNOFF FAIL 27 passed; port skew 40.1 ps over 37.0 ps at two link boundary registers
