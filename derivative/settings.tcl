@@ -25,3 +25,8 @@ set pin_places_lef release/rxe_32g_1.2.lef
 # A hold buffer of the ECO round in a macro channel came out 0.8 ps over the 320 ps slew limit at sign-off's
 # extraction, so the round repairs slew after hold, with the margin of the clock-tree stage.
 set eco_slew_margin $slew_margin
+# The round gives the largest tree buffer to every tree buffer that slews over 50 ps at SS. Without it a BUFx6f slews
+# 73 ps ahead of the link boundary registers beside the context banks, and two of them lie 40.1 ps after the port
+# registers' mean arrival, over sign-off's port skew limit of 37.0 ps (5% of the period); with it the largest is
+# 30.6 ps (runs/31_port_skew.rst).
+set eco_clock_slew_limit 50
