@@ -827,7 +827,12 @@ trunks on M6 and M7, SRAMs on the register tree. On the routed layout of
 release 1.2 it reaches 19,343 registers and 14 SRAMs with 308.2 ps of
 insertion and 39.1 ps of skew at SS (207.4 ps and 28.0 ps at FF), with 243
 trunk nets and no trunk run longer than 0.3 um below M6; the first-pass
-outline gave 288.5 ps and 27.0 ps. The power grid, padding, reserved tracks and
+outline gave 288.5 ps and 27.0 ps. With the fix, the ECO round also mends
+the tree as the grade's does for slew: every tree buffer that slews over
+50 ps at SS takes the largest tree buffer. One did, a BUFx6f ahead of the
+link boundary registers beside the context banks, and sign-off's
+port-register skew at SS is 30.6 ps against 37.0 ps
+(``runs/31_port_skew.rst``). The power grid, padding, reserved tracks and
 the M9 straps symmetric about the centre line are those of 1.0. Scan has 16
 chains stitched by location, 15 of 1,289 or 1,290 flops on ``core_clk`` and
 one of 449 on ``fab_clk``. Every limit of the specification holds unchanged

@@ -149,12 +149,14 @@ The fix:
   the derivative and the grade: the tweak key write's data-key select
   inverted (18) and a tweak tag's busy flag stuck at 1 (26 on 1.1 and the
   grade, 25 on the derivative). Each level caught 27 of 30.
-* None of the four fixed levels is signed off on its present layout. The
-  derivative's whole run failed on port-register skew: two link boundary
-  registers 40.1 ps from the mean arrival, against 37.0 ps (5% of 740 ps).
-  Its tree is not yet mended for it. The runs of 1.1, the grade and revision
-  B were not made. Their layouts before the mend of long chains each ended
-  in SIGNOFF PASS (``runs/29_mend.rst``). None of them is released.
+* The derivative is signed off on its present layout: its whole run ended
+  in SIGNOFF PASS, with port-register skew 30.6 ps against 37.0 ps (5% of
+  740 ps), after its ECO round gave the slow branch buffer ahead of the link
+  boundary registers the largest tree buffer (``runs/31_port_skew.rst``). It
+  is not released. 1.1, the grade and revision B are not signed off on their
+  present layouts: their runs were not made. Their layouts before the mend of
+  long chains each ended in SIGNOFF PASS (``runs/29_mend.rst``). None of
+  them is released.
 
 ``rxe_1g5``:
 

@@ -187,8 +187,8 @@ layout (76 min, beside the grade's layouts and checks)::
 Everything else passed: setup +17.4 ps, hold +18.5 ps, IR drop, DRC (0 in
 128 of 640 windows), LVS, power 143.1 mW. The rows it wrote into
 ``runs/signoff.csv`` were taken back, since the run did not sign off. The
-derivative's tree, whose skew at SS is 53.4 ps in the flow, needs a mend
-like the grade's for those link boundary registers.
+derivative's tree, whose skew at SS is 53.4 ps in the flow, is mended for
+those registers in ``runs/31_port_skew.rst``.
 
 A whole run on the grade was started after the derivative's and stopped
 unfinished, since it could not end before this work was landed. The runs of

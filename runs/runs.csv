@@ -124,3 +124,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 30_chains,867a49b,final,5.4,0,17.5,0,0,,rxe_1g5 with the mend of long chains and the DMA gate's feed buffer taken out: 203 cells to SLVT; port arrivals W +6.6 E +6.2 N -0.8 ps
 30_chains,867a49b,final,2.9,0,17.5,0,0,,rxe_1g5b spare stage on that grade: 82 groups; 1118 cells; 0 grade cells changed
 30_chains,6061bcb,signoff,17.4,,18.5,,0,,rxe_32g signoff --record -j 8: SIGNOFF FAIL 27 passed; port skew 40.1 ps over 37.0 ps at two link boundary registers
+31_port_skew,c64ed68,final,13.1,0,19.3,0,0,18022,rxe_32g with clock buffers over 50 ps at SS upsized in the ECO round: clkbuf_6_2__f_core_clk BUFx6f to BUFx12f; flow skew 44.7 ps insertion 310.8 ps at SS; equivalence proved
+31_port_skew,c64ed68,signoff,17.4,,17.9,,0,18022,rxe_32g signoff --only clocks,record -j 8: clocks passed; port skew 30.6 ps of 37.0 ps; record had no figure
+31_port_skew,c64ed68,signoff,17.4,,17.9,,0,18022,rxe_32g signoff --record -j 8: SIGNOFF PASS 28 passed; port skew 30.6 ps; 143.1 mW; IR 0.91%; record renewed (cell area +2.2% from the mend's RTL; excepted endpoints +20 from 11 more reset registers in shift mode)
