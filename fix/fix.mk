@@ -13,7 +13,7 @@ fix_top = patch -s --no-backup-if-mismatch $(1)/rtl/$(2).sv < $(FIX_TOP_PATCH)
 FIX_BAD := build/fix_bad
 FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 tweak_key_begun,16 \
   turnaround_chain,17 turnaround_new_exchanges,18 turnaround_long_chain,19 turnaround_four_exchanges,20 \
-  turnaround_fresh_chain,21
+  turnaround_fresh_chain,21 turnaround_new_among_settled,23 turnaround_two_new_exchanges,24 turnaround_random_chains,22
 
 .PHONY: fix-bad
 fix-bad:
