@@ -117,7 +117,13 @@ proc gate_feeds {} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr sinks }
         }
-        if {[llength $drivers] != 1 || $sinks != 1} { error "eco: the clock net of $name has other loads or drivers" }
+        if {[llength $drivers] != 1} { error "eco: the clock net of $name has [llength $drivers] drivers" }
+        # Where the tree put the gate on a net with other sinks, no buffer feeds it alone, and the level's clock
+        # check judges the gate's arrival as the tree left it.
+        if {$sinks != 1} {
+            puts "eco: clock gate $name shares its clock net with [expr {$sinks - 1}] other sinks: no buffer taken out"
+            continue
+        }
         set feed [lindex $drivers 0]
         if {[[$feed getMaster] getName] ni $::clock_tree_buffers} {
             error "eco: $name is fed by [$feed getName] ([[$feed getMaster] getName]), not a tree buffer"
