@@ -110,11 +110,15 @@ on its way takes the writeback as it is offered. A header whose record stops
 inside a begun data unit with its tweak not valid, while a frame end of the
 exchange is still queued or its writeback is at the controller, does not ask
 for the unit's tweak again, because a tweak key written since the unit began
-would change it. It takes that frame end's tweak through one of two inherit
-registers as the end passes the tweak stage. Where the stream asked for the
-unit's tweak itself, the header asks again: that request was made while the
-frame was in flight, so after any legal key write, and returns the same
-tweak. A frame handed over straight after by the realigner asks for nothing.
+would change it. It takes that frame end's tweak through an inherit register
+as the end passes the tweak stage, also where the stream asked for the unit's
+tweak itself, so that a data unit takes one tag. Each of the four inherit
+registers serves one exchange while headers of it that inherit are queued. It
+holds the tweak of the exchange's last frame end to pass the tweak stage,
+which is what each of those headers takes as it passes, and it is freed as
+the last of them passes. A header waits only when no register serves its
+exchange and all four serve others. A frame handed over straight after by
+the realigner asks for nothing.
 A tweak key write to the slot of the realigner's current stream ends that
 stream, and the exchange's next frame then starts from its record.
 A new exchange pays one tweak latency before its first block.
@@ -216,11 +220,28 @@ words come no faster than one in five cycles. At that rate the rest keeps up:
   cycles and three once in 4.7. Eight tags cover the tweak latency of about
   36 cycles at AES-256.
 * A frame end waits at the tweak stage for its tweak when its frame ended
-  inside block 0, and the queue's 17 places take the headers and frame ends of
-  the seven or so frames that arrive meanwhile.
+  inside block 0, about 38 cycles after its header asked for it, and the
+  queue's 17 places take the frames that arrive meanwhile. A one-word frame
+  that queues no block or PI field takes one place: its frame end goes into
+  its header's entry when that entry waits behind another, and the tweak stage
+  passes the header and then the end from that entry. A frame that completes
+  a block takes three places.
 * Each frame brings up to two record updates (its end-of-frame fields and,
   later, the tweak valid bit), and the pending-write buffer drains one about
   every two cycles of its bank (see Context memories).
+
+One stage does not keep up with the shortest frames. The PI checker reads a
+frame's PI context for its header and writes it for its frame end, about
+eight cycles for a one-word frame (a read of about five cycles and a write
+of two), against frame starts five cycles apart. A chain of one-word frames
+therefore fills the engine array's retire queue (18 items with five engines,
+12 with three) and then the realigner's queue, and the frame after a long
+enough chain has its second word late although fewer than 8 blocks are
+outstanding. Chains of 1 to 12 one-word frames over two to four exchanges,
+each followed by two frames of 17 to 100 bytes, met the bound on every seed
+tried on ``rxe_eco1`` and ``rxe_1g5`` and not on every seed on ``rxe_32g``;
+longer chains break it at every level (``runs/32_new_exchanges.rst``). This
+is open (see the status document).
 
 After a core reset the controller writes zero into all 1,024 records, four
 banks at once in 256 cycles, with ``link_ready`` low. Frames of exchanges set
@@ -1101,9 +1122,9 @@ from the farthest member of its nearest group: a repair buffer at
 inside the SRAM row and was dropped. So the stage now ends the grid with a
 cover pass: every cell farther than 28 um (the rule's 35 um less about 7 um
 from a group's point to its farthest member) from every point gets a group at
-its own place, the farthest first, until none is left. That added six groups,
-at the SRAM rows' east ends and along the core's edges, for 62 interior
-groups in all.
+its own place, the farthest first, until none is left. On the grade's present
+layout that added seven groups, at the SRAM rows' east ends and along the
+core's edges, for 63 interior groups in all (``runs/32_new_exchanges.rst``).
 
 The SRAM pin channels are the 5 um gaps in x between adjacent macros of a
 row, and between the core's west edge and the westmost macro, four a row,
@@ -1174,16 +1195,18 @@ since two runs at 4 cores can reach 45.6 GB of the machine's 47 GB.
 The fix of the realigner and the intake
 ---------------------------------------
 
-Every level but 1.0 carries a fix of eight faults that broke the interface
+Every level but 1.0 carries a fix of nine faults that broke the interface
 specification:
 
 * a frame that completes no item and breaks the carried bytes' contiguity
   gave no address-rule error;
 * a frame that starts from its record in a sector's last block, a one-word
   frame, a chain of one-word frames, short frames of exchanges without a
-  valid tweak (all four tweak tags busy), and long chains of one-word frames
+  valid tweak (all four tweak tags busy), long chains of one-word frames
   (the queue, the tags and the pending-write buffer's drain falling behind
-  the link) each delayed a later frame's second word past edge k+6;
+  the link), and one-word frames of exchanges set up anew (repeated tweak
+  requests, headers waiting for an inherit register, two queue places per
+  frame) each delayed a later frame's second word past edge k+6;
 * a data unit begun after ``WRITE_TWEAK_KEY`` was decrypted with a tweak of
   the old K2, and one begun before it with a tweak of the new K2.
 
@@ -1198,7 +1221,9 @@ level's own patches, so ``rtl/`` stays as released. Its testbench runs
 (``fix/tb.patch``) are ``address_rule``, ``turnaround_sector_end``,
 ``turnaround_one_word``, ``tweak_key``, ``tweak_key_begun``,
 ``turnaround_chain``, ``turnaround_new_exchanges``, ``turnaround_long_chain``,
-``turnaround_four_exchanges`` and ``turnaround_fresh_chain``. The sign-off bench
+``turnaround_four_exchanges``, ``turnaround_fresh_chain``,
+``turnaround_new_among_settled``, ``turnaround_two_new_exchanges`` and
+``turnaround_random_chains``. The sign-off bench
 holds twelve runs at most, so they run from ``make fix-runs``
 on every fixed level, where each must pass, and from ``make fix-bad`` on ECO
 1's RTL without the fix, where each must fail.
@@ -1207,7 +1232,7 @@ Each fixed level is laid out anew by its own flow. 1.1 takes the flow of 1.0,
 and every pin of 1.1 and of the grade takes its place in the released 1.0
 LEF, and every pin of the derivative its place in the released 1.2 LEF, so
 the chips keep their floorplans. Revision B's spare stage runs on the grade's
-new database. The fix grows the grade's synthesis from 94,491 to 106,816
-cells, most of it in the realigner (19,127 cells with its 16-entry queue and
-eight tweak results, ``runs/30_chains.rst``), and keeps the one-cycle realign
+new database. The fix grows the grade's synthesis from 94,491 to 108,487
+cells, most of it in the realigner (20,558 cells with its 16-entry queue,
+eight tweak results and four inherit registers, ``runs/32_new_exchanges.rst``), and keeps the one-cycle realign
 and the workload's payload.

@@ -71,8 +71,9 @@ Command                           Result
 ``make distribution``             the key and block distribution's places, distances and slack
 ``make lef-tracks``               1.0's LEF and the fixed levels' hand-off LEFs off the reserved tracks (``-bad``: a planted obstruction)
 ``make release-digests``          the rebuilt 1.0 DEF against the release run's digest
-``make fix-runs``                 the fix's ten testbench runs on every fixed level, each of which must pass
-``make fix-bad``                  all ten runs on ECO 1's RTL without the fix, each of which must fail
+``make fix-runs``                 the fix's 13 testbench runs on every fixed level, each of which must pass
+``make fix-bad``                  all 13 runs on ECO 1's RTL without the fix, each of which must fail
+``make fix-open``                 the listed misses, three seeds of ``turnaround_random_chains`` on ``rxe_32g``: still failing or passing now
 ``make eco1-gds``                 the patched copies with the fix, and 1.1's layout by the flow of 1.0 to GDS
 ``make eco1-handoff``             the 1.1 hand-off views
 ``make eco1-compare``             the 1.1 LEF and models against 1.0's, and the 1.1 models against flat timing
@@ -126,47 +127,59 @@ What the runs leave out or could not settle is listed, not hidden.
 
 The fix:
 
-* The ten runs of the fix's faults pass on every fixed level (``make
+* The 13 runs of the fix's faults pass on every fixed level (``make
   fix-runs``) and each fails on the RTL without the fix (``make fix-bad``).
   Their slowest pair is at k+6 exactly: the intake's start spacing takes the
   frame after a one-word frame at k+5 and its second word at k+6, so a stall
-  of one more cycle at that edge would make it late. Probes with five more
-  seeds of each chain run on each level found no late pair
-  (``runs/30_chains.rst``).
-* The queue's 17 places cover the headers and frame ends that arrive while
-  a frame end waits about 36 cycles for its tweak. A chain of one-word frames
-  behind blocks that keep all six engine slots of ``rxe_32g`` busy would make
-  that wait longer. No run builds such traffic.
-* A header behind a frame end whose data unit's tweak the stream asked for
-  itself asks for it again. That request was made while the frame was in
-  flight, so it returns the same tweak as long as firmware writes a key only
-  when no frame of an exchange on that slot is in flight, as the interface
-  specification requires.
+  of one more cycle at that edge would make it late.
+* Listed misses: seeds 4, 17 and 31 of ``turnaround_random_chains`` on
+  ``rxe_32g`` each give one late pair (k+8, k+16, k+16) with the data right
+  (``make fix-open``, ``runs/32_new_exchanges.rst``). Seeds 1 to 40 pass on
+  ``rxe_eco1`` and ``rxe_1g5``.
+* The PI checker takes about eight cycles per one-word frame (its header's
+  context read and its frame end's write) against frame starts five cycles
+  apart, so a long enough chain of one-word frames fills the engine array's
+  retire queue and then the realigner's queue, and the next frame's second
+  word comes late although fewer than 8 blocks are outstanding. Chains of up
+  to 20 one-word frames gave late pairs on 2 of 6 seeds on ``rxe_eco1``
+  (k+16), chains of up to 30 on 6 of 6 (up to k+54); the three misses above
+  on ``rxe_32g``, whose retire queue holds 12 items against 18, come from the
+  same limit (``runs/32_new_exchanges.rst``). It is not mended.
+* Each data unit's tweak request holds one of eight tags for the tweak
+  latency, about 36 cycles at AES-256. One-word frames of new exchanges
+  starting five cycles apart fit in that, and ``turnaround_fresh_chain``
+  runs chains of up to 13 new exchanges; engines kept busy by other blocks
+  lengthen the latency, and no run builds that traffic on ``rxe_32g``'s
+  three engines.
 * The runs are outside the sign-off bench, which holds twelve runs at most,
   so sign-off's gate-level runs, coverage and mutants do not use them. In
-  sign-off's function groups on the build of commit 867a49b
-  (``runs/30_chains.rst``) these mutants in the fix's logic survived on 1.1,
-  the derivative and the grade: the tweak key write's data-key select
-  inverted (18) and a tweak tag's busy flag stuck at 1 (26 on 1.1 and the
-  grade, 25 on the derivative). Each level caught 27 of 30.
-* The derivative is signed off on its present layout: its whole run ended
-  in SIGNOFF PASS, with port-register skew 30.6 ps against 37.0 ps (5% of
-  740 ps), after its ECO round gave the slow branch buffer ahead of the link
-  boundary registers the largest tree buffer (``runs/31_port_skew.rst``). It
-  is not released. 1.1, the grade and revision B are not signed off on their
-  present layouts: their runs were not made. Their layouts before the mend of
-  long chains each ended in SIGNOFF PASS (``runs/29_mend.rst``). None of
-  them is released.
+  the grade's whole run on its present layout (``runs/32_new_exchanges.rst``)
+  these mutants in the fix's logic survived: the realigner's head load
+  stuck at 0 where it clears the superseded flag (1), a tweak tag's busy
+  flag stuck at 1 (27), the tweak key write's data-key select inverted (18)
+  and the queue's bypass with its open head stuck at 0 (110). Mutants 1
+  and 110, put by hand into the grade's RTL copy, also passed the fix's 13
+  runs and six more seeds of the random chain run, so no run of the project
+  catches them yet. Mutant 110 only sends every item through the queue, and
+  the bound of k+6 still held. The grade caught 26 of 30 and 17 of 20, the
+  bars being 26 and 14.
+* The grade is signed off on its present layout: its whole run ended in
+  SIGNOFF PASS, setup +3.1 ps (``sts_ready`` to a status skid buffer's clock
+  gate enable), hold +15.7 ps, port-register skew 21.2 ps against 33.3 ps
+  (``runs/32_new_exchanges.rst``). 1.1, the derivative and revision B are
+  not signed off on their present layouts: their whole runs were not made.
+  Their earlier layouts ended in SIGNOFF PASS (1.1 and revision B in
+  ``runs/29_mend.rst``, the derivative in ``runs/31_port_skew.rst``). None
+  of the levels is released.
 
 ``rxe_1g5``:
 
-* Its margins are thin: setup +5.4 ps in the flow's final timing, reached by
-  swapping 203 cells to SLVT on the routed database, and hold +17.5 ps at FF
-  after a second hold repair. The edges' port-register arrivals lie within
-  6.6 ps of 1.0's, after the ECO round took out the buffer ahead of the DMA
-  writer's output gate (``runs/30_chains.rst``). Its clock tree is also
-  mended in the round as before (slow branch buffers upsized, a smaller root
-  buffer, ``runs/23_rxe_1g5_closure.rst``).
+* Its margins are thin: setup +3.1 ps in sign-off and +5.1 ps in the flow's
+  final timing, reached by swapping 4,816 cells to SLVT on the routed
+  database, and hold +15.7 ps at FF. The edges' port-register arrivals lie
+  within 8.8 ps of 1.0's (``runs/32_new_exchanges.rst``). Its clock tree is
+  also mended in the ECO round as before (slow branch buffers upsized, a
+  smaller root buffer, ``runs/23_rxe_1g5_closure.rst``).
 * Its abstract's obstructions follow its own wires and differ from 1.0's, so
   the chip routes and extracts over it anew; ``make rxe_1g5-lef`` compares
   outline and pins, and ``make lef-tracks`` the reserved tracks, but nothing
@@ -180,17 +193,16 @@ The fix:
   handed off or released: its hand-off
   views, the spare table in the integration notes, release 1.4, and the
   guards of its LEF and DEF digest are still to come.
-* The flow's final setup slack is +2.9 ps, against the grade's +5.4 ps. It
-  has 82 groups (1,118 cells), the farthest cell 31.3 um from its group.
-* On the layout of ``runs/29_mend.rst`` the router changed part of the wire of
-  484 of the grade's nets: 459 signal
-  nets and 25 leaf nets (20 of them with a spare flop). 110 more leaf nets
-  kept every wire and gained a branch, and 10 signal nets and one leaf net
-  gained wire pieces (``make rxe_1g5b-rerouted``). Those nets' masks are not
-  the grade's.
-* 15 of the 130 spare flops are on gated leaves, since no ungated leaf lay
-  within 20 um; only two groups of the register port have a ``fab_clk``
-  flop.
+* The flow's final setup slack is +4.4 ps, against the grade's +5.1 ps. It
+  has 79 groups (1,073 cells), the farthest cell 30.1 um from its group
+  (``runs/32_new_exchanges.rst``).
+* On that layout the router changed part of the wire of 447 of the grade's
+  nets: 415 signal nets, 9 clock trunk nets and 23 leaf nets (22 of them
+  with a spare flop). 104 more leaf nets kept every wire and gained a branch,
+  and 5 signal nets gained wire pieces (``make rxe_1g5b-rerouted``). Those
+  nets' masks are not the grade's.
+* 16 of the 126 spare flops are on gated leaves, since no ungated leaf lay
+  within 20 um; the stage's log counts 3 spare flops on ``fab_clk``.
 * The removed-group test takes the most isolated interior group. Groups
   where the grid meets the SRAM rows lie closer together, so removing one of
   them would leave fewer cells over 35 um.
@@ -213,9 +225,10 @@ Every level:
 * DRC windows never read. The deck reads about a fifth of the die's windows a
   draw, and the project draws more seeds until three draws in a row add no
   window that holds standard cells, or for 20 draws. None of the layouts has
-  met that: on the layouts of ``runs/29_mend.rst``, three draws read 277 of 693 windows of
-  ``rxe_1g5`` and 252 of 640 of ``rxe_32g``, and 1.1 and revision B have
-  had only sign-off's own draw (``runs/29_mend.rst``); the earlier draws
+  met that. On the present layouts only sign-off's own draw has run, on
+  the grade (139 of 693 windows, ``runs/32_new_exchanges.rst``). On the
+  layouts of ``runs/29_mend.rst`` three draws read 277 of 693 windows of
+  ``rxe_1g5`` and 252 of 640 of ``rxe_32g``, and the earlier draws
   were made on the released layouts (``runs/19_drc_eco1_more.rst``, ``runs/22_drc_rxe_32g.rst``,
   ``runs/25_drc_rxe_1g5.rst``, ``runs/26_rxe_1g5b_spares.rst``). Every draw
   so far found 0 violations.
@@ -224,11 +237,10 @@ Every level:
 * Two mutants survive at 1.0 and the released levels (``rxe``'s 1 and 97,
   ``rxe_32g``'s 1 and 95, the same two faults) with no port effect found, and
   mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). In
-  sign-off's function groups on the build of commit 867a49b, six survive on
-  the fixed grade (1, 18 and 26 of 30, 97, 105 and 110 of 20), four on the
-  fixed 1.1 (1, 18 and 26 of 30, 97 of 20) and six on the fixed derivative
-  (1, 18 and 25 of 30, 94, 99 and 109 of 20), within the bars of 26 of 30
-  and 14 of 20 (``runs/30_chains.rst``).
+  the grade's whole run on its present layout seven survive (1, 2, 18 and 27
+  of 30, 96, 105 and 110 of 20), within the bars of 26 of 30 and 14 of 20
+  (``runs/32_new_exchanges.rst``). 1.1's and the derivative's figures on
+  this RTL come with their whole runs.
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).

@@ -127,3 +127,10 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 31_port_skew,c64ed68,final,13.1,0,19.3,0,0,18022,rxe_32g with clock buffers over 50 ps at SS upsized in the ECO round: clkbuf_6_2__f_core_clk BUFx6f to BUFx12f; flow skew 44.7 ps insertion 310.8 ps at SS; equivalence proved
 31_port_skew,c64ed68,signoff,17.4,,17.9,,0,18022,rxe_32g signoff --only clocks,record -j 8: clocks passed; port skew 30.6 ps of 37.0 ps; record had no figure
 31_port_skew,c64ed68,signoff,17.4,,17.9,,0,18022,rxe_32g signoff --record -j 8: SIGNOFF PASS 28 passed; port skew 30.6 ps; 143.1 mW; IR 0.91%; record renewed (cell area +2.2% from the mend's RTL; excepted endpoints +20 from 11 more reset registers in shift mode)
+32_new_exchanges,74dd997,ci,,,,,,,CI stopped at the floorplan gate: utilisation at placement start 64.3% on rxe_eco1 and 64.4% on rxe_1g5 with eight inherit registers (band 56% to 64%)
+32_new_exchanges,86a5d38,sim,,,,,,,fix-runs 39 of 39 passed; fix-bad 13 of 13 failed without the fix; random chains seeds 1 to 40: rxe_eco1 and rxe_1g5 40 of 40; rxe_32g 37 of 40 (4 k+8; 17 k+16; 31 k+16)
+32_new_exchanges,493e07e,final,13.6,0,18.9,0,0,,rxe_eco1 with four per-exchange inherit registers and the fold: util 63.9%; setup -16.3 ps at placement; SLVT 15.2%; skew 33.8 ps; equivalence proved
+32_new_exchanges,493e07e,final,14.9,0,18.4,0,0,,rxe_32g with the same RTL: util 63.9%; skew 42.6 ps at SS; SLVT 12.7%; equivalence proved
+32_new_exchanges,493e07e,final,5.1,0,16.0,0,0,,rxe_1g5 with the same RTL: setup -25.9 ps after routing; 4816 cells to SLVT; port arrivals W +4.3 E +8.8 N -3.6 ps; equivalence proved
+32_new_exchanges,493e07e,final,4.4,0,16.0,0,0,,rxe_1g5b spare stage on that grade: 79 groups; 1073 cells; 0 grade cells changed; equivalence proved
+32_new_exchanges,493e07e,signoff,3.1,,15.7,,0,22364,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 63 min; port skew 21.2 ps; IR 0.92%; power 182.3 mW
