@@ -64,7 +64,7 @@ ci-function:
 
 ci-unit:
 	$(MAKE) unit
-	$(MAKE) unit-rxe_front_tb unit-rxe_back_tb DESIGN=$(ECO1_DESIGN) UNIT_OUT=$(ECO1)/units
+	$(MAKE) unit-rxe_front_tb unit-rxe_back_tb DESIGN=$(ECO1_DESIGN) UNIT_OUT=$(ECO1)/units UNIT_ARGS=+fixed
 
 ci-fix-runs:
 	$(MAKE) fix-runs
@@ -171,6 +171,7 @@ UNIT_OUT = $(BUILD)/unit
 UNIT_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(f for f in json.load(open("$(DESIGN)"))["files"] if not f.endswith("/rxe.sv")))')
 UNIT_MODELS = tb/rxe_crypto_pkg.sv models/fakeram_256x128.v models/fakeram7_256x256.v models/ICGx1_ASAP7_75t_R.v
 UNIT_BENCHES = rxe_aes_engine_tb rxe_front_tb rxe_back_tb rxe_regs_tb
+UNIT_ARGS ?=
 
 .PHONY: unit $(addprefix unit-,$(UNIT_BENCHES))
 unit: $(addprefix unit-,$(UNIT_BENCHES))
@@ -180,7 +181,7 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	verilator --binary --timing -j 4 -Wno-fatal --top-module $* -Mdir $(UNIT_OUT)/$* \
 	  $(wildcard tests/unit/rxe_front.vlt) $(UNIT_RTL) $(UNIT_MODELS) tests/unit/$*.sv > $(UNIT_OUT)/$*/build.log 2>&1 \
 	  || { tail -20 $(UNIT_OUT)/$*/build.log; exit 1; }
-	$(UNIT_OUT)/$*/V$* > $(UNIT_OUT)/$*/run.log 2>&1 || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
+	$(UNIT_OUT)/$*/V$* $(UNIT_ARGS) > $(UNIT_OUT)/$*/run.log 2>&1 || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
 	@grep -q '^BENCH PASS' $(UNIT_OUT)/$*/run.log && ! grep -q 'BENCH FAIL' $(UNIT_OUT)/$*/run.log \
 	  || { tail -10 $(UNIT_OUT)/$*/run.log; echo "unit: $* failed"; exit 1; }
 	@echo "unit: $* passed"

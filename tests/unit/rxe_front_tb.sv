@@ -154,6 +154,7 @@ module rxe_front_tb;
   int    pis_seen = 0;
   int    two_lane = 0;
   int    requests_seen = 0;
+  int    late_requests;
   int    drops_seen = 0;
   int    addr_errors_seen = 0;
 
@@ -664,7 +665,9 @@ module rxe_front_tb;
     // The same with a frame of another exchange after Z, so that Z's late
     // result must be kept for Z's queued block after a new stream has begun.
     // C, the next frame of 19, reads the record before Z's tweak is written
-    // back, so it sees the tweak invalid at block 1 and asks again.
+    // back and sees the tweak invalid at block 1, so the released realigner
+    // asks again. The fixed one (+fixed) asks once for the sector and hands
+    // C that tweak, so no result comes back late and only the count applies.
     tweak_delay_min = 2;
     tweak_delay_max = 4;
     send_frame(19, 480);
@@ -676,11 +679,13 @@ module rxe_front_tb;
     send_frame(18, 40);
     send_frame(19, 100);
     settle();
-    if (return_cycle[{10'd19, 64'd7001}] <= header_cycle[18]) begin
+    if (!$test$plusargs("fixed") && return_cycle[{10'd19, 64'd7001}] <= header_cycle[18]) begin
       fail("late result: Z's tweak came back before the next stream's header went");
     end
-    if (requests_for(19, 64'd7001) != 3) begin
-      fail($sformatf("late result: sector 7001 asked for %0d times, want 3", requests_for(19, 64'd7001)));
+    late_requests = $test$plusargs("fixed") ? 2 : 3;
+    if (requests_for(19, 64'd7001) != late_requests) begin
+      fail($sformatf("late result: sector 7001 asked for %0d times, want %0d", requests_for(19, 64'd7001),
+                     late_requests));
     end
 
     // A stored tweak that is invalid with the next block at 31 of its
