@@ -163,14 +163,15 @@ The fix:
   catches them yet. Mutant 110 only sends every item through the queue, and
   the bound of k+6 still held. The grade caught 26 of 30 and 17 of 20, the
   bars being 26 and 14.
-* The grade is signed off on its present layout: its whole run ended in
-  SIGNOFF PASS, setup +3.1 ps (``sts_ready`` to a status skid buffer's clock
-  gate enable), hold +15.7 ps, port-register skew 21.2 ps against 33.3 ps
-  (``runs/32_new_exchanges.rst``). 1.1, the derivative and revision B are
-  not signed off on their present layouts: their whole runs were not made.
-  Their earlier layouts ended in SIGNOFF PASS (1.1 and revision B in
-  ``runs/29_mend.rst``, the derivative in ``runs/31_port_skew.rst``). None
-  of the levels is released.
+* 1.1 and the grade are signed off on their present layouts: their whole
+  runs ended in SIGNOFF PASS, 1.1 with setup +21.8 ps, hold +17.6 ps and
+  port-register skew 17.1 ps against 37.0 ps, the grade with setup +3.1 ps
+  (``sts_ready`` to a status skid buffer's clock gate enable), hold
+  +15.7 ps and port-register skew 21.2 ps against 33.3 ps
+  (``runs/32_new_exchanges.rst``). The derivative and revision B are not
+  signed off on their present layouts. Their earlier layouts ended in
+  SIGNOFF PASS (revision B in ``runs/29_mend.rst``, the derivative in
+  ``runs/31_port_skew.rst``). None of the levels is released.
 
 ``rxe_1g5``:
 
@@ -239,8 +240,8 @@ Every level:
   mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). In
   the grade's whole run on its present layout seven survive (1, 2, 18 and 27
   of 30, 96, 105 and 110 of 20), within the bars of 26 of 30 and 14 of 20
-  (``runs/32_new_exchanges.rst``). 1.1's and the derivative's figures on
-  this RTL come with their whole runs.
+  (``runs/32_new_exchanges.rst``). 1.1's whole run left six (1, 2, 18 and
+  27 of 30, 96 and 110 of 20).
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).

@@ -157,3 +157,19 @@ lines and 98.8% of branches, and mutants 26 of 30 and 17 of 20 (survivors
 1, 2, 18 and 27; 96, 105 and 110). Mutants 1 and 110, put by hand into the
 grade's RTL copy, passed the fix's 13 runs and seeds 1 to 6 of the random
 chain run in the simulator as well.
+
+``signoff run -j 12 --record signoff/rxe_eco1.toml`` on 1.1's layout (63
+min, the machine otherwise idle)::
+
+    SIGNOFF PASS rxe_eco1: 31 passed; not applicable: antenna, levels, record
+
+Setup +21.8 ps (an intake boundary register to the PI port's state), hold
++17.6 ps at FF (the drain's write data into a record SRAM), port-register
+skew 17.1 ps of 37.0 ps (SS), static IR drop 0.80% on ``VDD`` and 0.79% on
+``VSS``, 108,176 cells with buffers and ties aside (108,330 in synthesis),
+0 DRC violations in 139 of 693 windows, 0 shorts and 0 opens, power
+166.0 mW (120.0 mW without the SRAMs counted twice). The ``rebuilt`` check
+found the rebuilt 1.0 LEF equal to the released one, and ``frozen`` no
+change of ports, pins, pin order and outline. Its function group gave a
+payload of 59.78 Gb/s, coverage 99.6% of lines and 98.9% of branches, and
+mutants 26 of 30 and 18 of 20 (survivors 1, 2, 18 and 27; 96 and 110).

@@ -134,3 +134,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_new_exchanges,493e07e,final,5.1,0,16.0,0,0,,rxe_1g5 with the same RTL: setup -25.9 ps after routing; 4816 cells to SLVT; port arrivals W +4.3 E +8.8 N -3.6 ps; equivalence proved
 32_new_exchanges,493e07e,final,4.4,0,16.0,0,0,,rxe_1g5b spare stage on that grade: 79 groups; 1073 cells; 0 grade cells changed; equivalence proved
 32_new_exchanges,493e07e,signoff,3.1,,15.7,,0,22364,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 63 min; port skew 21.2 ps; IR 0.92%; power 182.3 mW
+32_new_exchanges,493e07e,signoff,21.8,,17.6,,0,21634,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 63 min; port skew 17.1 ps; IR 0.80%; power 166.0 mW
