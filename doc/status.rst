@@ -241,7 +241,14 @@ Every level:
   the grade's whole run on its present layout seven survive (1, 2, 18 and 27
   of 30, 96, 105 and 110 of 20), within the bars of 26 of 30 and 14 of 20
   (``runs/32_new_exchanges.rst``). 1.1's whole run left six (1, 2, 18 and
-  27 of 30, 96 and 110 of 20).
+  27 of 30, 96 and 110 of 20). On the derivative the twelve runs of the
+  bench caught 25 of 30, under the bar: mutant 29, which clears the
+  realigner's resume flag, corrupts one-word frames of one exchange, and no
+  run of the bench sent them. Its bench therefore takes
+  ``turnaround_one_word`` in place of the second seed of ``mixed``, and its
+  function group then caught 26 of 30 and 18 of 20 (survivors 1, 2, 18 and
+  26, 94 and 109). 1.1 and the grade keep the bench they were signed off
+  with, which does not hold that run.
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).

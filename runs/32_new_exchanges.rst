@@ -173,3 +173,19 @@ found the rebuilt 1.0 LEF equal to the released one, and ``frozen`` no
 change of ports, pins, pin order and outline. Its function group gave a
 payload of 59.78 Gb/s, coverage 99.6% of lines and 98.9% of branches, and
 mutants 26 of 30 and 18 of 20 (survivors 1, 2, 18 and 27; 96 and 110).
+
+The derivative's function group (``signoff run signoff/rxe_32g.toml --only
+lock,design,bench,mutants,coverage -j 4``, in the CI run on a clean clone)
+caught 25 of 30 mutants, under the bar of 26::
+
+    FAIL  mutants      1 of 2 items passed, 934 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Survivor 29 clears the realigner's resume flag in every cycle but the frame
+end's. Put by hand into the derivative's RTL copy it corrupts the plaintext
+of ``turnaround_one_word`` (seed 14), while ``back2back`` and
+``turnaround_sector_end`` pass. With ``turnaround_one_word`` in the
+derivative's bench in place of ``mixed`` seed 2 (commit d4b03c4), the same
+group passed at 3 cores: payload 36.14 Gb/s, coverage 99.6% of lines and
+98.9% of branches, mutants 26 of 30 and 18 of 20 (survivors 1, 2, 18 and 26;
+94 and 109).

@@ -135,3 +135,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_new_exchanges,493e07e,final,4.4,0,16.0,0,0,,rxe_1g5b spare stage on that grade: 79 groups; 1073 cells; 0 grade cells changed; equivalence proved
 32_new_exchanges,493e07e,signoff,3.1,,15.7,,0,22364,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 63 min; port skew 21.2 ps; IR 0.92%; power 182.3 mW
 32_new_exchanges,493e07e,signoff,21.8,,17.6,,0,21634,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 63 min; port skew 17.1 ps; IR 0.80%; power 166.0 mW
+32_new_exchanges,d4b03c4,signoff,,,,,,,rxe_32g signoff --only lock,design,bench,mutants,coverage -j 3 with turnaround_one_word in the bench: passed; mutants 26 of 30 and 18 of 20 (25 of 30 before)
