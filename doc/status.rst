@@ -168,10 +168,11 @@ The fix:
   port-register skew 17.1 ps against 37.0 ps, the grade with setup +3.1 ps
   (``sts_ready`` to a status skid buffer's clock gate enable), hold
   +15.7 ps and port-register skew 21.2 ps against 33.3 ps
-  (``runs/32_new_exchanges.rst``). The derivative and revision B are not
-  signed off on their present layouts. Their earlier layouts ended in
-  SIGNOFF PASS (revision B in ``runs/29_mend.rst``, the derivative in
-  ``runs/31_port_skew.rst``). None of the levels is released.
+  (``runs/32_new_exchanges.rst``). Revision B's run ended in SIGNOFF PASS
+  too, with setup +2.6 ps on the same path. The derivative is not signed off
+  on its present layout: its whole run was not made. Its earlier layout
+  ended in SIGNOFF PASS (``runs/31_port_skew.rst``). None of the levels is
+  released.
 
 ``rxe_1g5``:
 
@@ -190,11 +191,12 @@ The fix:
 
 ``rxe_1g5b``:
 
-* Revision B is not signed off on the grade's present layout, and it is not
-  handed off or released: its hand-off
+* Revision B is signed off on the grade's present layout (SIGNOFF PASS,
+  ``runs/32_new_exchanges.rst``), but it is not handed off or released: its hand-off
   views, the spare table in the integration notes, release 1.4, and the
   guards of its LEF and DEF digest are still to come.
-* The flow's final setup slack is +4.4 ps, against the grade's +5.1 ps. It
+* Its setup slack is +2.6 ps in sign-off and +4.4 ps in the flow's final
+  timing, against the grade's +3.1 ps and +5.1 ps. It
   has 79 groups (1,073 cells), the farthest cell 30.1 um from its group
   (``runs/32_new_exchanges.rst``).
 * On that layout the router changed part of the wire of 447 of the grade's

@@ -136,3 +136,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_new_exchanges,493e07e,signoff,3.1,,15.7,,0,22364,rxe_1g5 signoff --record -j 10: SIGNOFF PASS 29 in 63 min; port skew 21.2 ps; IR 0.92%; power 182.3 mW
 32_new_exchanges,493e07e,signoff,21.8,,17.6,,0,21634,rxe_eco1 signoff --record -j 12: SIGNOFF PASS 31 in 63 min; port skew 17.1 ps; IR 0.80%; power 166.0 mW
 32_new_exchanges,d4b03c4,signoff,,,,,,,rxe_32g signoff --only lock,design,bench,mutants,coverage -j 3 with turnaround_one_word in the bench: passed; mutants 26 of 30 and 18 of 20 (25 of 30 before)
+32_new_exchanges,493e07e,signoff,2.6,,15.7,,0,22490,rxe_1g5b signoff --record -j 11: SIGNOFF FAIL 28 passed; goals: cells_added 994 against the pinned 1022 of the earlier layout
+32_new_exchanges,472f9cf,signoff,2.6,,15.7,,0,22490,rxe_1g5b signoff --record -j 12: SIGNOFF PASS 29 in 60 min; port skew 21.1 ps; IR 0.92%; power 182.6 mW
