@@ -138,4 +138,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_new_exchanges,d4b03c4,signoff,,,,,,,rxe_32g signoff --only lock,design,bench,mutants,coverage -j 3 with turnaround_one_word in the bench: passed; mutants 26 of 30 and 18 of 20 (25 of 30 before)
 32_new_exchanges,493e07e,signoff,2.6,,15.7,,0,22490,rxe_1g5b signoff --record -j 11: SIGNOFF FAIL 28 passed; goals: cells_added 994 against the pinned 1022 of the earlier layout
 32_new_exchanges,472f9cf,signoff,2.6,,15.7,,0,22490,rxe_1g5b signoff --record -j 12: SIGNOFF PASS 29 in 60 min; port skew 21.1 ps; IR 0.92%; power 182.6 mW
-32_new_exchanges,8f4ef2e,ci,,,,,,,make ci on a clean clone with an empty HOME: 23 passed and 0 failed in 33 min (the run on d4b03c4's parent failed at the front unit testbench and the derivative's mutants)
+32_new_exchanges,8f4ef2e,ci,,,,,,,make ci on a clean clone with an empty HOME: 23 passed and 0 failed in 33 min (the run on ba998cd failed at the front unit testbench and the derivative's mutants)
