@@ -13,7 +13,8 @@ fix_top = patch -s --no-backup-if-mismatch $(1)/rtl/$(2).sv < $(FIX_TOP_PATCH)
 FIX_BAD := build/fix_bad
 FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 tweak_key_begun,16 \
   turnaround_chain,17 turnaround_new_exchanges,18 turnaround_long_chain,19 turnaround_four_exchanges,20 \
-  turnaround_fresh_chain,21 turnaround_new_among_settled,23 turnaround_two_new_exchanges,24 turnaround_random_chains,22
+  turnaround_fresh_chain,21 turnaround_new_among_settled,23 turnaround_two_new_exchanges,24 turnaround_random_chains,22 \
+  turnaround_five_new_exchanges,25 turnaround_new_exchange_chains,26
 
 .PHONY: fix-bad
 fix-bad:
@@ -25,10 +26,10 @@ fix-bad:
 	  | sed 's#^$(ECO1)/#$(FIX_BAD)/#' > $(FIX_BAD)/files.f
 	echo '+incdir+$(FIX_BAD)/tb' >> $(FIX_BAD)/files.f
 	@failed=0; for run in $(FIX_RUNS); do test=$${run%,*}; seed=$${run#*,}; \
-	  $(call simulate_bench,$(FIX_BAD)/files.f,+test=$$test +seed=$$seed,$(FIX_BAD)/$$test.log); \
-	  if grep -q 'no run named' $(FIX_BAD)/$$test.log; then echo "fix-bad: FAIL, the bench has no run $$test"; failed=1; \
-	  elif grep -q '^BENCH FAIL' $(FIX_BAD)/$$test.log; then echo "fix-bad: $$test failed without the fix, $$(grep -c '^ERROR' $(FIX_BAD)/$$test.log) errors"; \
-	  else echo "fix-bad: FAIL, $$test did not fail without the fix ($(FIX_BAD)/$$test.log)"; failed=1; fi; done; exit $$failed
+	  $(call simulate_bench,$(FIX_BAD)/files.f,+test=$$test +seed=$$seed,$(FIX_BAD)/$$test.$$seed.log); \
+	  if grep -q 'no run named' $(FIX_BAD)/$$test.$$seed.log; then echo "fix-bad: FAIL, the bench has no run $$test"; failed=1; \
+	  elif grep -q '^BENCH FAIL' $(FIX_BAD)/$$test.$$seed.log; then echo "fix-bad: $$test seed $$seed failed without the fix, $$(grep -c '^ERROR' $(FIX_BAD)/$$test.$$seed.log) errors"; \
+	  else echo "fix-bad: FAIL, $$test seed $$seed did not fail without the fix ($(FIX_BAD)/$$test.$$seed.log)"; failed=1; fi; done; exit $$failed
 	@echo "fix-bad: pass, every run of the fix failed on the RTL without it"
 
 # $(call fix_runs,FOLDER,DESIGN,RUNS,LABEL) runs each of RUNS on the level's copy in FOLDER and reports under LABEL
@@ -37,9 +38,9 @@ $(PYTHON) -c 'import json; d = json.load(open("$(2)")); print("\n".join(d["files
 echo '+incdir+$(1)/tb' >> $(1)/fix_files.f
 @mkdir -p $(1)/fix_runs
 @failed=0; for run in $(3); do test=$${run%,*}; seed=$${run#*,}; \
-  $(call simulate_bench,$(1)/fix_files.f,+test=$$test +seed=$$seed,$(1)/fix_runs/$$test.log); \
-  if grep -q '^BENCH PASS' $(1)/fix_runs/$$test.log && ! grep -q '^BENCH FAIL' $(1)/fix_runs/$$test.log; then \
-  echo "$(4): $(1) $$test passed"; else echo "$(4): FAIL, $(1) $$test ($(1)/fix_runs/$$test.log)"; failed=1; fi; done; \
+  $(call simulate_bench,$(1)/fix_files.f,+test=$$test +seed=$$seed,$(1)/fix_runs/$$test.$$seed.log); \
+  if grep -q '^BENCH PASS' $(1)/fix_runs/$$test.$$seed.log && ! grep -q '^BENCH FAIL' $(1)/fix_runs/$$test.$$seed.log; then \
+  echo "$(4): $(1) $$test seed $$seed passed"; else echo "$(4): FAIL, $(1) $$test seed $$seed ($(1)/fix_runs/$$test.$$seed.log)"; failed=1; fi; done; \
   exit $$failed
 endef
 
