@@ -14,7 +14,8 @@ FIX_BAD := build/fix_bad
 FIX_RUNS := address_rule,12 turnaround_sector_end,13 turnaround_one_word,14 tweak_key,15 tweak_key_begun,16 \
   turnaround_chain,17 turnaround_new_exchanges,18 turnaround_long_chain,19 turnaround_four_exchanges,20 \
   turnaround_fresh_chain,21 turnaround_new_among_settled,23 turnaround_two_new_exchanges,24 turnaround_random_chains,22 \
-  turnaround_five_new_exchanges,25 turnaround_new_exchange_chains,26
+  turnaround_random_chains,4 turnaround_random_chains,17 turnaround_random_chains,31 turnaround_five_new_exchanges,25 \
+  turnaround_new_exchange_chains,26 turnaround_retire_chain,27
 
 .PHONY: fix-bad
 fix-bad:
@@ -49,19 +50,3 @@ fix-runs: eco1-source rxe_32g-source rxe_1g5-source
 	$(call fix_runs,$(ECO1),$(ECO1_DESIGN),$(FIX_RUNS),fix-runs)
 	$(call fix_runs,$(D32),$(D32_DESIGN),$(FIX_RUNS),fix-runs)
 	$(call fix_runs,$(G15),$(G15_DESIGN),$(FIX_RUNS),fix-runs)
-
-# Listed misses: seeds of the fix's runs that still give a late pair after the fix, named in the status document.
-# They stay out of CI. fix-open runs each and reports it as still failing or as passing now; it fails only when a
-# run gives no verdict.
-FIX_OPEN_32G := turnaround_random_chains,4 turnaround_random_chains,17 turnaround_random_chains,31
-
-.PHONY: fix-open
-fix-open: rxe_32g-source
-	$(PYTHON) -c 'import json; d = json.load(open("$(D32_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(D32)/fix_files.f
-	echo '+incdir+$(D32)/tb' >> $(D32)/fix_files.f
-	@mkdir -p $(D32)/fix_open
-	@failed=0; for run in $(FIX_OPEN_32G); do test=$${run%,*}; seed=$${run#*,}; log=$(D32)/fix_open/$$test.$$seed.log; \
-	  $(call simulate_bench,$(D32)/fix_files.f,+test=$$test +seed=$$seed,$$log); \
-	  if grep -q '^BENCH FAIL' $$log; then echo "fix-open: $(D32) $$test seed $$seed still fails: $$(grep -h 'late, slowest' $$log | tail -1)"; \
-	  elif grep -q '^BENCH PASS' $$log; then echo "fix-open: $(D32) $$test seed $$seed passes now"; \
-	  else echo "fix-open: FAIL, $(D32) $$test seed $$seed gave no verdict ($$log)"; failed=1; fi; done; exit $$failed
