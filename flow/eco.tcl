@@ -268,6 +268,12 @@ proc swap_and_mend_hold {} {
     repair_timing -hold -hold_margin $eco_hold_margin
     set violations [place_and_route_changes]
     puts "eco: $violations router violations after the hold repair"
+    # The hold buffers can take a path that the swap had met back under zero. Such paths take one more swap, which
+    # moves no wire.
+    if {[worst_slack -max -corner SS] < 0} {
+        show_figures "after the hold repair" [slack_figures]
+        swap_to_slvt
+    }
     # The stage's last figures keep the label that the flow's CI gate reads.
     show_figures "after the swap" [slack_figures]
     if {$violations > 0} { error "eco: the hold repair left $violations router violations ($::env(STAGE_DIR)/drc.rpt)" }
