@@ -69,7 +69,7 @@
     "plusargs": [
       "+test=workload",
       "+test=mixed +seed=1",
-      "+test=turnaround_one_word +seed=14",
+      "+test=tweak_key +seed=15",
       "+test=back2back +seed=3",
       "+test=pi_errors +seed=4",
       "+test=backpressure +seed=5",
