@@ -46,19 +46,19 @@ rxe_1g5b,timed_endpoints,113599
 rxe_1g5b,wire_length_um,1.23699e+06
 rxe_32g,bench_cycles,39193
 rxe_32g,bench_payload_gbps,36.14
-rxe_32g,cell_area_um2,18022.3
+rxe_32g,cell_area_um2,18072.3
 rxe_32g,core_area_um2,59796.2
 rxe_32g,die_area_um2,61964
-rxe_32g,excepted_endpoints,4622
+rxe_32g,excepted_endpoints,4680
 rxe_32g,exceptions,7
-rxe_32g,hold_slack_ns,0.01794
+rxe_32g,hold_slack_ns,0.018714
 rxe_32g,max_delays_ns,4.74
 rxe_32g,period_ns,0.74
-rxe_32g,power_mw,143.123
-rxe_32g,setup_slack_ns,0.017423
-rxe_32g,synth_cells,83042
-rxe_32g,timed_endpoints,98990
-rxe_32g,wire_length_um,1.08262e+06
+rxe_32g,power_mw,144.555
+rxe_32g,setup_slack_ns,0.022947
+rxe_32g,synth_cells,86340
+rxe_32g,timed_endpoints,98810
+rxe_32g,wire_length_um,1.12637e+06
 rxe_eco1,bench_cycles,23692
 rxe_eco1,bench_payload_gbps,59.78
 rxe_eco1,cell_area_um2,21633.9
