@@ -274,6 +274,19 @@ proc swap_and_mend_hold {} {
         show_figures "after the hold repair" [slack_figures]
         swap_to_slvt
     }
+    # A path whose cells are all SLVT already is left to one more repair, sizing and buffering as in the round, with
+    # hold repaired behind it. It aims at the swap's margin, since sign-off has read the grade's setup about 2 ps
+    # under the flow's final timing.
+    if {[worst_slack -max -corner SS] < 0} {
+        show_figures "after the second swap" [slack_figures]
+        note_netlist
+        remove_fillers
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $eco_vt_swap_margin
+        repair_timing -hold -hold_margin $eco_hold_margin
+        set violations [place_and_route_changes]
+        puts "eco: $violations router violations after the last setup repair"
+    }
     # The stage's last figures keep the label that the flow's CI gate reads.
     show_figures "after the swap" [slack_figures]
     if {$violations > 0} { error "eco: the hold repair left $violations router violations ($::env(STAGE_DIR)/drc.rpt)" }

@@ -13,6 +13,25 @@ set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 # stays low, or the reset bypass would be timed at the functional clock.
 unset_case_analysis [get_ports scan_en]
 
+# A level may keep the AHB-Lite slave in a box under its pins (register_port_box, um: x0 y0 x1 y1). Its registers are
+# most of fab_clk's sinks, so the box keeps that tree short and its port registers' arrivals near 1.0's.
+if {[info exists register_port_box]} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block register_port]
+    $region setRegionType INCLUSIVE
+    lassign [lmap value $register_port_box {expr {round($value * $scale)}}] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match u_ahb.* [$inst getName]]} {
+            $region addInst $inst
+            incr members
+        }
+    }
+    puts "place: $members cells of the AHB-Lite slave kept in $register_port_box"
+}
+
 pad_crowded_masters
 global_placement -density $place_density -timing_driven -routability_driven
 
