@@ -73,7 +73,7 @@ names = ["ahb_htrans[0]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and treats NONSEQ and SEQ alike"
 
 # The spare stage's own targets: nothing of the grade moves, changes or goes, and only the spares are added.
-# Sign-off's count leaves out the 81 tie-high cells, whose one pin is left open, so the 1,103 spares count as 1,022.
+# Sign-off's count leaves out the 78 tie-high cells, whose one pin is left open, so the 1,058 spares count as 980.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -88,5 +88,5 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-min = 1022
-max = 1022
+min = 980
+max = 980
