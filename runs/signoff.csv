@@ -61,16 +61,16 @@ rxe_32g,timed_endpoints,98810
 rxe_32g,wire_length_um,1.12637e+06
 rxe_eco1,bench_cycles,23692
 rxe_eco1,bench_payload_gbps,59.78
-rxe_eco1,cell_area_um2,21633.9
+rxe_eco1,cell_area_um2,21996
 rxe_eco1,core_area_um2,65140.6
 rxe_eco1,die_area_um2,67470.8
-rxe_eco1,excepted_endpoints,4792
+rxe_eco1,excepted_endpoints,4754
 rxe_eco1,exceptions,7
-rxe_eco1,hold_slack_ns,0.017615
+rxe_eco1,hold_slack_ns,0.017978
 rxe_eco1,max_delays_ns,4.74
 rxe_eco1,period_ns,0.74
-rxe_eco1,power_mw,165.973
-rxe_eco1,setup_slack_ns,0.021835
-rxe_eco1,synth_cells,108330
-rxe_eco1,timed_endpoints,113600
-rxe_eco1,wire_length_um,1.23755e+06
+rxe_eco1,power_mw,168.672
+rxe_eco1,setup_slack_ns,0.023797
+rxe_eco1,synth_cells,108987
+rxe_eco1,timed_endpoints,111336
+rxe_eco1,wire_length_um,1.26396e+06
