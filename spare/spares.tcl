@@ -210,6 +210,13 @@ foreach group $groups {
 }
 puts "spare: [llength $spares] cells added ([lsort -stride 2 $added]), [llength $flops] of them scan flops"
 
+# The grade's box for the AHB-Lite slave guided its global placement alone. Left in, it would keep the spares out of
+# the slave's free sites and leave its cells over the cover distance from any group.
+foreach region [$block getRegions] {
+    puts "spare: the grade's placement region [$region getName] taken off"
+    odb::dbRegion_destroy $region
+}
+
 # Every cell of the grade is fixed, so that only the spares are legalised, with the padding rule by master for all.
 foreach inst [$block getInsts] {
     if {[dict exists $cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
