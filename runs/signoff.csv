@@ -16,19 +16,19 @@ rxe,timed_endpoints,96659
 rxe,wire_length_um,1.10678e+06
 rxe_1g5,bench_cycles,23692
 rxe_1g5,bench_payload_gbps,66.35
-rxe_1g5,cell_area_um2,22363.8
+rxe_1g5,cell_area_um2,22593.2
 rxe_1g5,core_area_um2,65140.6
 rxe_1g5,die_area_um2,67470.8
-rxe_1g5,excepted_endpoints,4790
+rxe_1g5,excepted_endpoints,4752
 rxe_1g5,exceptions,7
-rxe_1g5,hold_slack_ns,0.015711
+rxe_1g5,hold_slack_ns,0.014043
 rxe_1g5,max_delays_ns,4.6667
 rxe_1g5,period_ns,0.6667
-rxe_1g5,power_mw,182.286
-rxe_1g5,setup_slack_ns,0.003141
-rxe_1g5,synth_cells,108473
-rxe_1g5,timed_endpoints,113599
-rxe_1g5,wire_length_um,1.23563e+06
+rxe_1g5,power_mw,183.785
+rxe_1g5,setup_slack_ns,0.008898
+rxe_1g5,synth_cells,108578
+rxe_1g5,timed_endpoints,111335
+rxe_1g5,wire_length_um,1.29812e+06
 rxe_1g5b,bench_cycles,23692
 rxe_1g5b,bench_payload_gbps,66.35
 rxe_1g5b,cell_area_um2,22490.2
