@@ -57,6 +57,9 @@ module rxe_back_tb;
   logic [63:0]  sts_dun;
   logic [3:0]   sts_err;
 
+  // the fixed engine array's frame-end pulse to the intake, which this bench has not
+  logic         end_taken;
+
   rxe_engine_array #(.ENGINES(ENGINES)) u_array (.*);
 
   rxe_pi_check u_pi (

@@ -89,6 +89,13 @@ module rxe_front_tb;
   logic [127:0] tweak_wb_value;
   logic         tweak_wb_known;
 
+  // frame ends taken, as the engine array reports them to the fixed intake
+  logic         engine_end_taken = 1'b0;
+
+  always @(posedge clk) begin
+    engine_end_taken <= rst_n && disp_valid && disp_ready && disp.frame_end;
+  end
+
   rxe_intake u_intake (.*, .scan_en(1'b0));
   rxe_realign u_realign (.*, .scan_en(1'b0));
 
