@@ -31,19 +31,19 @@ rxe_1g5,timed_endpoints,111335
 rxe_1g5,wire_length_um,1.29812e+06
 rxe_1g5b,bench_cycles,23692
 rxe_1g5b,bench_payload_gbps,66.35
-rxe_1g5b,cell_area_um2,22490.2
+rxe_1g5b,cell_area_um2,22717.7
 rxe_1g5b,core_area_um2,65140.6
 rxe_1g5b,die_area_um2,67470.8
-rxe_1g5b,excepted_endpoints,4790
+rxe_1g5b,excepted_endpoints,4752
 rxe_1g5b,exceptions,7
-rxe_1g5b,hold_slack_ns,0.015711
+rxe_1g5b,hold_slack_ns,0.014043
 rxe_1g5b,max_delays_ns,4.6667
 rxe_1g5b,period_ns,0.6667
-rxe_1g5b,power_mw,182.59
-rxe_1g5b,setup_slack_ns,0.002608
-rxe_1g5b,synth_cells,108473
-rxe_1g5b,timed_endpoints,113599
-rxe_1g5b,wire_length_um,1.23699e+06
+rxe_1g5b,power_mw,184.087
+rxe_1g5b,setup_slack_ns,0.008384
+rxe_1g5b,synth_cells,108578
+rxe_1g5b,timed_endpoints,111335
+rxe_1g5b,wire_length_um,1.29943e+06
 rxe_32g,bench_cycles,39193
 rxe_32g,bench_payload_gbps,36.14
 rxe_32g,cell_area_um2,18072.3
