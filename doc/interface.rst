@@ -118,6 +118,10 @@ upwards.
 * after the last word of a frame of fewer than five words, until five cycles
   after that frame's first word was accepted, so that frame starts are at
   least five cycles apart;
+* while four frames or more are in the engine, from their first word taken
+  until their frame end reaches the AES engines. A frame whose first word is
+  also its last then waits until fewer are, and the first word of any other
+  frame is taken in the cycle after it is first offered;
 * when the engine is backpressured by the DMA or status stream, or its
   engines are busy.
 

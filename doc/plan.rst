@@ -110,15 +110,17 @@ on its way takes the writeback as it is offered. A header whose record stops
 inside a begun data unit with its tweak not valid, while a frame end of the
 exchange is still queued or its writeback is at the controller, does not ask
 for the unit's tweak again, because a tweak key written since the unit began
-would change it. It takes that frame end's tweak through an inherit register
-as the end passes the tweak stage, also where the stream asked for the unit's
-tweak itself, so that a data unit takes one tag. Each of the four inherit
-registers serves one exchange while headers of it that inherit are queued. It
-holds the tweak of the exchange's last frame end to pass the tweak stage,
-which is what each of those headers takes as it passes, and it is freed as
-the last of them passes. A header waits only when no register serves its
-exchange and all four serve others. A frame handed over straight after by
-the realigner asks for nothing.
+would change it. It takes that frame end's tweak instead, also where the
+stream asked for the unit's tweak itself, so that a data unit takes one tag.
+The header is queued at once, marked to inherit. If the frame end has passed
+the tweak stage, the header takes the tweak from the waiting writeback, and
+if the frame end is at the tweak stage, its running tweak. Otherwise every
+frame end of the exchange that passes the tweak stage writes its tweak into
+the queue entry of each such header of the exchange, and a header read from
+its entry in the cycle that its frame end passes takes the tweak on its way
+to the head. The entries hold the tweaks, so any number of exchanges can have
+such headers queued and none of them waits. A frame handed over straight
+after by the realigner asks for nothing.
 A tweak key write to the slot of the realigner's current stream ends that
 stream, and the exchange's next frame then starts from its record.
 A new exchange pays one tweak latency before its first block.
@@ -221,7 +223,8 @@ words come no faster than one in five cycles. At that rate the rest keeps up:
   36 cycles at AES-256.
 * A frame end waits at the tweak stage for its tweak when its frame ended
   inside block 0, about 38 cycles after its header asked for it, and the
-  queue's 17 places take the frames that arrive meanwhile. A one-word frame
+  queue's 17 places take the frames that the intake lets in meanwhile (see
+  below). A one-word frame
   that queues no block or PI field takes one place: its frame end goes into
   its header's entry when that entry waits behind another, and the tweak stage
   passes the header and then the end from that entry. A frame that completes
@@ -230,18 +233,31 @@ words come no faster than one in five cycles. At that rate the rest keeps up:
   later, the tweak valid bit), and the pending-write buffer drains one about
   every two cycles of its bank (see Context memories).
 
-One stage does not keep up with the shortest frames. The PI checker reads a
-frame's PI context for its header and writes it for its frame end, about
-eight cycles for a one-word frame (a read of about five cycles and a write
-of two), against frame starts five cycles apart. A chain of one-word frames
-therefore fills the engine array's retire queue (18 items with five engines,
-12 with three) and then the realigner's queue, and the frame after a long
-enough chain has its second word late although fewer than 8 blocks are
-outstanding. Chains of 1 to 12 one-word frames over two to four exchanges,
-each followed by two frames of 17 to 100 bytes, met the bound on every seed
-tried on ``rxe_eco1`` and ``rxe_1g5`` and not on every seed on ``rxe_32g``;
-longer chains break it at every level (``runs/32_new_exchanges.rst``). This
-is open (see the status document).
+Two stages do not keep up with the shortest frames by themselves. The PI
+checker reads a frame's PI context for its header and writes it for its frame
+end, about eight cycles for a one-word frame (a read of about five cycles and
+a write of two), against frame starts five cycles apart. A frame end that
+waits for its requested tweak holds the items behind it at the tweak stage for
+about 38 cycles, and one-word frames that complete a block take three places
+each meanwhile. A long enough chain of one-word frames would therefore fill
+the engine array's retire queue (18 items with five engines, 12 with three)
+or the realigner's queue, and the next frame's second word would come late
+although fewer than 8 blocks are outstanding.
+
+The intake therefore counts the frames in flight, from a frame's first word
+taken from the link until the engine array takes its frame end or the frame
+is dropped. While four or more are in flight, it holds a one-word frame at
+the link, and it takes any frame start only in the cycle after the link first
+offers it, once it can see whether that word is also the frame's last. Three
+frames ahead of a one-word frame take at most six of the realigner's 17
+places, besides its eight blocks and PI fields, so the one-word frame and the
+header of the frame behind it find room whatever the engines, the PI checker
+or the tweak stage wait for. A one-word frame has no second word for the
+turnaround to bind. The frame behind it, once the one-word frame is taken at
+``k``, has its first word taken at ``k+5`` at the latest and its second at
+``k+6``, and after a longer frame its first word comes at ``k+2``. The cost
+falls on chains of one-word frames, which then go at the rate of the slowest
+stage (``runs/33_one_word_hold.rst``).
 
 After a core reset the controller writes zero into all 1,024 records, four
 banks at once in 256 cycles, with ``link_ready`` low. Frames of exchanges set
@@ -851,12 +867,12 @@ trunk nets and no trunk run longer than 0.3 um below M6; the first-pass
 outline gave 288.5 ps and 27.0 ps. With the fix, the ECO round also mends
 the tree as the grade's does for slew: every tree buffer that slews over
 50 ps at SS takes the largest tree buffer. One did, a BUFx6f ahead of the
-link boundary registers beside the context banks, and sign-off's
-port-register skew at SS is 30.6 ps against 37.0 ps
-(``runs/31_port_skew.rst``). The power grid, padding, reserved tracks and
+link boundary registers beside the context banks. Sign-off's
+port-register skew at SS on the present layout is 28.8 ps against 37.0 ps
+(``runs/33_one_word_hold.rst``). The power grid, padding, reserved tracks and
 the M9 straps symmetric about the centre line are those of 1.0. Scan has 16
-chains stitched by location, 15 of 1,289 or 1,290 flops on ``core_clk`` and
-one of 449 on ``fab_clk``. Every limit of the specification holds unchanged
+chains stitched by location, 15 of 1,528 or 1,529 flops on ``core_clk`` and
+one of 449 on ``fab_clk`` (with the fix). Every limit of the specification holds unchanged
 except the payload goal and the outline.
 
 Speed grade rxe_1g5: the 64GFC block at 1.5 GHz
@@ -1016,6 +1032,21 @@ of the 306 behind the DMA writer's output gate. The gate was fed by a
 BUFx6f of its own (15.1 ps), which the round takes out. The west and east
 edges' means then lie 6.4 ps and 6.3 ps after 1.0's (``runs/30_chains.rst``).
 
+With the one-word hold in the intake, the AHB-Lite slave spread towards the
+die's middle (its registers' centroid 23 um below 1.0's), ``fab_clk``'s tree
+took 1,820 um of wire against 1.1's 1,003, the core tree had one level more
+than 1.1's, and the west, east and north edges' port registers came 19.7,
+24.5 and 25.3 ps after 1.0's. The placement now keeps the slave in a box
+under its pins (150 to 196 um by 150 to 204 um), whose registers are most of
+``fab_clk``'s sinks, and the core tree then had 9 to 11 levels. The root
+keeps its BUFx16f, since the trees since the first layout arrive late, and
+the round takes out the buffers that feed the slave's read gate and its
+write-data gates alone, behind which sit 288 of the north edge's 316 port
+registers. A setup repair on the routed database closes what the swap cannot
+reach, a queue entry's gate enable whose cells were all SLVT already. The
+edges then lie 1.7, 3.7 and 7.3 ps after 1.0's, with the flow's final setup
+at +5.1 ps (``runs/33_one_word_hold.rst``).
+
 Clock tree, DFM and test
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1123,8 +1154,10 @@ inside the SRAM row and was dropped. So the stage now ends the grid with a
 cover pass: every cell farther than 28 um (the rule's 35 um less about 7 um
 from a group's point to its farthest member) from every point gets a group at
 its own place, the farthest first, until none is left. On the grade's present
-layout that added seven groups, at the SRAM rows' east ends and along the
-core's edges, for 63 interior groups in all (``runs/32_new_exchanges.rst``).
+layout that added six groups, at the SRAM rows' east ends and along the
+core's edges, for 62 interior groups in all (``runs/33_one_word_hold.rst``).
+The grade's placement box for the AHB-Lite slave is taken off before the
+spares are legalised, or it would keep them out of the slave's free sites.
 
 The SRAM pin channels are the 5 um gaps in x between adjacent macros of a
 row, and between the core's west edge and the westmost macro, four a row,
@@ -1195,7 +1228,7 @@ since two runs at 4 cores can reach 45.6 GB of the machine's 47 GB.
 The fix of the realigner and the intake
 ---------------------------------------
 
-Every level but 1.0 carries a fix of nine faults that broke the interface
+Every level but 1.0 carries a fix of ten faults that broke the interface
 specification:
 
 * a frame that completes no item and breaks the carried bytes' contiguity
@@ -1204,9 +1237,11 @@ specification:
   frame, a chain of one-word frames, short frames of exchanges without a
   valid tweak (all four tweak tags busy), long chains of one-word frames
   (the queue, the tags and the pending-write buffer's drain falling behind
-  the link), and one-word frames of exchanges set up anew (repeated tweak
-  requests, headers waiting for an inherit register, two queue places per
-  frame) each delayed a later frame's second word past edge k+6;
+  the link), one-word frames of exchanges set up anew (repeated tweak
+  requests, headers waiting for their data unit's tweak, two queue places per
+  frame), and chains of one-word frames that the PI checker or a frame end
+  waiting for its tweak could not keep up with, each delayed a later frame's
+  second word past edge k+6;
 * a data unit begun after ``WRITE_TWEAK_KEY`` was decrypted with a tweak of
   the old K2, and one begun before it with a tweak of the new K2.
 
@@ -1216,14 +1251,17 @@ memories).
 The fix is a patch on each level's copy of the RTL (``fix/rtl.patch`` for the
 intake, the context controller, the realigner, the PI checker, the engine
 array and the package, and ``fix/top.patch`` for the realigner's two new
-ports and the wider tweak tag on the level's own top file), applied after the
+ports, the wider tweak tag and the engine array's frame-end pulse to the
+intake on the level's own top file), applied after the
 level's own patches, so ``rtl/`` stays as released. Its testbench runs
 (``fix/tb.patch``) are ``address_rule``, ``turnaround_sector_end``,
 ``turnaround_one_word``, ``tweak_key``, ``tweak_key_begun``,
 ``turnaround_chain``, ``turnaround_new_exchanges``, ``turnaround_long_chain``,
 ``turnaround_four_exchanges``, ``turnaround_fresh_chain``,
-``turnaround_new_among_settled``, ``turnaround_two_new_exchanges`` and
-``turnaround_random_chains``. The sign-off bench
+``turnaround_new_among_settled``, ``turnaround_two_new_exchanges``,
+``turnaround_random_chains`` (seeds 22, 4, 17 and 31),
+``turnaround_five_new_exchanges``, ``turnaround_new_exchange_chains`` and
+``turnaround_retire_chain``. The sign-off bench
 holds twelve runs at most, so they run from ``make fix-runs``
 on every fixed level, where each must pass, and from ``make fix-bad`` on ECO
 1's RTL without the fix, where each must fail.
@@ -1232,7 +1270,7 @@ Each fixed level is laid out anew by its own flow. 1.1 takes the flow of 1.0,
 and every pin of 1.1 and of the grade takes its place in the released 1.0
 LEF, and every pin of the derivative its place in the released 1.2 LEF, so
 the chips keep their floorplans. Revision B's spare stage runs on the grade's
-new database. The fix grows the grade's synthesis from 94,491 to 108,487
-cells, most of it in the realigner (20,558 cells with its 16-entry queue,
-eight tweak results and four inherit registers, ``runs/32_new_exchanges.rst``), and keeps the one-cycle realign
-and the workload's payload.
+new database. The fix grows the grade's synthesis from 94,491 to 108,592
+cells, most of it in the realigner (21,316 cells with its 16-entry queue and
+eight tweak results, ``runs/33_one_word_hold.rst``), and keeps the one-cycle
+realign and the workload's payload.
