@@ -71,9 +71,8 @@ Command                           Result
 ``make distribution``             the key and block distribution's places, distances and slack
 ``make lef-tracks``               1.0's LEF and the fixed levels' hand-off LEFs off the reserved tracks (``-bad``: a planted obstruction)
 ``make release-digests``          the rebuilt 1.0 DEF against the release run's digest
-``make fix-runs``                 the fix's 13 testbench runs on every fixed level, each of which must pass
-``make fix-bad``                  all 13 runs on ECO 1's RTL without the fix, each of which must fail
-``make fix-open``                 the listed misses, three seeds of ``turnaround_random_chains`` on ``rxe_32g``: still failing or passing now
+``make fix-runs``                 the fix's 19 testbench runs on every fixed level, each of which must pass
+``make fix-bad``                  all 19 runs on ECO 1's RTL without the fix, each of which must fail
 ``make eco1-gds``                 the patched copies with the fix, and 1.1's layout by the flow of 1.0 to GDS
 ``make eco1-handoff``             the 1.1 hand-off views
 ``make eco1-compare``             the 1.1 LEF and models against 1.0's, and the 1.1 models against flat timing
@@ -127,24 +126,22 @@ What the runs leave out or could not settle is listed, not hidden.
 
 The fix:
 
-* The 13 runs of the fix's faults pass on every fixed level (``make
+* The 19 runs of the fix's faults pass on every fixed level (``make
   fix-runs``) and each fails on the RTL without the fix (``make fix-bad``).
   Their slowest pair is at k+6 exactly: the intake's start spacing takes the
   frame after a one-word frame at k+5 and its second word at k+6, so a stall
   of one more cycle at that edge would make it late.
-* Listed misses: seeds 4, 17 and 31 of ``turnaround_random_chains`` on
-  ``rxe_32g`` each give one late pair (k+8, k+16, k+16) with the data right
-  (``make fix-open``, ``runs/32_new_exchanges.rst``). Seeds 1 to 40 pass on
-  ``rxe_eco1`` and ``rxe_1g5``.
-* The PI checker takes about eight cycles per one-word frame (its header's
-  context read and its frame end's write) against frame starts five cycles
-  apart, so a long enough chain of one-word frames fills the engine array's
-  retire queue and then the realigner's queue, and the next frame's second
-  word comes late although fewer than 8 blocks are outstanding. Chains of up
-  to 20 one-word frames gave late pairs on 2 of 6 seeds on ``rxe_eco1``
-  (k+16), chains of up to 30 on 6 of 6 (up to k+54); the three misses above
-  on ``rxe_32g``, whose retire queue holds 12 items against 18, come from the
-  same limit (``runs/32_new_exchanges.rst``). It is not mended.
+* While four frames or more are in flight, the intake holds one-word frames
+  at the link, so chains of them go at the rate of the slowest stage (about
+  eight cycles a frame in the PI checker, and a frame end that waits about 38
+  cycles for its requested tweak). The interface specification gives no rate
+  for short frames. In ``turnaround_long_chain`` the frame after a chain of
+  twelve comes 29 cycles later than without the hold
+  (``runs/33_one_word_hold.rst``).
+* In ``turnaround_retire_chain`` the pair of frame D (69 bytes after one of
+  57, behind a chain of eight one-word frames) has 8 blocks in flight at its
+  second word once the chain is held, so the rule does not bind it and the
+  run prints it without judging it. Its second word comes at k+5.
 * Each data unit's tweak request holds one of eight tags for the tweak
   latency, about 36 cycles at AES-256. One-word frames of new exchanges
   starting five cycles apart fit in that, and ``turnaround_fresh_chain``
@@ -152,36 +149,25 @@ The fix:
   lengthen the latency, and no run builds that traffic on ``rxe_32g``'s
   three engines.
 * The runs are outside the sign-off bench, which holds twelve runs at most,
-  so sign-off's gate-level runs, coverage and mutants do not use them. In
-  the grade's whole run on its present layout (``runs/32_new_exchanges.rst``)
-  these mutants in the fix's logic survived: the realigner's head load
-  stuck at 0 where it clears the superseded flag (1), a tweak tag's busy
-  flag stuck at 1 (27), the tweak key write's data-key select inverted (18)
-  and the queue's bypass with its open head stuck at 0 (110). Mutants 1
-  and 110, put by hand into the grade's RTL copy, also passed the fix's 13
-  runs and six more seeds of the random chain run, so no run of the project
-  catches them yet. Mutant 110 only sends every item through the queue, and
-  the bound of k+6 still held. The grade caught 26 of 30 and 17 of 20, the
-  bars being 26 and 14.
-* 1.1 and the grade are signed off on their present layouts: their whole
-  runs ended in SIGNOFF PASS, 1.1 with setup +21.8 ps, hold +17.6 ps and
-  port-register skew 17.1 ps against 37.0 ps, the grade with setup +3.1 ps
-  (``sts_ready`` to a status skid buffer's clock gate enable), hold
-  +15.7 ps and port-register skew 21.2 ps against 33.3 ps
-  (``runs/32_new_exchanges.rst``). Revision B's run ended in SIGNOFF PASS
-  too, with setup +2.6 ps on the same path. The derivative is not signed off
-  on its present layout: its whole run was not made. Its earlier layout
-  ended in SIGNOFF PASS (``runs/31_port_skew.rst``). None of the levels is
-  released.
+  so sign-off's gate-level runs, coverage and mutants do not use them. The
+  mutants that survive the benches are listed under every level below.
+* Every fixed level is signed off on its present layout: the whole runs
+  ended in SIGNOFF PASS, 1.1 with setup +23.8 ps, hold +18.0 ps and
+  port-register skew 26.9 ps against 37.0 ps, the derivative with +22.9 ps,
+  +18.7 ps and 28.8 ps against 37.0 ps, the grade with +8.9 ps, +14.0 ps and
+  25.8 ps against 33.3 ps, and revision B with +8.4 ps, +14.0 ps and
+  26.2 ps against 33.3 ps (``runs/33_one_word_hold.rst``). None of the levels is released.
 
 ``rxe_1g5``:
 
-* Its margins are thin: setup +3.1 ps in sign-off and +5.1 ps in the flow's
-  final timing, reached by swapping 4,816 cells to SLVT on the routed
-  database, and hold +15.7 ps at FF. The edges' port-register arrivals lie
-  within 8.8 ps of 1.0's (``runs/32_new_exchanges.rst``). Its clock tree is
-  also mended in the ECO round as before (slow branch buffers upsized, a
-  smaller root buffer, ``runs/23_rxe_1g5_closure.rst``).
+* Its margins are thin: setup +8.9 ps in sign-off and +5.1 ps in the flow's
+  final timing, reached by swapping 3,978 cells to SLVT on the routed
+  database and a last setup repair there, and hold +14.0 ps at FF. The
+  AHB-Lite slave is held in a placement box under its pins, and the ECO round
+  takes out the buffers that feed its read gate and five of its eight
+  write-data gates alone; the edges' port-register arrivals then lie within
+  7.3 ps of 1.0's (``runs/33_one_word_hold.rst``). The ECO round also upsizes
+  slow tree buffers as before (``runs/23_rxe_1g5_closure.rst``).
 * Its abstract's obstructions follow its own wires and differ from 1.0's, so
   the chip routes and extracts over it anew; ``make rxe_1g5-lef`` compares
   outline and pins, and ``make lef-tracks`` the reserved tracks, but nothing
@@ -192,20 +178,21 @@ The fix:
 ``rxe_1g5b``:
 
 * Revision B is signed off on the grade's present layout (SIGNOFF PASS,
-  ``runs/32_new_exchanges.rst``), but it is not handed off or released: its hand-off
-  views, the spare table in the integration notes, release 1.4, and the
-  guards of its LEF and DEF digest are still to come.
-* Its setup slack is +2.6 ps in sign-off and +4.4 ps in the flow's final
-  timing, against the grade's +3.1 ps and +5.1 ps. It
-  has 79 groups (1,073 cells), the farthest cell 30.1 um from its group
-  (``runs/32_new_exchanges.rst``).
-* On that layout the router changed part of the wire of 447 of the grade's
-  nets: 415 signal nets, 9 clock trunk nets and 23 leaf nets (22 of them
-  with a spare flop). 104 more leaf nets kept every wire and gained a branch,
+  ``runs/33_one_word_hold.rst``), but it is not handed off or released: its
+  hand-off views, the spare table in the integration notes, release 1.4, and
+  the guards of its LEF and DEF digest are still to come.
+* Its setup slack is +8.4 ps in sign-off and +3.4 ps in the flow's final timing,
+  against the grade's +8.9 ps and +5.1 ps. It has 78 groups (1,058 cells),
+  the farthest cell 30.2 um from its group. The spare stage takes the
+  grade's placement box for the AHB-Lite slave off first, since the box kept
+  the spares out of the slave's free sites (``runs/33_one_word_hold.rst``).
+* On that layout the router changed part of the wire of 469 of the grade's
+  nets: 444 signal nets, 3 clock trunk nets and 22 leaf nets (16 of them
+  with a spare flop). 108 more leaf nets kept every wire and gained a branch,
   and 5 signal nets gained wire pieces (``make rxe_1g5b-rerouted``). Those
   nets' masks are not the grade's.
-* 16 of the 126 spare flops are on gated leaves, since no ungated leaf lay
-  within 20 um; the stage's log counts 3 spare flops on ``fab_clk``.
+* 12 of the 124 spare flops are on gated leaves, since no ungated leaf lay
+  within 20 um; 7 spare flops are on ``fab_clk``.
 * The removed-group test takes the most isolated interior group. Groups
   where the grid meets the SRAM rows lie closer together, so removing one of
   them would leave fewer cells over 35 um.
@@ -228,8 +215,9 @@ Every level:
 * DRC windows never read. The deck reads about a fifth of the die's windows a
   draw, and the project draws more seeds until three draws in a row add no
   window that holds standard cells, or for 20 draws. None of the layouts has
-  met that. On the present layouts only sign-off's own draw has run, on
-  the grade (139 of 693 windows, ``runs/32_new_exchanges.rst``). On the
+  met that. On the present layouts only sign-off's own draw has run (139 of
+  693 windows on 1.1, the grade and revision B, 128 of 640 on the
+  derivative, ``runs/33_one_word_hold.rst``). On the
   layouts of ``runs/29_mend.rst`` three draws read 277 of 693 windows of
   ``rxe_1g5`` and 252 of 640 of ``rxe_32g``, and the earlier draws
   were made on the released layouts (``runs/19_drc_eco1_more.rst``, ``runs/22_drc_rxe_32g.rst``,
@@ -239,18 +227,19 @@ Every level:
   above adds its own drop.
 * Two mutants survive at 1.0 and the released levels (``rxe``'s 1 and 97,
   ``rxe_32g``'s 1 and 95, the same two faults) with no port effect found, and
-  mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). In
-  the grade's whole run on its present layout seven survive (1, 2, 18 and 27
-  of 30, 96, 105 and 110 of 20), within the bars of 26 of 30 and 14 of 20
-  (``runs/32_new_exchanges.rst``). 1.1's whole run left six (1, 2, 18 and
-  27 of 30, 96 and 110 of 20). On the derivative the twelve runs of the
-  bench caught 25 of 30, under the bar: mutant 29, which clears the
-  realigner's resume flag, corrupts one-word frames of one exchange, and no
-  run of the bench sent them. Its bench therefore takes
-  ``turnaround_one_word`` in place of the second seed of ``mixed``, and its
-  function group then caught 26 of 30 and 18 of 20 (survivors 1, 2, 18 and
-  26, 94 and 109). 1.1 and the grade keep the bench they were signed off
-  with, which does not hold that run.
+  mutant 20 of 1.0 is caught by one seed only (``runs/07_signoff.rst``). On
+  the present RTL, 1.1's whole run left six (1, 2, 18 and 27 of 30; 96, 100
+  and 101 of 20) and the derivative's eight (1, 2, 26 and 29; 94, 99, 100 and
+  110), within the bars of 26 of 30 and 14 of 20 (``runs/33_one_word_hold.rst``).
+  Mutant 29 clears the realigner's resume flag in every cycle but the frame
+  end's; since a frame that does not resume now inherits its tweak, every
+  frame stays right and no run of the project tells it apart, so it may be
+  equivalent in function. Mutant 18 inverts the tweak-key write select, and
+  only ``tweak_key`` catches it, which the derivative's bench holds in place
+  of ``turnaround_one_word``. 1.1's and the grade's benches do not hold
+  ``tweak_key``. Mutants 1 (the head's superseded flag not cleared at a
+  bypassed head load) and 110 (the queue's bypass off) are caught by no run
+  of the project.
 * The synthesized cell count of ``rxe``, 93,352, is 17% over the plan's
   80,000: five engines are the fewest that carry the AES-256 throughput
   (``runs/01_first_synthesis.rst``).

@@ -139,3 +139,17 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 32_new_exchanges,493e07e,signoff,2.6,,15.7,,0,22490,rxe_1g5b signoff --record -j 11: SIGNOFF FAIL 28 passed; goals: cells_added 994 against the pinned 1022 of the earlier layout
 32_new_exchanges,472f9cf,signoff,2.6,,15.7,,0,22490,rxe_1g5b signoff --record -j 12: SIGNOFF PASS 29 in 60 min; port skew 21.1 ps; IR 0.92%; power 182.6 mW
 32_new_exchanges,8f4ef2e,ci,,,,,,,make ci on a clean clone with an empty HOME: 23 passed and 0 failed in 33 min (the run on ba998cd failed at the front unit testbench and the derivative's mutants)
+33_one_word_hold,e381f9b,sim,,,,,,,RTL before this round: turnaround_five_new_exchanges k+10; turnaround_new_exchange_chains seed 26 k+13 (rxe_eco1 rxe_32g) and k+16 (rxe_1g5); turnaround_retire_chain k+8; random chains 4/17/31 on rxe_32g k+8/k+16/k+16
+33_one_word_hold,507c1b6,sim,,,,,,,inherit tweak in the header's entry alone: five new exchanges and new exchange chains pass on all levels; random chains 4/17/31 on rxe_32g and the retire chain still late
+33_one_word_hold,ca100cf,sim,,,,,,,with the one-word hold: fix-runs 57 of 57; fix-bad 19 of 19 failed without the fix; random chains 1-40 and new exchange chains 2-12 on three levels 153 of 153
+33_one_word_hold,ca100cf,signoff,,,,,,,mutants only: rxe_32g 25 of 30 with turnaround_one_word in its bench (survivor 29 now leaves every frame right); 26 of 30 with tweak_key in its place; rxe_eco1 26 and 17; rxe_1g5 26 and 16
+33_one_word_hold,c961c3e,final,19.9,0,18.8,0,0,,rxe_eco1: synthesis 109001 cells; util 63.8%; setup -51.5 ps at placement; SLVT 19.7%; skew 44.3 ps; equivalence proved
+33_one_word_hold,c961c3e,final,18.4,0,19.7,0,0,,rxe_32g: synthesis 86354 cells; util 63.9%; SLVT 14.1%; skew 48.0 ps; equivalence proved
+33_one_word_hold,c961c3e,final,3.9,0,16.3,0,0,,rxe_1g5: util 63.9%; ECO swap 1624 cells then a second swap of 7 after the hold repair; port arrivals W +19.7 E +24.5 N +25.3 ps over the 10 ps bound
+33_one_word_hold,2165195,signoff,22.9,,18.7,,0,18072,rxe_32g signoff --record -j 14: SIGNOFF PASS 28 in 32 min; port skew 28.8 ps; IR 0.83%; power 144.6 mW
+33_one_word_hold,2165195,signoff,23.8,,18.0,,0,21996,rxe_eco1 signoff --record -j 14: SIGNOFF PASS 31 in 62 min beside the grade's layout runs; port skew 26.9 ps; IR 0.84%; power 168.7 mW
+33_one_word_hold,0024377,final,5.1,0,15.7,0,0,,rxe_1g5 with the AHB box, BUFx16f root, AHB gate feeds and the last setup repair: port arrivals W +1.7 E +3.7 N +7.3 ps; SLVT 22.6%; skew 42.2 ps; equivalence proved
+33_one_word_hold,0024377,final,3.4,0,15.7,0,0,,rxe_1g5b spare stage on that grade: 78 groups; 1058 cells; 0 grade cells changed; equivalence proved
+33_one_word_hold,c93a33a,ci,,,,,,,make ci on a clean clone with an empty HOME: 23 passed and 0 failed in 52 min beside revision B's sign-off (the run on f4faa88 stopped at ci-unit on the new ports)
+33_one_word_hold,d847e67,signoff,8.9,,14.0,,0,22593,rxe_1g5 signoff --record -j 12: SIGNOFF PASS 29 in 59 min; port skew 25.8 ps; IR 0.95%; power 183.8 mW
+33_one_word_hold,d847e67,signoff,8.4,,14.0,,0,22718,rxe_1g5b signoff --record -j 14: SIGNOFF PASS 29 in 69 min beside the CI dry run; port skew 26.2 ps; IR 0.95%; power 184.1 mW; 980 spares counted
